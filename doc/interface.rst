@@ -1,0 +1,397 @@
+Douala-LPHY interface
+=====================
+
+Douala-LPHY sits between the flit layer of a PCIe 6 / CXL 3 controller and a
+16-lane PIPE-style PHY. It takes 1024-bit beats (two per 256-byte flit),
+stripes them byte by byte over the active lanes, and rebuilds received beats
+from the deskewed receive lanes. This note gives everything that can be seen at
+the ports, so that the design can be verified from it. Cycle numbers count
+rising edges of ``clk_core`` unless a signal is on ``clk_rx``.
+
+Parameters
+----------
+
+=================  =======  ==================================================
+name               value    meaning
+=================  =======  ==================================================
+``NUM_LANES``      16       lanes at full width
+``MIN_WIDTH``      1        narrowest L0p width (1, 2 or 4)
+``SKP_INTERVAL``   512      cycles from the end of one SKP ordered set to the
+                            flit boundary at which the next one is due
+``EB_DEPTH``       64       elastic-buffer words per lane
+``EB_MID``         32       elastic-buffer fill at which reading starts
+``EB_BAND``        1        add/drop band around ``EB_MID`` (revision B: 2)
+``MAX_SKEW``       8        largest lane-to-lane skew, in words
+=================  =======  ==================================================
+
+Widths are coded as ``w = log2(16 / width)``: 0 is x16, 1 is x8, 2 is x4, 3 is
+x2 and 4 is x1. At width code ``w`` lanes 0 to ``(16 >> w) - 1`` carry data.
+
+Top-level ports
+---------------
+
+=======================  ======  =========  =====================================================
+port                     dir     clock      meaning
+=======================  ======  =========  =====================================================
+``clk_core``             in                 core clock, 1.0 GHz
+``rst_core_n``           in      async      core reset, active low
+``clk_rx``               in                 PHY receive clock, 1.0 GHz nominal, asynchronous
+``rst_rx_n``             in      async      receive reset, active low
+``tx_beat_valid``        in      clk_core   a beat is offered
+``tx_beat_ready``        out     clk_core   a beat is taken in a cycle with valid and ready high
+``tx_beat_data[1023:0]`` in      clk_core   beat bytes, byte ``b`` in bits ``8b+7:8b``
+``tx_beat_cfg``          in      clk_core   the beat is a configuration packet
+``rx_beat_valid``        out     clk_core   a received beat or a status packet is presented
+``rx_beat_data[1023:0]`` out     clk_core   beat bytes, as on the transmit side
+``rx_beat_status``       out     clk_core   with ``rx_beat_valid``: the beat is a status packet
+``pipe_tx_data[1023:0]`` out     clk_core   lane ``l`` in bits ``64l+63:64l``, bit 0 sent first
+``pipe_tx_elecidle[15]`` out     clk_core   lane ``l`` in electrical idle
+``pipe_tx_powerdown[31]`` out    clk_core   lane ``l`` power state in bits ``2l+1:2l``
+``pipe_rx_data[1023:0]`` in      clk_rx     lane ``l`` in bits ``64l+63:64l``
+``pipe_rx_valid[15:0]``  in      clk_rx     lane ``l`` word is valid
+``scan_en``              in                 scan shift enable
+``test_mode``            in                 test mode: clock gates open, resets from the pins
+``scan_in[31:0]``        in                 scan chain inputs
+``scan_out[31:0]``       out                scan chain outputs
+=======================  ======  =========  =====================================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. Scan chains 0 to 23
+belong to the partitions (chains ``3k`` to ``3k+2`` to ``u_pair<k>``: two on
+``clk_core``, one on ``clk_rx``), chains 24 to 31 to the top's own
+``clk_core`` flops.
+
+``pipe_tx_powerdown`` uses the PIPE codes 0 (P0, on) and 2 (P1, off). A lane in
+P1 also has ``pipe_tx_elecidle`` high and ``pipe_tx_data`` at 0.
+
+Transmit beat link
+------------------
+
+- A beat is taken at a rising edge where ``tx_beat_valid`` and
+  ``tx_beat_ready`` are both high. Data and ``tx_beat_cfg`` are sampled with it.
+- ``tx_beat_ready`` comes from a register. It is low while ``rst_core_n`` is
+  low (asynchronously) and after reset until the start-up ordered sets are
+  out. No beat is taken while the core domain is in reset.
+- ``tx_beat_ready`` may fall while ``tx_beat_valid`` is high. The offered beat
+  then stays offered. The flit layer keeps ``tx_beat_valid`` high in L0 and
+  sends NOP flits when it has nothing else.
+- A flit is two data beats. Configuration beats do not count toward flits and
+  are legal only at a flit boundary. A data beat taken at a flit boundary is
+  the first half of a flit.
+- Every flit slot in which no data beat is taken, because a configuration beat
+  took it or because ``tx_beat_valid`` was low while ready was high, is filled
+  on the lanes by a SKP ordered set. The SKP schedule then restarts.
+- A second half that does not come (valid low in the cycle after a first half
+  was taken, while ready is high) is a protocol error. It is counted, and the
+  missing slot is filled by a SKP ordered set. The lone first half is still
+  sent and received as a beat.
+- A configuration beat that arrives where a second half is due is a protocol
+  error. It is counted and otherwise ignored, and its slot is filled by a SKP.
+
+Ready falls so that a taken beat never waits: a data beat taken at edge ``t``
+reaches the lanes at x16 in the word of ``pipe_tx_data`` that leaves its
+output register at edge ``t + 5``. At x16 the latency from the sampling edge
+to the first PIPE word is 5 cycles for every beat. At narrower widths a beat
+takes ``16 / width`` cycles on the lanes and ready is high at most once in that
+many cycles.
+
+Lane stream
+-----------
+
+Each active lane sends one 64-bit word in every cycle. A word is one of:
+
+==========  ==================================================================
+word        content (byte 0 is bits 7:0, sent first)
+==========  ==================================================================
+DATA        8 beat bytes, scrambled
+FILLER      64 zero bits, scrambled; sent on lanes that are powered but not yet
+            active, in the cycles where active lanes send DATA
+SKP         ``AA`` in every byte
+SKP_END     bytes 0 to 3 ``E1``, bytes 4 to 6 the scrambler state (bit 23 is 0),
+            byte 7 ``E1``
+EIEOS_0     ``00`` in every byte
+EIEOS_1     ``FF`` in every byte
+WMARK       bytes 0 to 3 ``2D``, byte 4 the new width code, byte 5 its
+            complement, bytes 6 and 7 ``2D``
+==========  ==================================================================
+
+Ordered sets are sent on every powered lane at once and are never scrambled:
+
+- SKP ordered set: SKP, SKP, SKP, SKP_END (4 words).
+- EIEOS: EIEOS_0, EIEOS_1, EIEOS_0, EIEOS_1 (4 words). It always comes right
+  before a SKP ordered set.
+- Width marker: 4 WMARK words.
+
+A receiver classifies a word by content: a word that is none of the ordered-set
+words is DATA. A SKP_END is recognised by its five ``E1`` bytes, a WMARK by its
+six ``2D`` bytes and the complement check.
+
+Byte striping
+~~~~~~~~~~~~~
+
+At width ``W`` beat byte ``b`` goes to lane ``b mod W`` as byte ``(b div W)
+mod 8`` of the lane's ``(b div W) div 8``-th data word of that beat. At x16 a
+beat is one word on each lane. At x1 it is 16 words on lane 0, bytes in order.
+
+Scrambler
+~~~~~~~~~
+
+Each lane has a 23-bit scrambler state ``s``. One step is::
+
+    out = s[22]
+    fb  = s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]
+    s   = {s[21:0], fb}
+
+A DATA or FILLER word is XORed bit by bit with ``out`` of 64 steps, bit 0
+first, and the state advances by 64 steps. Ordered-set words leave the state
+unchanged. After reset the state of lane ``l`` is ``23'h0F0F0F ^ l``. A SKP_END
+carries the state that the next DATA or FILLER word of that lane starts from;
+the receiver loads it there.
+
+Precoding
+~~~~~~~~~
+
+When a lane's precoding bit is set, every word it sends, ordered sets
+included, is precoded: ``y[i] = x[i] ^ y[i-1]``, bit 0 first, with ``y[-1]``
+being bit 63 of the lane's previous sent word (0 after reset). The PHY undoes
+it, so the receive port sees plain words. Precoding is off after reset.
+
+Transmit sequence
+~~~~~~~~~~~~~~~~~
+
+- After the core reset ends, every lane sends an EIEOS, then a SKP ordered
+  set, and then data at x16. Ready rises so that the first beat meets the
+  first free slot.
+- A SKP ordered set is due once ``SKP_INTERVAL`` cycles have passed since the
+  end of the previous one, and starts at the next flit boundary. At x16 that
+  gives 512 beats in 516 cycles.
+- Every ``EIEOS_INTERVAL``-th scheduled SKP ordered set is preceded by an
+  EIEOS. So is the first scheduled one after a power-up completes.
+
+Receive beat link
+-----------------
+
+- ``rx_beat_valid`` is high for one cycle for each received beat and each
+  status packet. There is no ready: the receive stream cannot be stopped.
+- A data beat has ``rx_beat_status`` low. Received data beats appear in the
+  order they were sent, each exactly once.
+- Beats are delivered only while the receive link is up. The link is up once
+  every receive lane of the current width is block-aligned, reading and
+  deskewed at a SKP ordered set. Beats sent while it is down are lost, never
+  corrupted or reordered. The flit layer's replay recovers them.
+- The latency from the elastic-buffer read of a beat's last word to
+  ``rx_beat_valid`` is 3 cycles at x16.
+
+Receive side
+------------
+
+Block alignment. Each lane searches its byte stream for EIEOS_0 followed by
+EIEOS_1 at any byte offset, and locks to that offset. A later EIEOS at another
+offset moves the lock. Before the first lock nothing is written into the
+elastic buffer.
+
+Elastic buffer. Aligned words with ``pipe_rx_valid`` high are written on
+``clk_rx``, each with its word class. The read side on ``clk_core`` starts
+reading a lane once its fill reaches ``EB_MID`` and then reads one word in
+every cycle, except for deskew holds and SKP additions.
+
+Deskew. The receive lanes are deskewed at a SKP ordered set:
+
+- In deskew mode every reading lane stops after it reads its SKP_END. When
+  every reading lane has stopped, all resume in the same cycle, and the link
+  leaves deskew mode. If ``MAX_SKEW`` cycles pass after the first lane stopped
+  and some have not, those are counted as deskew failures, all resume, and
+  deskew mode stays on for the next SKP ordered set.
+- Deskew mode is on after reset, whenever a lane starts reading, and after a
+  mismatch.
+- Out of deskew mode the lanes read in lockstep. Every reading lane must read
+  its SKP_END in the same cycle. A lane that does not, while another does, is
+  counted as a deskew failure, the link goes down and deskew mode is set.
+
+Add and drop. Each reading lane compares its fill with ``EB_MID`` and reports
+0 inside the band ``EB_MID +/- EB_BAND``, or else the distance from
+``EB_MID``, clipped to -3 and +3. The lowest report of the reading lanes
+decides for all of them, at the start of each SKP ordered set: a negative one
+adds that many SKP words, and a positive one drops that many, as long as SKP
+words are left ahead of the SKP_END. This keeps every lane in lockstep and
+covers plus and minus 5,600 ppm between ``clk_rx`` and ``clk_core``.
+
+Beat assembly. After every ordered set the next data word starts a beat. At
+width ``W`` a beat is complete after ``16 / W`` data cycles.
+
+Width. The receive width changes when a width marker is read. The marker's
+width code applies to the data after it.
+
+L0p width control
+-----------------
+
+Narrowing (one packet). A WIDTH packet naming a narrower width is the
+handshake. Its flit slot carries a width marker on every powered lane in
+place of a SKP, and data continues at the new width from the next flit
+boundary. The lanes above the new width then go to electrical idle. Each
+such lane is powered down (P1) once the receive side has also read the
+marker and its elastic buffer is empty.
+
+Widening (two packets). A POWER_UP packet names the target width. The lanes
+between the current and the target width go to P0 and send FILLER. After
+``POWERUP_TIME`` cycles the next scheduled SKP ordered set is preceded by an
+EIEOS on every powered lane. When every returning receive lane is aligned,
+reading and deskewed, a LANES_READY status packet is sent. A WIDTH packet naming
+the target width then switches as for narrowing. A WIDTH packet that names a
+width whose lanes are not ready is refused with a REFUSED status packet and
+changes nothing.
+
+Revision A switches at the handshake's own slot. Revision B does the same
+unless a scheduled SKP ordered set is due within the next flit, in which case
+the slot carries the SKP ordered set and the marker follows at the next flit
+boundary.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration beat carries an opcode in bits 7:0.
+
+======  ============  ========================================================
+code    name          fields
+======  ============  ========================================================
+0x01    WIDTH         bits 10:8 width code
+0x02    POWER_UP      bits 10:8 target width code
+0x03    WRITE         bits 23:16 register address, bits 63:32 value
+0x04    STATUS        none; asks for a STATUS_REPLY status packet
+0x05    CLEAR         none; clears every counter
+======  ============  ========================================================
+
+Any other opcode, or a width code outside ``0`` to ``log2(16 / MIN_WIDTH)``,
+is refused (REFUSED status packet) and counted as a protocol error.
+
+Registers
+~~~~~~~~~
+
+=======  =================  =======  ==========================================
+address  name               reset    meaning
+=======  =================  =======  ==========================================
+0x01     PRECODE            0        bits 15:0, precoding per lane
+0x02     EIEOS_INTERVAL     32       bits 5:0, scheduled SKP ordered sets per
+                                     EIEOS (0 means never)
+0x03     POWERUP_TIME       256      bits 11:0, cycles from POWER_UP to the
+                                     lanes' EIEOS
+=======  =================  =======  ==========================================
+
+A WRITE to any other address is refused. A written value takes effect at the
+next flit boundary.
+
+Status packets
+~~~~~~~~~~~~~~
+
+A status packet is a beat with ``rx_beat_status`` high. It is sent in a cycle
+in which no data beat is delivered; received data always wins, so against a
+saturated x16 stream it waits for the next ordered set. Events that are still
+pending are kept one per kind and sent in code order; two events of one kind
+before it is sent give one packet. Its fields are sampled when it is sent.
+
+==============  ==============================================================
+bits            field
+==============  ==============================================================
+7:0             event: 0x01 STATUS_REPLY, 0x02 LANES_READY, 0x03 SWITCHED
+                (a width marker was sent), 0x04 REFUSED
+10:8            transmit width code
+13:11           receive width code
+15:14           0
+31:16           lanes powered (P0)
+47:32           receive lanes aligned and reading
+48              receive link up
+63:49           0
+79:64           protocol errors (saturating)
+87:80           opcode of the last refused packet
+127:88          0
+128+32l+31:     lane ``l`` status: bits 7:0 deskew failures, 15:8 elastic-buffer
+128+32l         errors (over- or underflow), 23:16 alignment gains, 24 aligned,
+                25 reading, 26 precoding, 31:27 0
+1023:640        0
+==============  ==============================================================
+
+Counters are 8 bits wide (the protocol error count 16 bits) and saturate.
+CLEAR sets every counter to 0; a count in the same cycle as a clear is lost,
+so the counter reads 0.
+
+Outcomes where requests meet
+----------------------------
+
+==============================================  ===============================================
+case                                            outcome
+==============================================  ===============================================
+configuration beat while a width switch is      a switch has no drain time: the marker fills the
+draining                                        handshake's slot and data follow at the next
+                                                flit boundary, so a later configuration beat
+                                                meets the new width
+back-to-back configuration beats                each is taken at its own flit boundary, and each
+                                                slot becomes a SKP ordered set (or the marker),
+                                                in order
+status packet against a saturated receive       the status packet waits for a cycle without a
+stream                                          data beat (at x16 the next ordered set)
+SKP due at the same boundary as a width         revision A sends the marker first and the SKP at
+switch                                          the next boundary; revision B sends the SKP
+                                                first and the marker after it
+counter cleared in the cycle it counts          the clear wins; the counter reads 0
+two status events of one kind pending           one packet
+WIDTH before LANES_READY                        refused, no change
+==============================================  ===============================================
+
+Resets
+------
+
+============================  ================================================
+reset                         effect
+============================  ================================================
+``rst_core_n`` alone          transmit side, L0p state, registers and counters
+                              restart: ready low, width x16, all lanes on,
+                              EIEOS and SKP on every lane before data. Both
+                              sides of every elastic buffer restart, so the
+                              receive link drops until realigned.
+``rst_rx_n`` alone            block alignment and both sides of every elastic
+                              buffer restart; the receive link drops until the
+                              lanes realign on the next EIEOS and deskew.
+                              Transmit, widths, registers and counters stay.
+============================  ================================================
+
+Both resets are asserted asynchronously and released through synchronizers,
+so a reset takes effect within 3 cycles of the clock concerned and ends about 3
+cycles after its pin rises.
+
+Partition ports
+---------------
+
+``lane_pair`` serves lanes ``2k`` (local lane 0) and ``2k+1`` (local lane 1).
+Every output is driven from a register. Vectors hold local lane 0 in the low
+part.
+
+=========================  ======  =========  ==================================================
+port                       dir     clock      meaning
+=========================  ======  =========  ==================================================
+``clk_core``, ``clk_rx``   in                 clocks
+``rst_core_n``,            in      async      raw resets; each has a synchronizer inside
+``rst_rx_n``
+``pair_id[2:0]``           in      static     partition number ``k``, tied at the top
+``tx_type[5:0]``           in      clk_core   word class per lane (``lphy_pkg::word_t``)
+``tx_word[127:0]``         in      clk_core   DATA bytes, or the width code in bits 2:0 for WMARK
+``lane_on[1:0]``           in      clk_core   lane powered (P0)
+``precode_en[1:0]``        in      clk_core   precoding per lane
+``pipe_tx_data[127:0]``    out     clk_core   PIPE transmit words
+``pipe_tx_elecidle[1:0]``  out     clk_core
+``pipe_tx_powerdown[3:0]`` out     clk_core
+``pipe_rx_data[127:0]``    in      clk_rx     PIPE receive words
+``pipe_rx_valid[1:0]``     in      clk_rx
+``rx_type[5:0]``           out     clk_core   class of the word read in the previous cycle, or NONE
+``rx_word[127:0]``         out     clk_core   descrambled DATA, or the raw ordered-set word
+``rx_fill[5:0]``           out     clk_core   per lane, signed band report -3 to +3 (3 bits)
+``rx_reading[1:0]``        out     clk_core   read side started
+``rx_empty[1:0]``          out     clk_core   elastic buffer empty
+``deskew_mode``            in      clk_core   hold after the next SKP_END
+``deskew_release``         in      clk_core   one-cycle pulse: holding lanes resume
+``skp_adjust[2:0]``        in      clk_core   signed add (negative) or drop (positive) count
+``deskew_fail[1:0]``       in      clk_core   one-cycle pulse per lane: count a deskew failure
+``count_clear``            in      clk_core   clear the lane counters
+``lane_status[63:0]``      out     clk_core   32 bits per lane, as in the status packet
+``scan_en``, ``test_mode`` in
+``scan_in[2:0]``           in                 chains 0 and 1 on ``clk_core``, 2 on ``clk_rx``
+``scan_out[2:0]``          out
+=========================  ======  =========  ==================================================
