@@ -1,0 +1,131 @@
+Douala-LPHY design review
+=========================
+
+Each row is a fault found when the plan was reviewed, with the case that makes
+it fail, the fix now in Douala-LPHY plan and Douala-LPHY interface, and the
+bench run or check that covers it. Bench runs are named as in the Verification
+section of Douala-LPHY plan.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At x16 the port sequence A0 A1 C B0 B1 leaves the beat register empty
+       for the configuration beat C. The lanes send a word that belongs to no
+       flit, and each later flit is misframed until the next SKP. A drop of
+       ``tx_beat_valid`` at a flit boundary does the same. Holding a spare
+       beat to fill the hole breaks the 6-cycle latency bound.
+     - high
+     - Configuration beats are legal only at flit boundaries. A flit slot
+       without data becomes a SKP ordered set and restarts the SKP count. The
+       ready register takes valid and cfg from the port and reserves the
+       beat-register slot two cycles ahead, so a taken beat never waits and a
+       single skid register is enough.
+     - ``cfg_gaps`` (framing, latency of each beat at most 6), ``workload``
+       (``tx_latency_cycles``), model checking of the beat-accept pipeline
+   * - 2
+     - Widening from x8 to x16 puts data on lanes 8 to 15 about 10 ns after
+       the packet, while they are still powering up, unaligned and not
+       deskewed. They would be deskewed only at a SKP up to 516 cycles later.
+     - high
+     - Widening takes two packets. POWER_UP powers the lanes, and after
+       ``POWERUP_TIME`` an EIEOS and a SKP ordered set go out on them.
+       LANES_READY reports them aligned and deskewed, and only then is a WIDTH
+       packet for that width accepted. An early WIDTH is refused.
+     - ``width``, model checking of the L0p exchange
+   * - 3
+     - The receive side has no width of its own. In loopback, after a switch
+       from x16 to x8, about 40 beats still in the elastic buffers are
+       unfolded as x8, and lanes 8 to 15 are gated with about 32 unread words
+       each.
+     - high
+     - The receive width switches when the width marker is read. A lane is
+       powered down and gated only after both directions have left it and its
+       elastic buffer is empty.
+     - ``width``
+   * - 4
+     - Deskew waits without limit. One lane that misses its SKP_END through a
+       bit error holds the other 15, and their buffers overflow about 31
+       cycles later.
+     - high
+     - The hold ends ``MAX_SKEW`` (8) cycles after the first SKP_END. A lane
+       that has not arrived is counted as a deskew failure, and deskew mode
+       stays on for the next SKP ordered set.
+     - ``skp_corrupt``
+   * - 5
+     - A registered report and release stop every lane for 2 or more cycles
+       at each SKP. With 3 droppable words per SKP only 1 word per 516 cycles
+       (1,940 ppm) is left against up to 5,600 ppm, so the buffers overflow
+       within one spread-spectrum period. Add/drop decided per lane would
+       also shift the lanes against each other.
+     - high
+     - Once deskewed, the lanes read in lockstep with no hold. One add/drop
+       decision per SKP ordered set, taken from the lowest fill report, applies
+       to all active lanes. Up to 3 words per 516 cycles covers 5,814 ppm.
+     - ``ppm_plus``, ``ppm_minus``, ``workload``
+   * - 6
+     - A reset of one domain alone corrupts the elastic-buffer pointers. A Gray
+       pointer reset from 37 to 0 changes 5 bits at once, the other side
+       computes an arbitrary fill, and after release the two pointers
+       disagree.
+     - high
+     - Each side of the buffer resets on its own reset or on a synchronized
+       copy of the other. ``rx_beat_valid`` stays low until both domains are
+       out of reset and the lanes are aligned and deskewed. An EIEOS goes out
+       before every ``EIEOS_INTERVAL``-th SKP ordered set, so the lanes can
+       realign after a receive reset while the far transmitter runs on.
+     - ``reset_core``, ``reset_rx``
+   * - 7
+     - ``tx_beat_ready`` is still high at the first edge after ``rst_core_n``
+       falls, because the ready flop resets synchronously. A beat is then
+       taken while the logic behind the port is in reset.
+     - high
+     - Ready is gated by the reset synchronizer's asynchronously asserted
+       output. This takes about 135 ps of the 520 ps left inside the top by
+       the port budget.
+     - ``reset_core``, with the bench assertion that no transfer completes
+       during reset
+   * - 8
+     - A 48 x 120 um partition is above 52% utilization once taps, the clock
+       tree and repair are in. Growth of 8 to 24% on this kit gives 52.8 to
+       59.2%.
+     - medium
+     - Core = (1.15 x synthesized cell area + spares + taps + SRAMs) / 0.52.
+       First cut 48 x 130 um, die about 520 x 170 um.
+     - utilization check on the final partition layout
+   * - 9
+     - At about 1.5 W/mm², point feeds at 50 um bumps on ASAP7's thin M9 give
+       about 2.5 to 2.7% drop in the top against a 2% share, while a
+       partition reads about 0.2% against 1%.
+     - medium
+     - The budget is split 0.5% partition and 2.5% top. Bumps are modelled as
+       sources spread over their pads, and Douala-LPHY integration notes state
+       the assumed bump map.
+     - sign-off ``ir`` at both levels
+   * - 10
+     - A single 28 um spare grid cannot serve the top's channels on both
+       sides of the notch. A point halfway up an east channel is about 60 um
+       from the nearest group.
+     - medium
+     - Top groups are placed by region: a column down every channel and a row
+       along the south strip, at most 36 um apart, and a 24 um grid in the
+       north strip, above the notch and inside the partitions.
+     - spare-coverage check at both levels
+
+Model checking
+--------------
+
+Faults found by the models of Model checking of the L0p exchange and the
+beat-accept pipeline are added here in the same form, each with the bench run
+that repeats its counterexample.
+
+.. Rows from model checking are added below this comment.

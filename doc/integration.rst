@@ -1,0 +1,169 @@
+Douala-LPHY integration notes
+=============================
+
+Douala-LPHY is delivered as one hard block, ``lphy_top``, about 520 x 170 um
+(first cut) with a 65 x 68 um notch centred on its south edge for the PHY's
+common block (PLL, reference clock, bias). The flit layer connects along the
+north edge. Each of the 16 PHY lanes connects on the south edge directly under
+the half-partition that serves it. The ports are specified in Douala-LPHY
+interface, and the floorplan in Douala-LPHY plan. Positions below are first-cut
+figures, rounded to the placement grid in the layout.
+
+Lane positions
+--------------
+
+Lane ``l`` is served by ``u_pair<l div 2>``, in the west half of the partition
+for even ``l`` and the east half for odd ``l``. Its pins on both edges lie
+within its 24 um span.
+
+======  ==============  ==================
+lane    partition       x span (um)
+======  ==============  ==================
+0       ``u_pair0``     5.75 to 29.75
+1       ``u_pair0``     29.75 to 53.75
+2       ``u_pair1``     61.75 to 85.75
+3       ``u_pair1``     85.75 to 109.75
+4       ``u_pair2``     117.75 to 141.75
+5       ``u_pair2``     141.75 to 165.75
+6       ``u_pair3``     173.75 to 197.75
+7       ``u_pair3``     197.75 to 221.75
+8       ``u_pair4``     298.25 to 322.25
+9       ``u_pair4``     322.25 to 346.25
+10      ``u_pair5``     354.25 to 378.25
+11      ``u_pair5``     378.25 to 402.25
+12      ``u_pair6``     410.25 to 434.25
+13      ``u_pair6``     434.25 to 458.25
+14      ``u_pair7``     466.25 to 490.25
+15      ``u_pair7``     490.25 to 514.25
+======  ==============  ==================
+
+Flit interface, north edge
+--------------------------
+
+The beat data pins are ordered lane-major. At x16, lane ``l`` carries beat
+bytes ``b = l + 16j`` for ``j`` = 0 to 7, so its 64 data bits of each direction
+are
+
+  bit ``8l + 128j + i``, for ``j`` = 0 to 7 and ``i`` = 0 to 7
+
+which is the order of the lane's own 64-bit word. Within each lane span the
+pins are on M5, every 3rd track (0.144 um), centred in the span. From west to
+east they are
+
+#. ``tx_beat_data`` in the order above (``8l``, ``8l+1``, ... ``8l+7``,
+   ``8l+128``, ... ``8l+903``), 64 pins,
+#. ``rx_beat_data`` in the same order, 64 pins.
+
+The lane spans follow each other from lane 0 at the west edge to lane 7, then
+the centre group above the notch, then lanes 8 to 15. The centre group holds
+the control, clock and test pins on M5 at 0.96 um pitch, from west to east:
+
+#. ``tx_beat_valid``, ``tx_beat_cfg``, ``tx_beat_ready``
+#. ``rx_beat_valid``, ``rx_beat_status``
+#. ``scan_in[0]`` to ``scan_in[31]``
+#. ``clk_core``, ``rst_core_n``
+#. ``scan_en``, ``test_mode``
+#. ``scan_out[0]`` to ``scan_out[31]``
+
+The valid, cfg and ready pins sit next to the beat-accept control above the
+notch, because ``tx_beat_valid`` and ``tx_beat_cfg`` feed the ready register
+directly.
+
+PHY interface, south edge
+-------------------------
+
+Within each lane span the pins are on M5, every 3rd track (0.144 um), centred
+in the span. From west to east they are
+
+#. ``pipe_tx_data[64l]`` to ``pipe_tx_data[64l+63]``,
+#. ``pipe_tx_elecidle[l]``, ``pipe_tx_powerdown[2l]``,
+   ``pipe_tx_powerdown[2l+1]``,
+#. ``pipe_rx_valid[l]``,
+#. ``pipe_rx_data[64l]`` to ``pipe_rx_data[64l+63]``.
+
+The partitions use the same order on their south edges. Each PHY pin is
+buffered in the 6 um strip along the south edge before it enters its
+partition.
+
+Clocks and resets
+-----------------
+
+==============  ================================================  ==========================
+pin             where                                             notes
+==============  ================================================  ==========================
+``clk_core``    north edge, centre group                          1.0 GHz
+``rst_core_n``  north edge, centre group                          active low
+``clk_rx``      south edge, in the gap between ``u_pair3`` and    1.0 GHz nominal, from the
+                the notch                                         PHY
+``rst_rx_n``    south edge, beside ``clk_rx``                     active low
+==============  ================================================  ==========================
+
+- ``clk_rx`` is one clock from the PHY for all 16 lanes, asynchronous to
+  ``clk_core``. Its offset from ``clk_core`` may be up to 5,600 ppm either way,
+  and the lane-to-lane skew of the received data up to 8 words.
+- Both resets may be asserted and released at any time, because each is
+  synchronized inside. Hold a reset low for at least 3 cycles of both clocks,
+  with the clocks running, because all flops other than the synchronizers reset
+  synchronously and each side of the elastic buffers also takes the other
+  domain's reset.
+- The clock roots sit above the notch. ``clk_rx`` runs up beside the notch to
+  its root.
+
+Scan and test
+-------------
+
+In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to 0.
+In shift mode both are 1 and both clocks run at 100 MHz. ``test_mode`` opens
+the clock gates and takes the resets straight from the pins.
+
+============  ===============  ===============
+chains        owner            clock
+============  ===============  ===============
+3k, 3k+1      ``u_pair<k>``    ``clk_core``
+3k+2          ``u_pair<k>``    ``clk_rx``
+24 to 31      ``lphy_top``     ``clk_core``
+============  ===============  ===============
+
+Each chain holds at most 1,000 flops. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``.
+
+Power and bump map
+------------------
+
+``lphy_top`` uses every layer up to M9 over its area. Its power mesh is on M8
+and M9, and the chip feeds it only through bumps on M9. The IR-drop analysis
+assumes this bump map:
+
+- VDD and VSS bumps each on their own 50 um grid over the die, the two grids
+  interleaved, and no bump over the notch.
+- Each bump is a source spread over its pad, with at least 16 um of M9 strap
+  under it.
+
+A sparser map, or point feeds, gives more drop than the top's 2.5% share of
+the 3% limit, and must be analysed again. The analysis takes 2 mW per SRAM at
+the slow corner.
+
+What the integrator provides
+----------------------------
+
+The block is timed with the following at its ports. The chip must be no worse.
+
+======================================  ==========  ====================  ==========  ========
+ports                                   clock       external delay        driver      load
+======================================  ==========  ====================  ==========  ========
+``tx_beat_*`` (north)                   clk_core    450 ps in and out     BUFx2       5 fF
+``rx_beat_*`` (north)                   clk_core    450 ps out            BUFx2       5 fF
+``pipe_tx_*`` (south)                   clk_core    350 ps out            BUFx2       10 fF
+``pipe_rx_*`` (south)                   clk_rx      400 ps in             BUFx2       10 fF
+clocks, resets and test pins            none        none                  BUFx2       5 fF
+======================================  ==========  ====================  ==========  ========
+
+The driver is ``BUFx2_ASAP7_75t_R``. The delays are maximum figures at SS,
+0.63 V and 100 C, and the minimum delays are 0, which is what hold is checked
+against at FF. In shift mode every port is taken with the same driver and 5 fF.
+
+- The PHY's common block is placed in the notch. The notch holds no metal of
+  ``lphy_top`` on any layer.
+- The flit layer keeps ``tx_beat_valid`` high in L0 and sends configuration
+  beats only at flit boundaries. There is no receive ready, so the flit layer
+  must accept a beat in every cycle in which ``rx_beat_valid`` is high.

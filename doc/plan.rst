@@ -1,0 +1,605 @@
+Douala-LPHY plan
+================
+
+Douala-LPHY is the x16 flit-mode logical PHY of a PCIe 6 / CXL 3
+memory-expansion controller, built on ASAP7 for 1.0 GHz. The top,
+``lphy_top``, takes 1024-bit beats from the flit layer, stripes them byte by
+byte over 16 lanes of 64-bit PIPE words, and rebuilds received beats from the
+deskewed receive lanes. Eight copies of one hardened partition, ``lane_pair``,
+do the per-lane work for two lanes each. What is seen at the ports and
+registers is specified in Douala-LPHY interface. Where this plan and that note
+differ, the note holds.
+
+Sizes marked *first cut* are replaced by the figures of the first synthesis
+and fixed at RTL freeze.
+
+Levels and units
+----------------
+
+==========  =============  ==========================  ==========================================
+level       module         instances                   size (first cut)
+==========  =============  ==========================  ==========================================
+top         ``lphy_top``   1                           about 18,000 cells of its own
+partition   ``lane_pair``  ``u_pair0`` to ``u_pair7``  about 20,000 cells and two SRAMs each
+==========  =============  ==========================  ==========================================
+
+Partition ``u_pair<k>`` serves lanes ``2k`` (local lane 0) and ``2k+1`` (local
+lane 1). The top holds these units:
+
+- ``tx_gearbox`` holds the skid register, the beat register, the SKP schedule,
+  the beat-accept control and the stripe crossbar into the per-lane lane
+  registers.
+- ``rx_destripe`` unfolds deskewed lane words into the receive beat register
+  and merges status packets into free receive cycles.
+- ``deskew_ctrl`` aligns the lanes at SKP ordered sets and makes the add/drop
+  decision for all lanes.
+- ``l0p_ctrl`` decodes configuration packets, holds the transmit and receive
+  widths and the registers, drives the lane power states and raises status
+  events.
+
+The partition holds these units:
+
+- ``lane_tx`` per lane, on ``clk_core``: input register, scrambling,
+  ordered-set insertion, precoding and the PIPE output register.
+- ``lane_rx`` per lane, on ``clk_rx``: input register, block alignment, byte
+  realignment, word classification and the write side of the elastic buffer.
+- ``eb_ram`` per lane: the wrapper around ``fakeregfile_64x64``.
+- ``lane_rd`` per lane, on ``clk_core``: read control with add and drop, the
+  deskew hold, descrambling and the output register to the top.
+- ``lane_status``: the two lanes' counters and status bits.
+
+Clock gates, synchronizers and reset synchronizers sit behind the wrappers
+``clock_gate``, ``sync_bit`` and ``reset_sync`` at both levels. The narrowest
+L0p width is ``MIN_WIDTH`` in ``lphy_pkg`` (x1 is planned, x4 to x1 are
+accepted). It is set once after the first synthesis to bring the top nearest
+its size estimate.
+
+Clocks and modes
+----------------
+
+==============  ================  =====================================================
+clock           frequency         source
+==============  ================  =====================================================
+``clk_core``    1.0 GHz           controller, enters the north edge at the centre
+``clk_rx``      1.0 GHz nominal   PHY, enters the south edge beside the notch,
+                                  asynchronous to ``clk_core``
+==============  ================  =====================================================
+
+One ``clk_rx`` serves all 16 lanes. Each lane still has its own elastic buffer,
+because the far transmitter runs from a separate reference clock and the
+lane-to-lane skew must be absorbed per lane.
+
+========  =============  ==============  ==============================
+mode      ``scan_en``    ``test_mode``   clocks
+========  =============  ==============  ==============================
+func      0              0               1.0 GHz
+shift     1              1               both at 100 MHz
+========  =============  ==============  ==============================
+
+In test mode the clock gates are open and the resets come straight from the
+pins. The only crossings between the two clocks are the Gray-coded elastic
+buffer pointers and the resets, both through two-flop synchronizers. The word
+tags of the elastic buffer are written on ``clk_rx`` and read on ``clk_core``,
+but only at addresses that the synchronized write pointer has already passed.
+
+Transmit pipeline
+-----------------
+
+The flit layer keeps ``tx_beat_valid`` high in L0 and sends NOP flits when it
+has nothing else. A taken data beat goes through the skid register into the
+beat register and the stripe crossbar. At x16 the crossbar is plain wiring in
+lane-major order, so byte ``b`` goes to lane ``b mod 16``, slot ``b div 16``.
+Narrower widths are a recursive fold. From xN to xN/2, lane ``l`` takes four
+bytes from itself and four from lane ``l + N/2``, byte-interleaved, and one
+phase bit chooses the half. Lane 0 at x1 therefore sees four 2:1 fold levels,
+and no vertical cut through the fold carries more than 256 bits. Only x16 has a
+latency bound, so the fold paths may take extra pipeline stages where placed
+timing asks for them.
+
+=================================  =====  ====================================
+transmit stage at x16              edge   placed in
+=================================  =====  ====================================
+port input register (beat taken)   0      north strip, above the lane group
+skid register                      1      north strip, above the lane group
+beat register                      2      north strip, above the lane group
+lane register                      3      north strip, above the partition
+partition input register           4      partition, north side
+PIPE output register               5      partition, south side
+=================================  =====  ====================================
+
+The bound is 6 cycles for each beat at x16, including beats next to a SKP, a
+configuration beat or a width switch. We use 5, and the spare cycle is kept
+for placed timing.
+
+The beat-accept control combines the skid state, gearbox phase, width, pending
+switch and SKP schedule. In one cycle it produces the load enable of the beat
+register and the next ``tx_beat_ready``. It sits above the notch, halfway
+between lane 0 and lane 15. The phase and width selects are registered one-hot
+and copied per lane group, so that no copy drives more than a few hundred mux
+legs.
+
+Slot reservation
+~~~~~~~~~~~~~~~~
+
+``tx_beat_ready`` comes from a register whose input sees ``tx_beat_valid`` and
+``tx_beat_cfg`` straight from the port. Ready is raised for edge ``t`` only
+when the beat register is known to be free at edge ``t + 2``, where a beat
+taken at ``t`` arrives. Everything that can take that slot is known in time:
+
+- SKPs, EIEOS and width markers follow from the SKP counter and the L0p state.
+- A configuration beat, or a slot with ``tx_beat_valid`` low, is seen by the
+  ready register's input at the edge where it happens, so ready is low at the
+  next edge. Its flit slot becomes a SKP ordered set.
+
+A taken beat therefore never waits, and a single skid register is enough. It
+holds each beat for one cycle, like any other pipeline stage. A second skid
+entry is needed only when ready reacts to a stall after the fact. It would also
+add a 2:1 mux on 1,024 bits in front of the beat register, on the most crowded
+path of the design.
+
+At narrower widths a beat takes ``16 / width`` cycles on the lanes, and ready
+is high at most once in that many cycles.
+
+Receive pipeline
+----------------
+
+Out of deskew mode the lanes are read in lockstep, one word per lane per cycle.
+The partition descrambles the word and registers it, the top registers it again
+in the north strip, and ``rx_destripe`` builds the beat in the receive beat
+register, which drives the port. There is no receive ready. A status packet is
+sent in a cycle without a data beat, which against a saturated x16 stream is
+the next ordered set.
+
+===================================  =====
+receive stage at x16                 edge
+===================================  =====
+elastic-buffer read                  0
+partition output register            1
+top receive lane register            2
+receive beat register (port)         3
+===================================  =====
+
+The bound is 6 cycles and we use 3. The receive latency cannot be seen
+at the ports, so it is measured by the project's own check.
+
+SKP schedule and throughput
+---------------------------
+
+A SKP ordered set is four words on every active lane (three SKP words and a
+SKP_END that carries the scrambler state). It is due once ``SKP_INTERVAL``
+(512) cycles have passed since the end of the previous one and starts at the
+next flit boundary. Every ``EIEOS_INTERVAL``-th scheduled SKP ordered set
+(32 after reset) is preceded by a four-word EIEOS.
+
+A flit slot without data (a configuration beat, ``tx_beat_valid`` low, or a
+missing second half) is filled by a SKP ordered set on the lanes, and the SKP
+count restarts there. Such a slot therefore costs 4 lane cycles once, and does
+not add to the scheduled SKP load.
+
+At x16, 512 beats take 516 cycles, which is 992.2 beats per 1000 cycles. The
+EIEOS adds 4 cycles to every 32nd interval, so 16,384 beats take 16,516
+cycles, or 992.0 per 1000 cycles. The EIEOS costs about 0.24 beats per 1000
+cycles. A flit divides 512 cycles at each width, so the interval is 516 cycles
+at all widths and the rate halves with each width step.
+
+=======  ===========================
+width    beats per 1000 cycles
+=======  ===========================
+x16      992
+x8       496
+x4       248
+x2       124
+x1       62
+=======  ===========================
+
+The sustained workload of the testbench prints these figures, held by the
+limits to at least 990, at least 990 and at most 6:
+
+- ``FIGURE tx_beats_per_kcycle N``
+- ``FIGURE rx_beats_per_kcycle N``
+- ``FIGURE tx_latency_cycles N`` (the largest, beat sampled to first PIPE
+  word)
+
+Elastic buffer and deskew
+-------------------------
+
+Each lane writes block-aligned words with ``pipe_rx_valid`` high into its 64
+word buffer on ``clk_rx``, each with a word tag in a flop array. The read side
+starts once the fill reaches 32 (``EB_MID``) and then reads one word per cycle,
+except for deskew holds and SKP additions.
+
+Deskew
+~~~~~~
+
+- Deskew mode is on after reset, whenever a lane starts reading, and after a
+  lockstep mismatch.
+- In deskew mode each reading lane stops after its SKP_END. When all reading
+  lanes have stopped, they resume in the same cycle and deskew mode ends.
+- A lane that reads its SKP_END up to ``MAX_SKEW`` (8) cycles after the first
+  one is in time. If some lane has not stopped by then, it is counted as a
+  deskew failure, all lanes resume, and deskew mode stays on for the next SKP
+  ordered set. Without this timeout one lane with a corrupted SKP_END would
+  hold the other 15 until their buffers overflow, about 31 cycles later.
+- Out of deskew mode every reading lane must read its SKP_END in the same
+  cycle. A lane that does not, while another does, is counted as a deskew
+  failure, the link goes down and deskew mode is set.
+
+Add and drop
+~~~~~~~~~~~~
+
+Each reading lane reports its fill to ``deskew_ctrl`` as 0 inside the band
+``EB_MID +/- EB_BAND`` (1 word, revision B 2 words), or else as its distance
+from ``EB_MID`` clipped to -3 and +3. At the start of each SKP ordered set the
+lowest report of the reading lanes decides for all of them. A negative report
+adds that many SKP words, a positive one drops that many, as long as SKP words
+are left ahead of the SKP_END. All lanes add or drop the same count, which
+keeps them in lockstep. Per-lane decisions would break the deskew at each SKP.
+
+Three words per 516 cycles is 5,814 ppm, which covers the 5,600 ppm between
+``clk_rx`` and ``clk_core`` with SRIS and spread spectrum. A retimer in the link
+compensates its own offset by adding or dropping SKP words, so the received
+ordered sets can be longer or shorter than four words. The read side counts the
+SKP words as they come, and the band absorbs a short set until the next one.
+
+The fill stays inside the buffer at the worst offset. Between two decisions the
+fill drifts by at most 516 x 5,600 ppm = 2.9 words. The sum below assumes that a
+timed-out deskew hold lands on lanes that are already at the full skew.
+
+==========================================  ===========  ===========
+highest fill, in words                      revision A   revision B
+==========================================  ===========  ===========
+``EB_MID``                                  32           32
+band                                        1            2
+drift between two SKP ordered sets          3            3
+other lanes ahead by the skew               8            8
+deskew hold                                 8            8
+write pointer seen late by the read side    3            3
+total, of 64                                55           56
+==========================================  ===========  ===========
+
+On the low side the lowest lane stays at or above ``EB_MID - EB_BAND - 3``
+(28 words in revision A, 27 in revision B), far from empty.
+
+Width changes (L0p)
+-------------------
+
+Widths are coded as in Douala-LPHY interface (0 is x16, 4 is x1). The
+transmit and receive widths are held separately. Narrowing takes one
+configuration packet:
+
+#. A WIDTH packet naming a narrower width arrives at a flit boundary. It is the
+   handshake.
+#. Its flit slot carries a width marker (four WMARK words) on every powered
+   lane in place of a SKP ordered set, and a SWITCHED event is raised.
+#. Data continue at the new width from the next flit boundary. The lanes above
+   the new width go to electrical idle.
+#. The receive side switches its width when it reads the marker.
+#. A lane is put into P1 and its clocks are gated once both directions have
+   left it and its elastic buffer is empty.
+
+Widening takes two packets:
+
+#. A POWER_UP packet names the target width. The returning lanes go to P0 and
+   send FILLER beside the active lanes.
+#. After ``POWERUP_TIME`` cycles (256 after reset), the next scheduled SKP
+   ordered set is preceded by an EIEOS on every powered lane.
+#. The returning receive lanes align on the EIEOS, start reading and are
+   deskewed at the SKP. A LANES_READY status packet is then sent.
+#. A WIDTH packet naming the target width switches as for narrowing. A WIDTH
+   packet that arrives before the lanes are ready is refused and changes
+   nothing.
+
+Revision A switches at the handshake's own slot, so when a SKP is due at the
+same boundary the marker goes first and the SKP follows at the next boundary.
+Revision B checks whether a scheduled SKP ordered set is due within the next
+flit. If it is, the handshake's slot carries the SKP ordered set and the
+marker follows at the next flit boundary, so that no SKP spans a width change.
+This term is in the single-cycle beat-accept loop.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_rx_n`` are active low, asserted asynchronously and
+released through a ``reset_sync`` per domain in the top and in each partition.
+A reset takes effect within 3 cycles of its clock and ends about 3 cycles after
+its pin rises. Every other flop has a synchronous reset or none, because
+ASAP7's scan flops have no asynchronous reset.
+
+==================  ==============================================================
+reset alone         effect
+==================  ==============================================================
+``rst_core_n``      Transmit, L0p state, registers and counters restart. Ready
+                    is low, the width is x16 and all lanes are on. Each lane
+                    sends an EIEOS and a SKP ordered set before data. Both sides
+                    of every elastic buffer restart, so the receive link drops
+                    until the lanes realign.
+``rst_rx_n``        Block alignment and both sides of every elastic buffer
+                    restart. The receive link drops until the lanes realign at
+                    the next EIEOS and are deskewed. Transmit, widths, registers
+                    and counters are kept.
+==================  ==============================================================
+
+- ``tx_beat_ready`` is forced low through the synchronizer's asynchronously
+  asserted output, so no beat is taken at the first edge after
+  ``rst_core_n`` falls. The AND gate costs about 135 ps of the 520 ps that the
+  port budget leaves inside the top.
+- The read side of each elastic buffer, its tags and the read control are reset
+  by ``rst_core_n`` or by a synchronized copy of ``rst_rx_n``. The write side is
+  reset by ``rst_rx_n`` or by a synchronized copy of ``rst_core_n``. Both
+  pointers restart together, because a Gray pointer that is reset on one side
+  alone changes several bits at once and the other side would see any fill.
+- ``rx_beat_valid`` stays low until both domains are out of reset and the lanes
+  are aligned and deskewed again. Beats sent while the link is down are lost,
+  not corrupted. The flit layer replays them.
+- After a receive reset the far transmitter does not restart, so the lanes
+  realign only at its next EIEOS. The periodic EIEOS bounds that wait to
+  ``EIEOS_INTERVAL`` SKP intervals (16,516 cycles after reset).
+
+Floorplan, first cut
+--------------------
+
+The partition's core is sized for 52% utilization in the final layout. On this
+kit the clock tree, repair and legalization add 8 to 24% to the synthesized
+cell area, so we size the core as
+
+  core = (1.15 x synthesized cell area + spares + taps + SRAMs) / 0.52
+
+With about 2,300 um² of cells, 46 um² of spares, 46 um² of taps and 468 um² of
+SRAM this gives 6,164 um², and we take 48 x 130 um (6,240 um²) as the first
+cut. The partitions stand in one row on the south edge, in lane order from west
+to east, all in R0. ``u_pair0`` to ``u_pair3`` lie west of the notch and
+``u_pair4`` to ``u_pair7`` east of it.
+
+======================  ============  ===============================================
+item                    first cut     derivation
+======================  ============  ===============================================
+partition               48 x 130 um   sizing rule above
+channel                 8 um          limit 12 um
+south strip             6 um          one row group of PHY port buffers
+north strip             30 um         skid, beat and lane registers, receive beat register
+die width               520 um        8 x 48 + 6 x 8 (channels) + 65 (notch) + 4 x 5.75
+                                      (gaps at the die edges and beside the notch)
+die height              170 um        6 + 130 + 30 + 4 (north margin)
+notch                   65 x 68 um    520 / 8 = 65, 0.4 x 170 = 68
+======================  ============  ===============================================
+
+================  ==========================
+partition         lower-left corner (um)
+================  ==========================
+``u_pair0``       (5.75, 6)
+``u_pair1``       (61.75, 6)
+``u_pair2``       (117.75, 6)
+``u_pair3``       (173.75, 6)
+``u_pair4``       (298.25, 6)
+``u_pair5``       (354.25, 6)
+``u_pair6``       (410.25, 6)
+``u_pair7``       (466.25, 6)
+================  ==========================
+
+The floorplan snaps these positions to the placement grid.
+
+- The notch spans x 227.5 to 292.5 um and holds nothing on any layer. If the
+  layout flow takes a rectilinear die we use one, otherwise it is a blockage on
+  all layers in a rectangular die.
+- The area above the notch (65 x 102 um) holds the beat-accept control,
+  ``deskew_ctrl``, ``l0p_ctrl`` and the clock roots.
+- Each lane group's skid, beat and lane registers sit in the north strip
+  directly above its partition, with the receive lane and beat registers beside
+  them.
+
+Pins
+~~~~
+
+The flit interface is ordered lane-major along the north edge, so that each
+lane's 64 transmit and 64 receive data pins sit above its own half of its
+partition. The order is given in Douala-LPHY integration notes. The north edge
+carries 2,053 flit pins and 68 clock, reset and scan pins, 0.25 um per pin on
+average over 520 um. The binding density is local, so the pitches below are
+derived per lane half (24 um) and per partition edge (48 um) against the
+vertical track pitches of the technology LEF (M3 0.036 um, M5 0.048 um).
+
+=========================  ====================  ==========================  ==========================
+edge                       pins                  on M3                       on M5
+=========================  ====================  ==========================  ==========================
+partition south            264 on 48 um          every 5th track, 0.18 um,   every 3rd track, 0.144 um,
+                                                 266 slots                   333 slots
+partition north            369 on 48 um          every 3rd track, 0.108 um,  every 2nd track, 0.096 um,
+                                                 444 slots                   500 slots
+top north, per lane        128 on 24 um          every 5th track, 0.18 um,   every 3rd track, 0.144 um,
+                                                 133 slots                   166 slots
+top south, per lane        132 on 24 um          every 5th track, 0.18 um,   every 3rd track, 0.144 um,
+                                                 133 slots                   166 slots
+=========================  ====================  ==========================  ==========================
+
+We put all pins on M5. M3 would be 99% full on the PHY edges, and one layer
+keeps the order the same at both levels. The partition's 369 north pins are
+354 signals and 15 clock, reset, ``pair_id`` and scan pins. The lane signals
+of local lane 0 take the west part of the edge and those of local lane 1 the
+east part, with the shared pins between them. The top's south edge repeats the
+partition's south pin order under each lane, through the buffers of the south
+strip.
+
+SRAMs
+~~~~~
+
+``fakeregfile_64x64`` is 8.36 x 28 um with every signal pin on its west edge in
+M4. The two SRAMs of a partition stand back to back at its centre column, lane
+``2k``'s in R0 with its pins facing west and lane ``2k+1``'s in MY with its pins
+facing east. Each sits between its lane's ``clk_rx`` logic to the south and its
+read logic to the north, so the write path comes up from the PIPE pins and the
+read path continues to the north edge.
+
+Layers
+~~~~~~
+
+==========  ==================  ==========================================
+level       signal routing      supply
+==========  ==================  ==========================================
+partition   M1 to M5            M1 rails, M5 straps, power pins on M5
+top         M1 to M7            M6 and M7 over the partitions belong to
+                                the top, M8 and M9 carry the power mesh
+==========  ==================  ==========================================
+
+Power and IR drop
+-----------------
+
+The partition grid is M1 rails with M5 straps that cross the SRAMs' M4 supply
+stripes. The top drops from its M8/M9 mesh through M7 and M6 onto the
+M5 pins of the partitions. The static drop is divided between the levels because
+their drops add.
+
+==========  =======  ===================
+level       share    at 0.63 V (SS)
+==========  =======  ===================
+partition   0.5%     3.2 mV
+top         2.5%     15.8 mV
+total       3%       18.9 mV
+==========  =======  ===================
+
+The analysis runs at the slow corner with 2 mW per SRAM (32 mW for the 16).
+We estimate that a partition fed over its M5 pins reads about 0.2%, and that
+the top, at about 1.5 W/mm², carries most of the drop. The top is fed from bump
+sites on M9, which we assume at a 50 um pitch per rail, each bump a source
+spread over its pad (at least 16 um of M9 strap). Point sources at that pitch
+on ASAP7's thin M9 read about 2.5 to 2.7%, so the spread sources are needed to
+stay inside the top's 2.5%. These figures are estimates until sign-off ``ir``
+runs on the routed design.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered on both sides, so each side of a boundary
+path holds a flop, a wire and a few buffers. We give the partition 40% of the
+period on its top-facing inputs and 50% on its top-facing outputs. The top gets
+the larger input share because its path starts at a lane register in the north
+strip and includes the skew between the two clock trees. The PIPE budgets add
+about 50 ps for the buffer in the south strip to the top's own port budgets.
+
+================================  ==========  ==============  ==============================================
+partition ports                   clock       delay (of       the top's side
+                                              1,000 ps)
+================================  ==========  ==============  ==============================================
+top-facing inputs                 clk_core    input 600 ps    top register clock-to-output and the wire from
+                                                              the north strip
+top-facing outputs                clk_core    output 500 ps   the wire up to the north strip and the top
+                                                              register's setup
+``pipe_tx_*``                     clk_core    output 400 ps   the top's 350 ps and about 50 ps through the
+                                                              south-strip buffer
+``pipe_rx_*``                     clk_rx      input 450 ps    the top's 400 ps and about 50 ps through the
+                                                              south-strip buffer
+================================  ==========  ==============  ==============================================
+
+The constraints of the top use the same numbers for the other side of each path.
+The minimum port delays are 0, so the insertion delay of ``clk_rx`` at the
+PIPE receive registers must be matched by hold delay on those inputs. We
+therefore keep the ``clk_rx`` tree short at the south side of each partition.
+
+Scan, clock gating and spares
+-----------------------------
+
+The design has full scan with SDFH flops. Every chain holds one clock domain
+and one level and at most 1,000 flops. The chains of each partition go
+straight to top scan ports.
+
+============  ===============  ===============
+chains        owner            clock
+============  ===============  ===============
+3k, 3k+1      ``u_pair<k>``    ``clk_core``
+3k+2          ``u_pair<k>``    ``clk_rx``
+24 to 31      ``lphy_top``     ``clk_core``
+============  ===============  ===============
+
+The first synthesis must confirm that the ``clk_rx`` flops of a partition (the
+input registers, alignment, tags and write pointers of both lanes) fit in one
+chain of 1,000.
+
+Clock gates are ICGs behind ``clock_gate``. They gate the beat-register groups,
+the lane registers and the lanes that L0p turns off.
+
+Spare cells are at least 2% of each level's cell area (about 46 um² per
+partition, first cut). They are gates, tie cells and scan flops on
+``clk_core``, and in the partitions on ``clk_rx`` too. Every point of each
+level must be within 20 um of a group.
+
+=========================================  ======================================  ===============
+region                                     arrangement                             farthest point
+=========================================  ======================================  ===============
+partition, north strip, above the notch    grid of at most 24 um, outer groups     17.0 um
+                                           at most 12 um from the edges
+channels, gaps beside the notch and at     one column down the middle, groups at   18.4 um
+the die edges (8 um or less)               most 36 um apart
+south strip (6 um)                         one row, groups at most 36 um apart     18.2 um
+=========================================  ======================================  ===============
+
+The groups are denser around the beat-accept control and the elastic-buffer
+read control, where revision B lands. Spares are inserted after global
+placement with their inputs tied, and the gates get ``dont_touch``. The spare
+flops stay free, so they join the clock tree and the chains like other flops.
+
+Verification
+------------
+
+The self-checking testbench of ``lphy_top`` is the only bench. It loops the
+PIPE transmit lanes back to the receive lanes through a link model that adds
+lane-to-lane skew of up to 8 words and a ``clk_rx`` offset in ppm. Its
+scoreboard is the reference model.
+
+``lane_pair`` has no bench of its own. Its behaviour (lockstep deskew,
+add/drop, receive width) only makes sense with the top's ``deskew_ctrl`` and
+the loopback, and a partition bench would need a second model of the top. It
+is tested in place, in all eight copies.
+
+==================  =============================================================
+run                 what it drives and checks
+==================  =============================================================
+workload            sustained x16 traffic at 0 ppm. Prints the three figures,
+                    measured over whole SKP intervals after the link is up, and
+                    gives the activity for power.
+cfg_gaps            configuration beats, back-to-back ones, ``tx_beat_valid`` gaps
+                    and a missing second half. Checks framing, SKP filling, the
+                    error count and that each beat's latency is at most 6.
+width               narrowing from x16 to x1 and widening back in steps under
+                    traffic, a WIDTH before LANES_READY, and a SKP due at the
+                    switch. Checks each received beat and the status packets.
+skp_corrupt         one lane's SKP_END corrupted. Checks the deskew timeout, the
+                    failure count and that the link comes back.
+ppm_plus            ``clk_rx`` at +5,600 ppm. Checks the fill and each beat.
+ppm_minus           ``clk_rx`` at -5,600 ppm. Checks the fill and each beat.
+reset_core          ``rst_core_n`` alone in mid-traffic, with a beat offered in
+                    the first cycle after it ends. Asserts that no transfer
+                    completes during reset.
+reset_rx            ``rst_rx_n`` alone in mid-traffic, with a PIPE word in the
+                    first cycle after it ends. Checks that transmit goes on and
+                    that the link returns at the next EIEOS. A small
+                    ``EIEOS_INTERVAL`` is written first to keep the run short.
+status_saturated    status requests against a saturated x16 stream, two events
+                    of one kind, and a clear in the cycle a counter counts.
+precode             precoding on some lanes, undone in the link model.
+==================  =============================================================
+
+The project's own scripts add a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, the
+receive latency check, flat timing across the hierarchy, the utilization check
+and the spare-coverage check.
+
+The L0p exchange and the beat-accept pipeline are model-checked, as described
+in Model checking of the L0p exchange and the beat-accept pipeline. Each
+counterexample found there becomes a bench case.
+
+Revision B (metal-only)
+-----------------------
+
+Revision B is made by a metal-only ECO on revision A's routed databases, and
+both revisions are delivered.
+
+- Top: a width switch also waits one flit boundary when a scheduled SKP
+  ordered set is due within the next flit (see Width changes).
+- Partition: the add/drop band widens from ``EB_MID +/- 1`` to
+  ``EB_MID +/- 2``.
+
+Each change is at most 30 gates, taken from the spares only. No instance is
+added, moved, resized or removed, nothing below M1 changes and the clock tree
+stays as it is. A new flop must be a spare that already sits on a clock leaf
+and a scan chain. Each change is an RTL patch in ``eco/`` and an ECO script on
+the routed database, with its own sign-off configuration and a ``[frozen]``
+table.
