@@ -1,0 +1,91 @@
+{
+  "top": "lane_pair",
+  "files": [
+    "rtl/lphy_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/scramble_map.sv",
+    "rtl/eb_ram.sv",
+    "rtl/lane_tx.sv",
+    "rtl/lane_rx.sv",
+    "rtl/lane_rd.sv",
+    "rtl/lane_status.sv",
+    "rtl/lane_pair.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lphy_tb",
+    "files": [
+      "rtl/tx_gearbox.sv",
+      "rtl/rx_destripe.sv",
+      "rtl/deskew_ctrl.sv",
+      "rtl/l0p_ctrl.sv",
+      "rtl/lphy_top.sv",
+      "model/lphy_ref.sv",
+      "tb/link_model.sv",
+      "tb/lphy_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=cfg_gaps",
+      "+test=width",
+      "+test=skp_corrupt",
+      "+test=ppm_plus",
+      "+test=ppm_minus",
+      "+test=reset_core",
+      "+test=reset_rx",
+      "+test=status_saturated",
+      "+test=precode"
+    ],
+    "instance": "dut.u_pair0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lphy_ref.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/lane_pair.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
