@@ -1,0 +1,32 @@
+# THREADS
+FLOW_THREADS ?= 4
+
+# SYNTHESIS
+SYNTH        ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,BLACK_BOXES,LOG)
+synthesize = FLOW_THREADS=$(FLOW_THREADS) $(SYNTH) --run-record $(4)/$(1).run.json \
+	$(SYNTH_SCRIPT) -top $(1) -files $(2) -sdc $(3) -out $(4) -sdc_dir $(SDC_HELPER_DIR) \
+	$(foreach box,$(5),-blackbox $(box)) >$(6) 2>&1
+
+# PLACE AND ROUTE
+PNR       ?= laypnr
+PNR_FLAGS ?= -exit -no_splash -threads $(FLOW_THREADS)
+
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = $(PNR) $(PNR_FLAGS) $(1) >$(2) 2>&1
+
+# SIMULATION
+SIM       ?= poppy
+SIM_FLAGS ?=
+
+# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+simulate = $(SIM) sim $(SIM_FLAGS) -f $(1) --top $(2) --seed $(3) >$(4) 2>&1
+
+# EQUIVALENCE
+EQUIV       ?= eqcheck
+EQUIV_FLAGS ?= --threads $(FLOW_THREADS)
+
+# $(call prove,JOB,LOG)
+prove = $(EQUIV) --config $(1) $(EQUIV_FLAGS) >$(2) 2>&1
