@@ -71,6 +71,20 @@ module lane_pair
     .rst_sync_n (write_rst_n)
   );
 
+  // ADD/DROP DECISION
+  // The decision arrives from the middle of the top and used to reach the read
+  // address in the same cycle, so it is registered on entry. Every partition
+  // delays it alike, so the lanes stay in lockstep.
+  logic [2:0] skp_adjust_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!read_rst_n) begin
+      skp_adjust_q <= '0;
+    end else begin
+      skp_adjust_q <= skp_adjust;
+    end
+  end
+
   // Gate enables see the resets through a register, so the asynchronous
   // assertion never reaches a gate latch directly.
   logic core_in_reset;
@@ -185,7 +199,7 @@ module lane_pair
       .ram_rdata      (ram_rdata),
       .deskew_mode    (deskew_mode),
       .deskew_release (deskew_release),
-      .skp_adjust     (skp_adjust),
+      .skp_adjust     (skp_adjust_q),
       .rx_type        (rx_type[3*l +: 3]),
       .rx_word        (rx_word[64*l +: 64]),
       .rx_fill        (rx_fill[3*l +: 3]),

@@ -6,6 +6,64 @@ synth = "build/lane_pair/synth.v"
 def = "build/lane_pair/final.def"
 gds = "build/lane_pair/final.gds"
 
+# PORT BUDGETS
+# Shares of the top's budgets and of the wire between the partition and the
+# top's registers, as derived in the plan.
+[[timing.port]]
+name = "pipe_tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "pipe_rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "lane_on*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "precode_en*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "deskew_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "skp_adjust*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "count_clear"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "lane_status*"
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,80 @@
+# DESIGN
+set design lane_pair
+set run_dir $::env(RUN_DIR)
+set report_dir $run_dir/reports
+
+# LIBRARIES
+set site asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
+
+# FLOORPLAN
+# The core is sized for 52% at the final layout, with 15% of growth from the
+# tree, repair and legalization on top of the scan netlist.
+set target_utilization 0.52
+set growth_factor 1.15
+set spare_share 0.02
+set die_width_first 48.0
+set core_margin 1.08                     ;# 4 rows, 20 sites
+set die_step_x 0.432                     ;# sites and M5 tracks
+set die_step_y 2.16                      ;# rows and M4 tracks
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# MACROS
+set sram_master fakeregfile_64x64
+set sram_halo_x 1.08
+set sram_halo_y 1.08
+set sram_y_share 0.5                     ;# height of the SRAM centre in the core
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pin_layer M5
+set pin_track 0.048
+set pin_width 0.024
+set pin_depth 0.24
+set lane_buses_north {tx_type tx_word lane_on precode_en rx_type rx_word rx_fill rx_reading rx_empty deskew_fail lane_status}
+set lane_buses_south {pipe_tx_data pipe_tx_elecidle pipe_tx_powerdown pipe_rx_valid pipe_rx_data}
+set centre_ports {clk_core rst_core_n clk_rx rst_rx_n}
+set scan_ports {scan_en test_mode scan_in scan_out}
+
+# POWER
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+
+# SCAN
+set scan_swaps {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_enable scan_en
+set scan_chains {
+    0 clk_core
+    1 clk_core
+    2 clk_rx
+}
+set max_chain_length 1000
+set scan_band 2.16                       ;# height of one serpentine pass
+
+# GLOBAL PLACEMENT
+set place_density 0.60
+
+# SPARES
+set spare_grid 24.0
+set spare_gates {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO21x1 OA21x2}
+set spare_vt L
+set spare_dense_margin 6.0               ;# extra groups this far north of each SRAM
+
+# REPAIR
+set max_fanout 32
+
+# TIMING
+set path_count 20
+set setup_goal -50                       ;# ps, 5% of the period
