@@ -30,3 +30,7 @@ EQUIV_FLAGS ?= --threads $(FLOW_THREADS)
 
 # $(call prove,JOB,LOG)
 prove = $(EQUIV) --config $(1) $(EQUIV_FLAGS) >$(2) 2>&1
+
+# $(call prove_netlist,TOP,FILE_LIST,NETLIST,HINTS,OUT,LIBERTY)
+prove_netlist = FLOW_THREADS=$(FLOW_THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) >$(5).log 2>&1 || \
+	{ tail -30 $(5).log; exit 1; }
