@@ -166,3 +166,11 @@ views-lane_pair: $(LANE_PAIR_VIEWS)/.stamp
 floorplan-lphy_top: $(LPHY_TOP_DIR)/.5_scan_swap
 place-lphy_top: $(LPHY_TOP_DIR)/.6_global_place
 dplace-lphy_top: $(LPHY_TOP_DIR)/.10_detail_place
+
+# The netlist after global placement and scan stitching, proved equal to the RTL
+# in functional mode.
+.PHONY: equiv-lane_pair stitch-lane_pair
+stitch-lane_pair: $(LANE_PAIR_DIR)/.8_scan_stitch
+equiv-lane_pair: $(LANE_PAIR_DIR)/.8_scan_stitch
+	$(call prove_netlist,lane_pair,$(LANE_PAIR_FILES),$(LANE_PAIR_DIR)/8_scan_stitch.v,\
+		$(LANE_PAIR_DIR)/synth/stages,$(LANE_PAIR_DIR)/equiv,$(SLOW_LIBS) $(MACRO_LIBS))

@@ -37,6 +37,7 @@ proc load_stage {previous} {
 proc save_stage {name} {
     write_db $::run_dir/$name.odb
     write_def $::run_dir/$name.def
+    write_verilog $::run_dir/$name.v
 }
 
 proc report_stage {name} {
