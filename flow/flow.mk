@@ -155,9 +155,10 @@ LPHY_TOP_IMAGE ?= doc/img/lphy_top_placed.png
 
 image-lphy_top: $(LPHY_TOP_DIR)/.10_detail_place
 	@mkdir -p $(dir $(LPHY_TOP_IMAGE))
-	$(KIT_ENV) PARTITION_LEFS='$(LANE_PAIR_LEF)' IMAGE_DEF=$(LPHY_TOP_DIR)/10_detail_place.def IMAGE_FILE=$(LPHY_TOP_IMAGE) \
+	$(KIT_ENV) PARTITION_LEFS='$(LANE_PAIR_LEF)' IMAGE_DEF=$(LPHY_TOP_DIR)/10_detail_place.def IMAGE_FILE=$(LPHY_TOP_DIR)/placed_full.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS) $(LPHY_TOP_FLOW)/image.tcl \
 		>$(LPHY_TOP_DIR)/image.log 2>&1
+	magick $(LPHY_TOP_DIR)/placed_full.png -resize 1400x -colors 64 $(LPHY_TOP_IMAGE)
 	@test $$(stat -c %s $(LPHY_TOP_IMAGE)) -lt 204800 || { echo "$(LPHY_TOP_IMAGE) is over 200 kB"; exit 1; }
 
 .PHONY: synth-lphy_top views-lane_pair floorplan-lphy_top place-lphy_top dplace-lphy_top image-lphy_top

@@ -3,3 +3,8 @@ lane_pair_place_01,2026-12-19,lane_pair,global_place,-0.0265,-0.0939,-0.0067,0.0
 lane_pair_place_01,2026-12-19,lane_pair,detail_place,-0.0295,-0.1043,-0.0073,,,2018,ideal clocks; die 47.952 x 95.04 um
 lane_pair_place_02,2026-12-19,lane_pair,global_place,0.0599,0.0,-0.0070,,,1949,skp_adjust registered in the partition
 lane_pair_place_02,2026-12-19,lane_pair,detail_place,0.0280,0.0,-0.0070,,,1988,ideal clocks; worst path rptr to SRAM raddr
+lphy_top_place_01,2026-12-19,lphy_top,global_place,-1.2511,-9.2567,-0.0073,,,4665,partition view without a clock tree
+lphy_top_place_02,2026-12-19,lphy_top,global_place,0.0190,0.0,-0.0136,,,4700,views with an estimated partition clock tree
+lphy_top_place_02,2026-12-19,lphy_top,detail_place,-0.0581,-0.6838,-0.0013,,,5445,no setup repair; rst_rx_n and test_mode to u_pair7
+lphy_top_place_03,2026-12-19,lphy_top,global_place,-0.0138,-0.0138,-0.0136,,,4708,newer l0p_ctrl; worst path scan_en to u_pair7
+lphy_top_place_03,2026-12-19,lphy_top,detail_place,0.0649,0.0,0.0034,,,5189,setup repair after repair_design; ideal clocks

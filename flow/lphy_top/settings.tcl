@@ -1,0 +1,89 @@
+# DESIGN
+set design lphy_top
+set run_dir $::env(RUN_DIR)
+set report_dir $run_dir/reports
+
+# LIBRARIES
+set site asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
+
+# FLOORPLAN
+set partition_master lane_pair
+set channel 8.0                          ;# limit 12
+set edge_gap 5.75                        ;# die edge to the outer partitions
+set south_strip 6.0
+set north_strip 30.0
+set north_margin 4.0
+set notch_width_share 0.125
+set notch_height_share 0.4
+set core_margin 1.08                     ;# 4 rows, 20 sites
+set die_step_x 0.432                     ;# sites and M5 tracks
+set die_step_y 2.16                      ;# rows and M4 tracks
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set partition_halo 0.54
+
+# PINS
+set pin_layer M5
+set pin_track 0.048
+set pin_width 0.024
+set pin_depth 0.24
+set lane_pin_step 3                      ;# tracks, 0.144 um
+set centre_pin_step 20                   ;# tracks, 0.96 um
+
+# POWER
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.976
+set m5_offset 1.5
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set mesh_width 1.6                       ;# M8 and M9
+set mesh_pitch 25.0
+
+# SCAN
+set scan_swaps {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_enable scan_en
+set top_chains {24 25 26 27 28 29 30 31}
+set max_chain_length 1000
+set scan_band 2.16                       ;# height of one serpentine pass
+
+# GLOBAL PLACEMENT
+set place_density 0.60
+
+# SPARES
+set spare_grid 24.0
+set spare_column_step 30.0               ;# channels and south strip, limit 36
+set spare_gates {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 AO21x1 OA21x2}
+set spare_vt L
+set spare_share 0.02
+set beat_accept_register {u_tx_gearbox.ready_q$*}
+set beat_accept_radius 12.0
+
+# TIMING
+set path_count 20
+set setup_goal -50                       ;# ps, 5% of the period
+
+# REPAIR
+set max_fanout 32
+
+# HARD PATHS
+# Named groups of paths that are reported on their own after each placement.
+set hard_paths {
+    beat_accept   {-from {tx_beat_valid tx_beat_cfg} -to {u_tx_gearbox.ready_q* u_tx_gearbox.ready_copy_q* u_tx_gearbox.taken_copy_q*}}
+    fold_lane0    {-to {u_tx_gearbox.g_lane\[0\].data_q*}}
+    unfold_lane0  {-from {u_rx_destripe.g_lane\[0\].data_q*}}
+}
