@@ -1,0 +1,177 @@
+// Deskew control: lane holds at SKP ordered sets, lockstep checks, link state and add/drop.
+module deskew_ctrl
+  import lphy_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,            // synchronized core reset
+
+  // PARTITIONS
+  input  logic [3*NUM_LANES-1:0]   rx_type,
+  input  logic [NUM_LANES-1:0]     rx_reading,
+  input  logic [3*NUM_LANES-1:0]   rx_fill,
+  input  logic [NUM_LANES-1:0]     lane_aligned,
+  output logic                     deskew_mode,
+  output logic                     deskew_release,
+  output logic [2:0]               skp_adjust,
+  output logic [NUM_LANES-1:0]     deskew_fail,
+
+  // RECEIVE WIDTH
+  input  logic [NUM_LANES-1:0]     rx_lanes,         // lanes of the width and returning lanes
+  input  logic [2:0]               rx_width,
+  output logic                     link_up,
+  output logic [NUM_LANES-1:0]     lane_deskewed
+);
+
+  localparam int SKEW_BITS = $clog2(MAX_SKEW + 1);
+
+  // LANE EVENTS
+  // A lane that holds shows its SKP_END and then NONE. Taking the hold from the
+  // NONE, rather than from the mode at the SKP_END, keeps this side right when
+  // deskew mode is raised while a SKP_END is on its way.
+  logic [NUM_LANES-1:0] member;
+  logic [NUM_LANES-1:0] is_end;
+  logic [NUM_LANES-1:0] is_none;
+  logic [NUM_LANES-1:0] end_seen_q;
+  logic [NUM_LANES-1:0] member_q;
+  logic [NUM_LANES-1:0] held;
+  logic [NUM_LANES-1:0] width_lanes;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    assign is_end[lane]      = word_t'(rx_type[3*lane +: 3]) == W_SKP_END;
+    assign is_none[lane]     = word_t'(rx_type[3*lane +: 3]) == W_NONE;
+    assign width_lanes[lane] = lane < (NUM_LANES >> rx_width);
+  end
+
+  assign member = rx_reading & rx_lanes;
+  assign held   = end_seen_q & is_none & member;
+
+  // DESKEW ROUND
+  logic                 mode_q;
+  logic                 waiting_q;           // a lane has stopped in this round
+  logic [SKEW_BITS-1:0] skew_q;              // cycles since the first lane stopped
+  logic [NUM_LANES-1:0] stopped_q;
+  logic [NUM_LANES-1:0] stopped;
+  logic                 in_round;
+  logic                 all_in;
+  logic                 timeout;
+  logic                 release_now;
+  logic                 any_end;
+  logic                 mismatch;
+  logic                 started;
+  logic [NUM_LANES-1:0] failing;
+
+  assign stopped     = stopped_q | held;
+  assign in_round    = waiting_q || held != '0;
+  assign all_in      = in_round && (member & ~stopped) == '0;
+  assign timeout     = waiting_q && skew_q == SKEW_BITS'(MAX_SKEW) && !all_in;
+  assign release_now = all_in || timeout;
+
+  // Out of deskew mode every reading lane reads its SKP_END in the same cycle.
+  assign any_end  = (member & is_end) != '0;
+  assign mismatch = !mode_q && any_end && (member & ~is_end) != '0;
+  assign started  = (member & ~member_q) != '0;
+
+  always_comb begin
+    if (timeout) begin
+      failing = member & ~stopped;
+    end else if (mismatch) begin
+      failing = member & ~is_end;
+    end else begin
+      failing = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode_q         <= 1'b1;
+      waiting_q      <= 1'b0;
+      skew_q         <= '0;
+      stopped_q      <= '0;
+      end_seen_q     <= '0;
+      member_q       <= '0;
+      deskew_release <= 1'b0;
+      deskew_fail    <= '0;
+    end else begin
+      end_seen_q     <= is_end;
+      member_q       <= member;
+      deskew_release <= release_now;
+      deskew_fail    <= failing;
+
+      if (mismatch || started) begin
+        mode_q <= 1'b1;
+      end else if (all_in) begin
+        mode_q <= 1'b0;
+      end
+
+      if (release_now) begin
+        waiting_q <= 1'b0;
+        skew_q    <= '0;
+        stopped_q <= '0;
+      end else if (in_round) begin
+        waiting_q <= 1'b1;
+        skew_q    <= skew_q + SKEW_BITS'(1);
+        stopped_q <= stopped;
+      end
+    end
+  end
+
+  assign deskew_mode = mode_q;
+
+  // LINK STATE
+  // Lanes that stopped together are deskewed. The link is up while every lane
+  // of the receive width is aligned, reading and deskewed, from a release on.
+  logic [NUM_LANES-1:0] deskewed_next;
+  logic                 lanes_good;
+
+  assign deskewed_next = (lane_deskewed | (release_now ? stopped : '0)) & member & ~failing;
+  assign lanes_good    = (width_lanes & ~(rx_reading & lane_aligned & deskewed_next)) == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_deskewed <= '0;
+      link_up       <= 1'b0;
+    end else begin
+      lane_deskewed <= deskewed_next;
+      link_up       <= lanes_good && (release_now || (link_up && !mismatch));
+    end
+  end
+
+  // ADD AND DROP
+  // The lowest report of the reading lanes decides for all of them. Each
+  // report becomes a thermometer code, so the minimum is a wide OR.
+  logic [5:0] below;                         // bit v: some lane reports v - 3 or less
+
+  always_comb begin
+    below = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int v = 0; v < 6; v++) begin
+        if (member[lane] && signed'(rx_fill[3*lane +: 3]) <= signed'(3'(v - 3))) begin
+          below[v] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skp_adjust <= 3'd0;
+    end else if (below[0]) begin
+      skp_adjust <= 3'b101;
+    end else if (below[1]) begin
+      skp_adjust <= 3'b110;
+    end else if (below[2]) begin
+      skp_adjust <= 3'b111;
+    end else if (below[3]) begin
+      skp_adjust <= 3'd0;
+    end else if (below[4]) begin
+      skp_adjust <= 3'd1;
+    end else if (below[5]) begin
+      skp_adjust <= 3'd2;
+    end else if (member != '0) begin
+      skp_adjust <= 3'd3;
+    end else begin
+      skp_adjust <= 3'd0;
+    end
+  end
+
+endmodule
