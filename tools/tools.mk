@@ -21,8 +21,8 @@ place_and_route = $(PNR) $(PNR_FLAGS) $(1) >$(2) 2>&1
 SIM       ?= poppy
 SIM_FLAGS ?=
 
-# $(call simulate,FILE_LIST,TOP,SEED,LOG)
-simulate = $(SIM) sim $(SIM_FLAGS) -f $(1) --top $(2) --seed $(3) >$(4) 2>&1
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
+simulate = $(SIM) sim $(SIM_FLAGS) -f $(1) --top $(2) --seed $(3) $(4) >$(5) 2>&1
 
 # EQUIVALENCE
 EQUIV       ?= eqcheck
