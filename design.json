@@ -20,16 +20,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_rx", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lphy_tb",
-    "files": ["model/lphy_ref.sv", "tb/link_model.sv", "tb/lphy_tb.sv"],
+    "files": [
+      "model/lphy_ref.sv",
+      "tb/link_model.sv",
+      "tb/lphy_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,9 +69,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/lphy_ref.sv",
-  "macros": ["fakeregfile_64x64", "lane_pair"],
+  "macros": [
+    "fakeregfile_64x64",
+    "lane_pair"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/lphy_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/lphy_top.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -11,53 +11,50 @@ gds = "build/lane_pair/final.gds"
 # top's registers, as derived in the plan.
 [[timing.port]]
 name = "pipe_tx_*"
-modes = ["func"]
 output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "pipe_rx_*"
-modes = ["func"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "tx_*"
-modes = ["func"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "lane_on*"
-modes = ["func"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "precode_en*"
-modes = ["func"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "deskew_*"
-modes = ["func"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "skp_adjust*"
-modes = ["func"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "count_clear"
-modes = ["func"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "rx_*"
-modes = ["func"]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = "lane_status*"
-modes = ["func"]
 output_ns = [0.0, 0.50]
+
+# Scan ports are timed in both modes, because the scan flop's SI setup
+# check holds whatever scan_en is.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 [[timing.port]]
 name = "*"

@@ -7,6 +7,36 @@ synth = "build/lphy_top/synth.v"
 def = "build/lphy_top/final.def"
 gds = "build/lphy_top/final.gds"
 
+# PORT BUDGETS IN SHIFT MODE
+# The functional ports keep their budgets while the clocks run at 100 MHz.
+[[timing.port]]
+name = "tx_beat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rx_beat_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "pipe_tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "pipe_rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+
+# Scan ports are timed in both modes, because the scan flop's SI setup
+# check holds whatever scan_en is.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+
 # MODES
 [[mode]]
 name = "func"

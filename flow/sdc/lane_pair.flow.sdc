@@ -1,0 +1,99 @@
+# CLOCKS
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_rx -period 1000 [get_ports clk_rx]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view and gets twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT REFERENCES
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set rx [at_mean_arrival clk_rx]
+
+# TOP-FACING INPUTS
+set top_inputs [get_ports {tx_type* tx_word* lane_on* precode_en* deskew_mode deskew_release skp_adjust* deskew_fail* count_clear}]
+set_input_delay {*}$core -max 600 $top_inputs
+set_input_delay {*}$core -min 0 $top_inputs
+
+# TOP-FACING OUTPUTS
+set top_outputs [get_ports {rx_type* rx_word* rx_fill* rx_reading* rx_empty* lane_status*}]
+set_output_delay {*}$core -max 500 $top_outputs
+set_output_delay {*}$core -min 0 $top_outputs
+
+# PIPE TRANSMIT
+set pipe_outputs [get_ports pipe_tx_*]
+set_output_delay {*}$core -max 400 $pipe_outputs
+set_output_delay {*}$core -min 0 $pipe_outputs
+
+# PIPE RECEIVE
+set pipe_inputs [get_ports pipe_rx_*]
+set_input_delay {*}$rx -max 450 $pipe_inputs
+set_input_delay {*}$rx -min 0 $pipe_inputs
+
+# SCAN PORTS
+set core_scan_in [get_ports {scan_in[0] scan_in[1]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1]}]
+set rx_scan_in [get_ports {scan_in[2]}]
+set rx_scan_out [get_ports {scan_out[2]}]
+
+# The SI pins are timed whatever scan_en holds, so the scan ports keep a
+# budget at the functional rate too.
+set_input_delay {*}$core -max 500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$rx -max 500 $rx_scan_in
+set_input_delay {*}$rx -min 0 $rx_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$rx -max 500 $rx_scan_out
+set_output_delay {*}$rx -min 0 $rx_scan_out
+
+# TEST CONTROLS
+# Unlike in the sign-off modes these are left free, so that shift paths get
+# hold repair.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core 0 $test_controls
+
+# RESETS
+set_input_delay {*}$core 0 [get_ports rst_core_n]
+set_input_delay {*}$rx 0 [get_ports rst_rx_n]
+
+# Both resets are asynchronous. With test_mode free they also bypass the
+# synchronizers. Every reset path is bounded to one period and gets no hold
+# check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]
+
+# PARTITION NUMBER
+set_input_delay {*}$core 0 [get_ports pair_id*]
+
+# pair_id is tied off at the top and never changes. It is bounded like a
+# reset instead of being timed against a clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports pair_id*]
+set_false_path -hold -from [get_ports pair_id*]
+
+# CLOCK CROSSINGS
+# clk_core and clk_rx are asynchronous. Every path between them ends in a
+# two-flop synchronizer or carries tags that a synchronized pointer
+# qualifies. These paths are bounded to one period and get no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
+
+# The write pointer's bits must reach the read side less than a clk_rx period
+# apart, or a sample can mix two codes that differ in more than one bit. Their
+# synchronizers get 800 ps, which leaves room for clk_rx running 5600 ppm fast.
+set_max_delay 800 -ignore_clock_latency -to [get_pins *u_wptr_sync.stage1*/D]
