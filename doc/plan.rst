@@ -494,6 +494,38 @@ The minimum port delays are 0, so the insertion delay of ``clk_rx`` at the
 PIPE receive registers must be matched by hold delay on those inputs. We
 therefore keep the ``clk_rx`` tree short at the south side of each partition.
 
+Timing constraints
+------------------
+
+Each level has an SDC for the func and shift modes and one for the layout
+flow. The flow SDC uses the functional clocks and leaves ``scan_en`` and
+``test_mode`` free, so shift paths get hold repair too. Both clocks carry 30 ps
+of setup and 8 ps of hold uncertainty. Cells and nets are derated 5% early and
+late, and the SRAM, which has only a typical view, 10%.
+
+Scan ports are timed in both modes, because the scan flop's SI setup check
+holds whatever ``scan_en`` is. The partition's scan ports get 500 ps in func
+and half the period in shift, which leaves the top 200 ps (2,000 ps in shift)
+for the route from the scan pins at the north centre.
+
+We use these exceptions, each with its reason beside it in the SDC:
+
+- Case analysis holds ``scan_en`` and ``test_mode`` at 0 in func and at 1 in
+  shift.
+- The resets are asynchronous and meet a synchronizer first. We bound them to
+  1,000 ps with ``-ignore_clock_latency`` and remove their hold check.
+- ``pair_id`` is tied off at the top and never changes, so it is bounded the
+  same way.
+- Paths between ``clk_core`` and ``clk_rx`` pass only through two-flop
+  synchronizers, reset synchronizers, or tag reads qualified by the
+  synchronized write pointer. We bound them to 1,000 ps with no hold check.
+  Clock groups and full false paths would leave them unbounded.
+- The write pointer's Gray bits get 800 ps into their first synchronizer
+  stage. That keeps their skew under a ``clk_rx`` period of 994 ps at
+  +5,600 ppm, with margin.
+
+No multicycle path is used at either level.
+
 Scan, clock gating and spares
 -----------------------------
 
