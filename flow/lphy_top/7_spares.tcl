@@ -51,7 +51,7 @@ foreach x $partition_xs {
     lappend edges $x [expr {$x + $partition_width}]
 }
 lappend edges $core_x1
-set edges [linsert $edges 8 $notch_x0 $notch_x1]
+set edges [linsert $edges 9 $notch_x0 $notch_x1]
 foreach {x0 x1} $edges {
     foreach y [spread $partition_y $partition_y1 $spare_column_step] {
         lappend sites [list [expr {($x0 + $x1) / 2}] $y]
