@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
@@ -13,21 +14,22 @@ PYTHON ?= python3
 # RTL AND BENCH
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_RUNS  := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+comma := ,
 
 build/sim/rtl.f: design.json tb/models.f tb/bench.f
 	@mkdir -p $(@D)
 	{ printf '%s\n' $(RTL_FILES); cat tb/models.f tb/bench.f; } > $@
 
-# One simulator run a bench run; the run's plusargs are in its name, commas for spaces.
+# Every bench run in the simulator, with our models of the kit cells.
 .PHONY: sim
-sim: $(foreach run,$(BENCH_RUNS),build/sim/$(run).log)
-
-build/sim/%.log: build/sim/rtl.f FORCE
-	$(call simulate,build/sim/rtl.f,lphy_tb,1 $(subst $(comma),$(space),$(foreach arg,$(subst $(comma), ,$*),+$(arg))) +period_ns=1,$@.tmp) && \
-		tail -1 $@.tmp | grep -qx 'BENCH PASS' && mv $@.tmp $@ || { tail -20 $@.tmp; exit 1; }
-
-comma := ,
-space := $(empty) $(empty)
+sim: build/sim/rtl.f
+	@set -o pipefail; failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=build/sim/$$run.log; \
+		$(call simulate,build/sim/rtl.f,lphy_tb,1,$$(echo $$run | tr ',' ' ') +period_ns=1,$$log) ; \
+		last=$$(tail -1 $$log); echo "$$run: $$last"; \
+		[ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
 
 # FUNCTION SIGN-OFF (the CI's share)
 .PHONY: function
@@ -36,13 +38,15 @@ function:
 
 # EARLY CONSTRAINT CHECKS
 .PHONY: early
-early: place-lane_pair synth-lphy_top
-	$(SIGNOFF) run signoff/lane_pair.toml -j $(SIGNOFF_JOBS) --early $(LANE_PAIR_DIR)/6_global_place.def --out build/signoff/early-lane_pair
+early: stitch-lane_pair synth-lphy_top
+	$(SIGNOFF) run signoff/lane_pair.toml -j $(SIGNOFF_JOBS) --early $(LANE_PAIR_DIR)/8_scan_stitch.def --out build/signoff/early-lane_pair
 	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) --early $(LPHY_TOP_NET) --out build/signoff/early-lphy_top
 
 # CONTINUOUS INTEGRATION
+# The lane_pair flow through global placement and scan stitching, its
+# equivalence proof, both levels' constraints and the floorplan targets.
 .PHONY: ci
-ci: function place-lane_pair equiv-lane_pair early check-floorplan
+ci: function stitch-lane_pair equiv-lane_pair early check-floorplan check-floorplan-selftest
 
 .PHONY: all
 all: dplace-lane_pair

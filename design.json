@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/sdc/lphy_top.flow.sdc"
+      "flow/sdc/lphy_top.func.sdc"
     ]
   },
   "goal": {

@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/sdc/lane_pair.flow.sdc"
+      "flow/sdc/lane_pair.func.sdc"
     ]
   },
   "goal": {
