@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/own_checks.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
