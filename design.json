@@ -64,7 +64,9 @@
       "+test=reset_core",
       "+test=reset_rx",
       "+test=status_saturated",
-      "+test=precode"
+      "+test=precode",
+      "+test=width +seed=2 +ppm=-5600",
+      "+test=width +seed=3 +ppm=5600"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,187 @@
+package link_model_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lphy_ref::*;
+
+  typedef struct {
+    logic [1023:0] data;
+    logic [15:0]   on;
+  } vector_t;
+
+  class link_model;
+
+    // RETIMER
+    vector_t     fifo[$];
+    int          target_fill;
+    bit          primed;
+    int          drops_this_set;
+    int          adds_this_set;
+    longint      added_words;
+    longint      dropped_words;
+    int          max_fill;
+
+    // SKEW, FIXED PER RUN
+    int          skew_words[LANES];
+    int          skew_bytes[LANES];
+    logic [63:0] history_word[LANES][10];
+    logic        history_on[LANES][10];
+
+    // PRECODING
+    logic        previous_bit[LANES];
+
+    // FAULT INJECTION
+    bit          corrupt_armed;
+    int          corrupt_lane;
+    longint      corrupted_sets;
+
+    function new();
+      target_fill = 16;
+      primed = 0;
+      drops_this_set = 0;
+      adds_this_set = 0;
+      added_words = 0;
+      dropped_words = 0;
+      max_fill = 0;
+      corrupt_armed = 0;
+      corrupt_lane = 0;
+      corrupted_sets = 0;
+      for (int l = 0; l < LANES; l++) begin
+        skew_words[l] = 0;
+        skew_bytes[l] = 0;
+        previous_bit[l] = 1'b0;
+        for (int d = 0; d < 10; d++) begin
+          history_word[l][d] = '0;
+          history_on[l][d] = 1'b0;
+        end
+      end
+    endfunction
+
+    function void set_skew(int lane, int words, int bytes);
+      skew_words[lane] = words;
+      skew_bytes[lane] = bytes;
+    endfunction
+
+    // Largest lane-to-lane skew in whole aligned words, as the receiver sees it.
+    function int skew_span();
+      int low;
+      int high;
+      low = 99;
+      high = 0;
+      for (int l = 0; l < LANES; l++) begin
+        int d;
+        d = skew_words[l] + (skew_bytes[l] != 0);
+        if (d < low) low = d;
+        if (d > high) high = d;
+      end
+      return high - low;
+    endfunction
+
+    function void corrupt_next_skp_end(int lane);
+      corrupt_armed = 1;
+      corrupt_lane = lane;
+    endfunction
+
+    // CLK_CORE SIDE
+    function void push_core(logic [1023:0] raw, logic [15:0] idle, logic [31:0] powerdown,
+                            logic [15:0] precoding);
+      vector_t v;
+      for (int l = 0; l < LANES; l++) begin
+        logic [63:0] word;
+        logic        on;
+        word = raw[64*l +: 64];
+        on = (idle[l] === 1'b0) && (powerdown[2*l +: 2] === PD_P0) && !$isunknown(word);
+        if ($isunknown(word)) word = '0;
+        v.data[64*l +: 64] = precoding[l] ? undo_precode(word, previous_bit[l]) : word;
+        v.on[l] = on;
+        if (!on) v.data[64*l +: 64] = '0;
+        previous_bit[l] = word[63];
+      end
+      fifo.push_back(v);
+      if (fifo.size() > max_fill) max_fill = fifo.size();
+    endfunction
+
+    function bit is_skp(vector_t v);
+      bit any;
+      any = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (v.on[l]) begin
+          if (v.data[64*l +: 64] !== SKP_WORD) return 0;
+          any = 1;
+        end
+      end
+      return any;
+    endfunction
+
+    // CLK_RX SIDE
+    // SKP words are added or dropped on every lane at once. At least one SKP word is
+    // left in each ordered set, so that the receiver still sees where the set starts.
+    function void pop_rx(output logic [1023:0] data, output logic [15:0] valid);
+      vector_t v;
+      bit      stay;
+      if (!primed && fifo.size() >= target_fill) primed = 1;
+      if (!primed) begin
+        v.data = '0;
+        v.on = '0;
+      end else if (fifo.size() == 0) begin
+        fail("link model retimer ran empty");
+        primed = 0;
+        v.data = '0;
+        v.on = '0;
+      end else begin
+        if (fifo.size() > target_fill + 1 && drops_this_set < 2 && fifo.size() > 1 &&
+            is_skp(fifo[0]) && is_skp(fifo[1])) begin
+          void'(fifo.pop_front());
+          drops_this_set++;
+          dropped_words++;
+        end
+        stay = is_skp(fifo[0]) && fifo.size() < target_fill && adds_this_set < 3;
+        if (stay) begin
+          v = fifo[0];
+          adds_this_set++;
+          added_words++;
+        end else begin
+          v = fifo.pop_front();
+        end
+        if (!is_skp(v)) begin
+          drops_this_set = 0;
+          adds_this_set = 0;
+        end
+        if (corrupt_armed && v.on[corrupt_lane] &&
+            classify(v.data[64*corrupt_lane +: 64]) == K_SKP_END) begin
+          v.data[64*corrupt_lane +: 8] = 8'h00;
+          corrupt_armed = 0;
+          corrupted_sets++;
+        end
+      end
+
+      // PER-LANE SKEW
+      for (int l = 0; l < LANES; l++) begin
+        logic [63:0] current;
+        logic [63:0] older;
+        int d;
+        int b;
+        for (int k = 9; k > 0; k--) begin
+          history_word[l][k] = history_word[l][k-1];
+          history_on[l][k] = history_on[l][k-1];
+        end
+        history_word[l][0] = v.data[64*l +: 64];
+        history_on[l][0] = v.on[l];
+        d = skew_words[l];
+        b = skew_bytes[l];
+        current = history_on[l][d] ? history_word[l][d] : '0;
+        older = history_on[l][d+1] ? history_word[l][d+1] : '0;
+        if (b == 0) begin
+          data[64*l +: 64] = current;
+          valid[l] = history_on[l][d];
+        end else begin
+          data[64*l +: 64] = (current << (8 * b)) | (older >> (64 - 8 * b));
+          valid[l] = history_on[l][d] | history_on[l][d+1];
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,691 @@
+module lphy_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lphy_ref::*;
+  import link_model_pkg::*;
+
+  // RUN SETTINGS
+  string  test_name   = "workload";
+  string  revision    = "A";
+  int     seed        = 1;
+  real    period_ns   = 1.0;
+  real    rx_ppm      = 0.0;
+  real    rx_phase_ns = 0.37;
+  int     skew_words  = 4;
+  longint cycle_limit = 20000;
+
+  // CLOCKS AND RESETS
+  logic clk_core   = 1'b0;
+  logic clk_rx     = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_rx_n   = 1'b0;
+
+  // FLIT INTERFACE
+  logic          tx_beat_valid = 1'b0;
+  logic          tx_beat_ready;
+  logic [1023:0] tx_beat_data  = '0;
+  logic          tx_beat_cfg   = 1'b0;
+  logic          rx_beat_valid;
+  logic [1023:0] rx_beat_data;
+  logic          rx_beat_status;
+
+  // PHY INTERFACE
+  logic [1023:0] pipe_tx_data;
+  logic [15:0]   pipe_tx_elecidle;
+  logic [31:0]   pipe_tx_powerdown;
+  logic [1023:0] pipe_rx_data  = '0;
+  logic [15:0]   pipe_rx_valid = '0;
+
+  // SCAN, HELD IN FUNCTIONAL MODE
+  logic          scan_en   = 1'b0;
+  logic          test_mode = 1'b0;
+  logic [31:0]   scan_in   = '0;
+  logic [31:0]   scan_out;
+
+  lphy_top dut (
+    .clk_core          (clk_core),
+    .rst_core_n        (rst_core_n),
+    .clk_rx            (clk_rx),
+    .rst_rx_n          (rst_rx_n),
+    .tx_beat_valid     (tx_beat_valid),
+    .tx_beat_ready     (tx_beat_ready),
+    .tx_beat_data      (tx_beat_data),
+    .tx_beat_cfg       (tx_beat_cfg),
+    .rx_beat_valid     (rx_beat_valid),
+    .rx_beat_data      (rx_beat_data),
+    .rx_beat_status    (rx_beat_status),
+    .pipe_tx_data      (pipe_tx_data),
+    .pipe_tx_elecidle  (pipe_tx_elecidle),
+    .pipe_tx_powerdown (pipe_tx_powerdown),
+    .pipe_rx_data      (pipe_rx_data),
+    .pipe_rx_valid     (pipe_rx_valid),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  lphy_model model;
+  link_model link;
+
+  // STIMULUS STATE
+  typedef enum int {O_DATA, O_CFG, O_HOLE, O_GAP, O_CFG_MID, O_CFG_LATE} offer_t;
+
+  typedef struct {
+    offer_t        kind;
+    logic [1023:0] data;
+  } request_t;
+
+  request_t requests[$];
+  offer_t   offer         = O_DATA;
+  longint   offers_done   = 0;
+  longint   requests_made = 0;
+  longint   cycle         = 0;
+  bit       core_in_reset = 1'b1;
+  int       reset_cycles  = 0;
+  bit       finishing     = 1'b0;
+
+  // BEATS
+  function automatic logic [1023:0] random_beat();
+    logic [1023:0] b;
+    for (int i = 0; i < 32; i++) b[32*i +: 32] = $urandom;
+    return b;
+  endfunction
+
+  // Bits outside the defined fields carry random filler, which the design must ignore.
+  function automatic logic [1023:0] config_beat(logic [7:0] opcode, int code = 0,
+                                                logic [7:0] address = 8'h00, logic [31:0] value = '0);
+    logic [1023:0] b;
+    b = random_beat();
+    b[7:0] = opcode;
+    case (opcode)
+      OP_WIDTH, OP_POWER_UP: b[10:8] = 3'(code);
+      OP_WRITE: begin
+        b[23:16] = address;
+        case (address)
+          REG_PRECODE:        b[47:32] = value[15:0];
+          REG_EIEOS_INTERVAL: b[37:32] = value[5:0];
+          REG_POWERUP_TIME:   b[43:32] = value[11:0];
+          default:            b[63:32] = value;
+        endcase
+      end
+      default: ;
+    endcase
+    return b;
+  endfunction
+
+  // A late configuration beat takes the last flit slot before a scheduled SKP falls due.
+  localparam int LATE_SINCE = SKP_INTERVAL - 2 - (TX_LATENCY + 1);
+
+  function automatic void next_offer();
+    if (requests.size() > 0) begin
+      bit mid_only;
+      bit ready_now;
+      mid_only = (requests[0].kind == O_GAP || requests[0].kind == O_CFG_MID);
+      ready_now = (mid_only == model.port_mid_flit);
+      if (requests[0].kind == O_CFG_LATE) ready_now = ready_now && model.since_skp == LATE_SINCE;
+      if (ready_now) begin
+        request_t r;
+        r = requests.pop_front();
+        offer = r.kind;
+        tx_beat_valid <= (r.kind == O_CFG || r.kind == O_CFG_MID || r.kind == O_CFG_LATE);
+        tx_beat_cfg   <= (r.kind == O_CFG || r.kind == O_CFG_MID || r.kind == O_CFG_LATE);
+        tx_beat_data  <= r.data;
+        return;
+      end
+    end
+    offer = O_DATA;
+    tx_beat_valid <= 1'b1;
+    tx_beat_cfg   <= 1'b0;
+    tx_beat_data  <= random_beat();
+  endfunction
+
+  // CORE-CLOCK MONITOR AND DRIVER
+  bit          reset_now = 1'b1;
+  bit          consumed  = 1'b0;
+
+  always @(posedge clk_core) begin
+    cycle++;
+    now = cycle;
+    reset_now = (rst_core_n !== 1'b1);
+
+    if (reset_now) begin
+      reset_cycles++;
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        model.reset_core(cycle);
+      end
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      reset_cycles = 0;
+      model.release_core(cycle);
+    end
+
+    if (cycle > 3) begin
+      model.port_sample(cycle, reset_now, tx_beat_valid, tx_beat_ready, tx_beat_cfg, tx_beat_data);
+      model.lane_sample(cycle, pipe_tx_data, pipe_tx_elecidle, pipe_tx_powerdown);
+
+      // RECEIVE PORT
+      if (rx_beat_valid === 1'b1) begin
+        if (reset_now && reset_cycles > 3) begin
+          fail("rx_beat_valid high while the core domain is in reset");
+        end else if (rx_beat_status === 1'b1) begin
+          model.rx_status(cycle, rx_beat_data);
+        end else if (rx_beat_status === 1'b0) begin
+          model.rx_beat(cycle, rx_beat_data);
+        end else begin
+          fail("rx_beat_status unknown with rx_beat_valid");
+        end
+      end else if (rx_beat_valid !== 1'b0) begin
+        fail("rx_beat_valid unknown");
+      end
+
+      if (!finishing) model.check_delivery(cycle, 600);
+      model.check_requests(cycle);
+    end
+    link.push_core(pipe_tx_data, pipe_tx_elecidle, pipe_tx_powerdown, model.precode_applied);
+
+    // NEXT OFFER
+    consumed = !reset_now && tx_beat_ready === 1'b1 &&
+               (tx_beat_valid || offer == O_HOLE || offer == O_GAP);
+    if (consumed) begin
+      if (offer != O_DATA) offers_done++;
+      next_offer();
+    end
+
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      $display("BENCH FAIL");
+      $fatal(1, "bench failed");
+    end
+  end
+
+  // RECEIVE-CLOCK LINK
+  logic [1023:0] link_data;
+  logic [15:0]   link_valid;
+
+  always @(posedge clk_rx) begin
+    link.pop_rx(link_data, link_valid);
+    pipe_rx_data  <= link_data;
+    pipe_rx_valid <= link_valid;
+    for (int l = 0; l < LANES; l++) begin
+      if (link_valid[l] && count_bytes(link_data[64*l +: 64], 8'hFF) > 0) model.rx_words_seen = 1'b1;
+    end
+  end
+
+  // Ready must fall with the reset pin, before any clock edge.
+  always @(negedge rst_core_n) begin
+    #(period_ns * 0.05);
+    if (cycle > 3 && tx_beat_ready !== 1'b0) fail("tx_beat_ready still high after rst_core_n fell");
+  end
+
+  // TEST STEPS
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic send(offer_t kind, logic [1023:0] data = '0);
+    request_t r;
+    longint   target;
+    r.kind = kind;
+    r.data = data;
+    requests.push_back(r);
+    requests_made++;
+    target = requests_made;
+    while (offers_done < target) @(posedge clk_core);
+  endtask
+
+  task automatic send_pair(logic [1023:0] first, logic [1023:0] second);
+    request_t r;
+    longint   target;
+    r.kind = O_CFG;
+    r.data = first;
+    requests.push_back(r);
+    r.data = second;
+    requests.push_back(r);
+    requests_made += 2;
+    target = requests_made;
+    while (offers_done < target) @(posedge clk_core);
+  endtask
+
+  task automatic wait_packet(int event_code, longint seen, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.packets[event_code] <= seen && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.packets[event_code] <= seen) fail($sformatf("no %s status packet within %0d cycles", what, limit));
+  endtask
+
+  task automatic status_check();
+    longint seen;
+    seen = model.packets[EV_STATUS_REPLY];
+    send(O_CFG, config_beat(OP_STATUS));
+    wait_packet(EV_STATUS_REPLY, seen, 2000, "STATUS_REPLY");
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] value);
+    send(O_CFG, config_beat(OP_WRITE, 0, address, value));
+  endtask
+
+  // Configuration beats at narrow widths go early in the SKP interval, so that the slot
+  // they take is never the one where a scheduled SKP falls due.
+  task automatic wait_quiet_window();
+    int waited;
+    waited = 0;
+    while (!(model.since_skp >= 16 && model.since_skp <= 200 && model.os_queue.size() == 0) && waited < 1200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_lanes_off();
+    int waited;
+    bit leaving;
+    waited = 0;
+    while (model.lane_code != model.port_code && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.lane_code != model.port_code) fail("no width marker on the lanes after WIDTH");
+    waited = 0;
+    do begin
+      leaving = 0;
+      for (int l = 0; l < LANES; l++) if (model.role[l] == R_LEAVING) leaving = 1;
+      if (leaving) @(posedge clk_core);
+      waited++;
+    end while (leaving && waited < POWER_OFF_LIMIT + 100);
+  endtask
+
+  task automatic bring_up();
+    wait_cycles(8);
+    #(period_ns * 0.3);
+    rst_rx_n = 1'b1;
+    wait_cycles(2);
+    #(period_ns * 0.6);
+    rst_core_n = 1'b1;
+
+    // A second request lands while the lanes are aligned but not yet reading.
+    while (!model.rx_words_seen && cycle < 200) @(posedge clk_core);
+    wait_cycles(12);
+    send(O_CFG, config_beat(OP_STATUS));
+    while (model.received_beats == 0 && cycle < 4000) @(posedge clk_core);
+    if (model.received_beats == 0) fail("the receive link never came up");
+  endtask
+
+  task automatic finish_run();
+    int waited;
+    waited = 0;
+    while (model.pending_requests() > 0 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    finishing = 1'b1;
+    wait_cycles(600);
+    model.check_delivery(cycle, 500);
+    model.check_requests(cycle + STATUS_TIMEOUT + READY_TIMEOUT);
+    $display("retimer: %0d SKP words added, %0d dropped, largest fill %0d",
+             link.added_words, link.dropped_words, link.max_fill);
+    $display("beats: %0d taken, %0d on the lanes, %0d received, %0d lost in %0d gaps",
+             model.taken_beats, model.lane_beats, model.received_beats, model.lost_beats, model.loss_gaps);
+    $display("ordered sets: %0d scheduled SKP, %0d fill SKP, %0d EIEOS, %0d width markers",
+             model.scheduled_count, model.fill_sets, model.eieos_sets, model.marker_sets);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  function automatic void random_skew(int max_words);
+    for (int l = 0; l < LANES; l++) begin
+      link.set_skew(l, $urandom_range(max_words, 0), $urandom_range(7, 0));
+    end
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    longint tx_start;
+    longint rx_start;
+    longint tx_count;
+    longint rx_count;
+    int     window;
+    window = 16512;
+    bring_up();
+    wait_cycles(300);
+    tx_start = model.taken_beats;
+    rx_start = model.received_beats;
+    wait_cycles(window);
+    tx_count = model.taken_beats - tx_start;
+    rx_count = model.received_beats - rx_start;
+    status_check();
+
+    // A new EIEOS interval counts from the scheduled sets already sent.
+    write_register(REG_EIEOS_INTERVAL, 32'd5);
+    wait_cycles(3 * (SKP_INTERVAL + 4));
+    $display("FIGURE tx_beats_per_kcycle %0d", tx_count * 1000 / window);
+    $display("FIGURE rx_beats_per_kcycle %0d", rx_count * 1000 / window);
+    $display("FIGURE tx_latency_cycles %0d", model.max_latency);
+    finish_run();
+  endtask
+
+  task automatic test_cfg_gaps();
+    bring_up();
+    wait_cycles(100);
+    status_check();
+    write_register(REG_POWERUP_TIME, 32'd100);
+    write_register(REG_EIEOS_INTERVAL, 32'd3);
+
+    // HOLES AND BACK-TO-BACK CONFIGURATION
+    send(O_HOLE);
+    wait_cycles(17);
+    send(O_HOLE);
+    send(O_HOLE);
+    send_pair(config_beat(OP_STATUS), config_beat(OP_CLEAR));
+    wait_cycles(100);
+
+    // PROTOCOL ERRORS
+    send(O_GAP);
+    wait_cycles(9);
+    send(O_CFG_MID, config_beat(OP_STATUS));
+    wait_cycles(30);
+    send(O_CFG, config_beat(8'h77));
+    wait_cycles(60);
+    send(O_CFG, config_beat(OP_WIDTH, 7));
+    wait_cycles(60);
+    send(O_CFG, config_beat(OP_POWER_UP, 5));
+    wait_cycles(60);
+    send(O_CFG, config_beat(OP_WRITE, 0, 8'h09, 32'h1234));
+    wait_cycles(60);
+    status_check();
+
+    // RANDOM MIX
+    for (int i = 0; i < 40; i++) begin
+      case ($urandom_range(5, 0))
+        0: send(O_HOLE);
+        1: send(O_GAP);
+        2: status_check();
+        3: send_pair(config_beat(OP_WRITE, 0, REG_POWERUP_TIME, $urandom_range(400, 20)), config_beat(OP_STATUS));
+        4: send(O_HOLE);
+        default: send(O_CFG, config_beat(8'h00));
+      endcase
+      wait_cycles($urandom_range(40, 1));
+    end
+    status_check();
+
+    // EIEOS EVERY THIRD SCHEDULED SKP, THEN NEVER
+    wait_cycles(4 * (SKP_INTERVAL + 4));
+    write_register(REG_EIEOS_INTERVAL, 32'd0);
+    wait_cycles(2 * (SKP_INTERVAL + 4));
+    finish_run();
+  endtask
+
+  task automatic test_width();
+    longint seen;
+    longint refused;
+    bring_up();
+    write_register(REG_POWERUP_TIME, 32'd40);
+    wait_cycles(200);
+
+    // NARROWING
+    // The first switch meets a scheduled SKP that falls due within its flit.
+    for (int code = 1; code <= MAX_CODE; code++) begin
+      if (code > 1) wait_quiet_window();
+      seen = model.packets[EV_SWITCHED];
+      send(code == 1 ? O_CFG_LATE : O_CFG, config_beat(OP_WIDTH, code));
+      wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+      wait_lanes_off();
+      if (code == 1 && model.collisions == 0) fail("the first switch did not meet a due SKP");
+      $display("cycle %0d: narrowed to x%0d", cycle, LANES >> code);
+    end
+
+    // WIDENING
+    // The first power-up outlasts a SKP interval, so its EIEOS waits for the second
+    // scheduled SKP.
+    write_register(REG_POWERUP_TIME, 32'd700);
+    for (int code = MAX_CODE - 1; code >= 0; code--) begin
+      if (code == MAX_CODE - 2) write_register(REG_POWERUP_TIME, 32'd40);
+      wait_quiet_window();
+      seen = model.packets[EV_LANES_READY];
+      send(O_CFG, config_beat(OP_POWER_UP, code));
+      if (code == MAX_CODE - 1) begin
+        refused = model.packets[EV_REFUSED];
+        send(O_CFG, config_beat(OP_WIDTH, code));
+        wait_packet(EV_REFUSED, refused, 1500, "REFUSED");
+      end
+      wait_packet(EV_LANES_READY, seen, READY_TIMEOUT, "LANES_READY");
+      wait_quiet_window();
+      seen = model.packets[EV_SWITCHED];
+      send(O_CFG, config_beat(OP_WIDTH, code));
+      wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+      wait_lanes_off();
+      $display("cycle %0d: widened to x%0d", cycle, LANES >> code);
+    end
+    wait_cycles(1300);
+    status_check();
+    finish_run();
+  endtask
+
+  task automatic test_skp_corrupt();
+    int lane;
+    int waited;
+    bring_up();
+    wait_cycles(300);
+    lane = $urandom_range(LANES - 1, 0);
+    $display("corrupting the SKP_END of lane %0d", lane);
+    link.corrupt_next_skp_end(lane);
+    waited = 0;
+    while (link.corrupted_sets == 0 && waited < 1200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (link.corrupted_sets == 0) fail("no SKP_END passed the link to corrupt");
+    model.allow_loss(cycle, 2 * SKP_INTERVAL + 600);
+    wait_cycles(2 * SKP_INTERVAL + 300);
+    if (model.loss_gaps == 0) fail("no beats lost although the link went down");
+    model.deskew_expect[lane] = 1;
+    wait_cycles(1000);
+    status_check();
+    finish_run();
+  endtask
+
+  task automatic test_ppm();
+    bring_up();
+    wait_cycles(6000);
+    status_check();
+    finish_run();
+  endtask
+
+  task automatic test_reset_core();
+    int hold;
+    bring_up();
+    write_register(REG_PRECODE, 32'h0000_A50F);
+    write_register(REG_EIEOS_INTERVAL, 32'd1);
+    send(O_CFG, config_beat(8'h66));
+    wait_quiet_window();
+    send(O_CFG, config_beat(OP_WIDTH, 2));
+    wait_lanes_off();
+    status_check();
+
+    // CORE RESET, MID-FLIT
+    while (!model.port_mid_flit) @(posedge clk_core);
+    #(period_ns * 0.4);
+    rst_core_n = 1'b0;
+    model.allow_loss(cycle, 3000);
+    model.expect_counters(-1, -1, -1);
+    hold = $urandom_range(20, 6);
+    wait_cycles(hold);
+    #(period_ns * 0.7);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    model.must_receive_from = model.sent_seq;
+
+    wait_cycles(2000);
+    if (model.loss_gaps == 0 && model.received_beats == 0) fail("no beats received after the core reset");
+    model.expect_counters(0, 0, 1);
+    status_check();
+    finish_run();
+  endtask
+
+  task automatic test_reset_rx();
+    longint seen;
+    bring_up();
+    write_register(REG_EIEOS_INTERVAL, 32'd1);
+    send(O_CFG, config_beat(8'h42));
+    wait_cycles(300);
+
+    // RECEIVE RESET
+    @(posedge clk_rx);
+    #(period_ns * 0.45);
+    rst_rx_n = 1'b0;
+    model.allow_loss(cycle, 3 * SKP_INTERVAL + 800);
+    model.expect_counters(0, 0, -1);
+    repeat ($urandom_range(16, 4)) @(posedge clk_rx);
+    #(period_ns * 0.3);
+    rst_rx_n = 1'b1;
+
+    // A request in the first cycle after the reset ends.
+    seen = model.packets[EV_STATUS_REPLY];
+    send(O_CFG, config_beat(OP_STATUS));
+    wait_packet(EV_STATUS_REPLY, seen, 2000, "STATUS_REPLY after the receive reset");
+    wait_cycles(3 * SKP_INTERVAL + 1000);
+    if (model.loss_gaps == 0) fail("the receive reset lost no beats");
+    model.expect_counters(0, 0, 2);
+    status_check();
+    finish_run();
+  endtask
+
+  task automatic test_status_saturated();
+    longint replies;
+    longint refused;
+    bring_up();
+    wait_cycles(200);
+    status_check();
+
+    // TWO REQUESTS OF ONE KIND
+    replies = model.packets[EV_STATUS_REPLY];
+    send_pair(config_beat(OP_STATUS), config_beat(OP_STATUS));
+    wait_packet(EV_STATUS_REPLY, replies, 2000, "merged STATUS_REPLY");
+    wait_cycles(200);
+
+    // TWO KINDS, SENT IN CODE ORDER
+    replies = model.packets[EV_STATUS_REPLY];
+    refused = model.packets[EV_REFUSED];
+    send_pair(config_beat(8'hA5), config_beat(OP_STATUS));
+    wait_packet(EV_REFUSED, refused, 2000, "REFUSED");
+    if (model.last_packet[EV_STATUS_REPLY] < 0 || model.last_packet[EV_STATUS_REPLY] > model.last_packet[EV_REFUSED]) begin
+      fail("REFUSED was sent ahead of STATUS_REPLY");
+    end
+    wait_cycles(100);
+
+    // CLEAR
+    send_pair(config_beat(OP_CLEAR), config_beat(OP_STATUS));
+    wait_cycles(600);
+    for (int i = 0; i < 12; i++) begin
+      case ($urandom_range(3, 0))
+        0: send(O_CFG, config_beat(OP_STATUS));
+        1: send(O_CFG, config_beat(OP_WRITE, 0, 8'h00, 32'h5));
+        2: send_pair(config_beat(OP_STATUS), config_beat(OP_CLEAR));
+        default: send(O_CFG, config_beat(8'hFF));
+      endcase
+      wait_cycles($urandom_range(300, 20));
+    end
+    status_check();
+    finish_run();
+  endtask
+
+  task automatic test_precode();
+    logic [15:0] mask;
+    bring_up();
+    mask = 16'($urandom) | 16'h0101;
+    mask[15] = 1'b0;
+    $display("precoding lanes %h", mask);
+    write_register(REG_PRECODE, {16'h0, mask});
+    wait_cycles(1500);
+    status_check();
+    write_register(REG_PRECODE, {16'h0, ~mask});
+    wait_cycles(1500);
+    status_check();
+    finish_run();
+  endtask
+
+  // MAIN
+  initial begin
+    string text;
+    build_tables();
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    if ($value$plusargs("revision=%s", text)) revision = text;
+    if ($value$plusargs("ppm=%s", text)) rx_ppm = text.atoreal();
+    if ($value$plusargs("skew=%d", skew_words)) ;
+    void'($urandom(seed));
+    model = new();
+    model.revision_b = (revision == "B");
+    link = new();
+    random_skew(skew_words);
+
+    // The first slot after the core reset asks for status.
+    requests.push_back('{O_CFG, config_beat(OP_STATUS)});
+    requests_made++;
+    next_offer();
+
+    case (test_name)
+      "ppm_plus":  rx_ppm = 5600.0;
+      "ppm_minus": rx_ppm = -5600.0;
+      "workload":  cycle_limit = 24000;
+      "width":     cycle_limit = 16000;
+      "precode": begin
+        random_skew(7);
+        link.set_skew($urandom_range(7, 0), 0, 0);
+        link.set_skew($urandom_range(15, 8), 7, 5);
+      end
+      default: ;
+    endcase
+    $display("test %s, revision %s, seed %0d, clk_core %0.3f ns, clk_rx offset %0.0f ppm, skew span %0d words",
+             test_name, revision, seed, period_ns, rx_ppm, link.skew_span());
+
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        real    half;
+        realtime start;
+        longint edges;
+        half = period_ns / (1.0 + rx_ppm * 1.0e-6) / 2.0;
+        edges = 0;
+        #(rx_phase_ns);
+        start = $realtime;
+        forever begin
+          edges++;
+          #(start + edges * half - $realtime);
+          clk_rx = ~clk_rx;
+        end
+      end
+    join_none
+
+    case (test_name)
+      "workload":         test_workload();
+      "cfg_gaps":         test_cfg_gaps();
+      "width":            test_width();
+      "skp_corrupt":      test_skp_corrupt();
+      "ppm_plus":         test_ppm();
+      "ppm_minus":        test_ppm();
+      "reset_core":       test_reset_core();
+      "reset_rx":         test_reset_rx();
+      "status_saturated": test_status_saturated();
+      "precode":          test_precode();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $fatal(1, "bench failed");
+      end
+    endcase
+  end
+
+endmodule
