@@ -201,19 +201,38 @@ Deskew. The receive lanes are deskewed at a SKP ordered set:
   leaves deskew mode. If ``MAX_SKEW`` cycles pass after the first lane stopped
   and some have not, those are counted as deskew failures, all resume, and
   deskew mode stays on for the next SKP ordered set.
-- Deskew mode is on after reset, whenever a lane starts reading, and after a
-  mismatch.
+- Deskew mode is on after reset, whenever a lane becomes aligned or starts
+  reading, and after a mismatch.
 - Out of deskew mode the lanes read in lockstep. Every reading lane must read
   its SKP_END in the same cycle. A lane that does not, while another does, is
   counted as a deskew failure, the link goes down and deskew mode is set.
 
+Joining lanes. The reading lanes that are already deskewed are the data lanes.
+A lane that reads but is not yet deskewed with them is joining, for example a
+returning lane after a POWER_UP. Joining lanes follow these rules:
+
+- The ``MAX_SKEW`` limit counts from the first data lane that stops. Only when
+  no lane is deskewed does it count from the first reading lane that stops.
+- A joining lane that stops before the data lanes waits for them, however long
+  that takes. Its elastic buffer started at ``EB_MID`` and has room for the
+  wait. Should it overflow, that is an elastic-buffer error and the lane starts
+  again.
+- A lane that is aligned but not yet reading counts as a lane that has not
+  stopped. It is waited for up to the limit and is counted as a deskew failure
+  if it misses it.
+- A joining lane becomes a data lane at the release of a round in which it
+  stopped and was not counted as a deskew failure.
+
 Add and drop. Each reading lane compares its fill with ``EB_MID`` and reports
 0 inside the band ``EB_MID +/- EB_BAND``, or else the distance from
-``EB_MID``, clipped to -3 and +3. The lowest report of the reading lanes
-decides for all of them, at the start of each SKP ordered set: a negative one
+``EB_MID``, clipped to -3 and +3. The lowest report of the data lanes decides
+for every reading lane, at the start of each SKP ordered set: a negative one
 adds that many SKP words, and a positive one drops that many, as long as SKP
-words are left ahead of the SKP_END. This keeps every lane in lockstep and
-covers plus and minus 5,600 ppm between ``clk_rx`` and ``clk_core``.
+words are left ahead of the SKP_END. Reports of joining lanes are ignored until
+they are deskewed, and so are reports of lanes on which the transmit side has
+already sent the width marker that removes them. Before any lane is deskewed
+every reading lane takes part. This keeps every lane in lockstep and covers
+plus and minus 5,600 ppm between ``clk_rx`` and ``clk_core``.
 
 Beat assembly. After every ordered set the next data word starts a beat. At
 width ``W`` a beat is complete after ``16 / W`` data cycles.
@@ -235,7 +254,8 @@ Widening (two packets). A POWER_UP packet names the target width. The lanes
 between the current and the target width go to P0 and send FILLER. After
 ``POWERUP_TIME`` cycles the next scheduled SKP ordered set is preceded by an
 EIEOS on every powered lane. When every returning receive lane is aligned,
-reading and deskewed, a LANES_READY status packet is sent. A WIDTH packet naming
+reading and deskewed with the data lanes and the receive link is up, a
+LANES_READY status packet is sent. A WIDTH packet naming
 the target width then switches as for narrowing. A WIDTH packet that names a
 width whose lanes are not ready is refused with a REFUSED status packet and
 changes nothing.

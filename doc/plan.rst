@@ -211,8 +211,8 @@ except for deskew holds and SKP additions.
 Deskew
 ~~~~~~
 
-- Deskew mode is on after reset, whenever a lane starts reading, and after a
-  lockstep mismatch.
+- Deskew mode is on after reset, whenever a lane becomes aligned or starts
+  reading, and after a lockstep mismatch.
 - In deskew mode each reading lane stops after its SKP_END. When all reading
   lanes have stopped, they resume in the same cycle and deskew mode ends.
 - A lane that reads its SKP_END up to ``MAX_SKEW`` (8) cycles after the first
@@ -224,16 +224,43 @@ Deskew
   cycle. A lane that does not, while another does, is counted as a deskew
   failure, the link goes down and deskew mode is set.
 
+A returning lane joins lanes that already carry data, so we treat it apart
+from them:
+
+- The reading lanes that are deskewed are the data lanes, the others are
+  joining. The ``MAX_SKEW`` timer starts at the first data lane's stop, and at
+  the first stop of any lane only while none is deskewed.
+- A joining lane that stops early waits for the data lanes without a limit of
+  its own. Only the data lanes' holds are bounded, because theirs are the
+  buffers that sit high.
+- An aligned lane that has not started reading is waited for, so that a lane
+  that starts late still deskews at its first SKP ordered set instead of
+  holding alone after the data lanes have passed.
+- A stop that ``deskew_ctrl`` sees in the three cycles after a release belongs
+  to a lane that the release has already freed, and is ignored. Counting it
+  started a second round from lanes that were reading, and the link came up in
+  the middle of a beat.
+
 Add and drop
 ~~~~~~~~~~~~
 
 Each reading lane reports its fill to ``deskew_ctrl`` as 0 inside the band
 ``EB_MID +/- EB_BAND`` (1 word, revision B 2 words), or else as its distance
 from ``EB_MID`` clipped to -3 and +3. At the start of each SKP ordered set the
-lowest report of the reading lanes decides for all of them. A negative report
-adds that many SKP words, a positive one drops that many, as long as SKP words
-are left ahead of the SKP_END. All lanes add or drop the same count, which
-keeps them in lockstep. Per-lane decisions would break the deskew at each SKP.
+lowest report of the data lanes decides for every reading lane. A negative
+report adds that many SKP words, a positive one drops that many, as long as
+SKP words are left ahead of the SKP_END. All lanes add or drop the same count,
+which keeps them in lockstep. Per-lane decisions would break the deskew at each
+SKP.
+
+Two kinds of report are left out of the decision:
+
+- A joining lane starts at ``EB_MID``, below data lanes that run high with
+  ``clk_rx`` fast. Its report would stop their drops for as long as the join
+  takes.
+- A lane that the transmit side has left drains while the words before the
+  width marker are read. Its report would add three SKP words to the set that
+  follows the marker.
 
 Three words per 516 cycles is 5,814 ppm, which covers the 5,600 ppm between
 ``clk_rx`` and ``clk_core`` with SRIS and spread spectrum. A retimer in the link
@@ -259,6 +286,25 @@ total, of 64                                55           56
 
 On the low side the lowest lane stays at or above ``EB_MID - EB_BAND - 3``
 (28 words in revision A, 27 in revision B), far from empty.
+
+A joining lane that stops early holds for the distance to the data lanes.
+That is at most 4 words of fill difference, 8 of skew and 4 for the release,
+which lifts it from about 36 to 52 words, below the overflow mark at 58.
+
+Every deskew round also holds the data lanes for at least 4 cycles, because a
+release reaches the lanes 4 cycles after the last stop. With ``clk_rx`` 5,600
+ppm fast the drops win back only 3 - 2.9 = 0.1 word per SKP interval, so each
+join keeps those 4 words for a long time. Four joins in a row (x1 to x16)
+can add 16 words to the table above, which is more than the buffer has left,
+so this case rests on the runs and not on the table:
+
+==========================================  ===========
+width run, seeds 3 to 8                     highest fill
+==========================================  ===========
++5,600 ppm, skew up to 4 words              47
++5,600 ppm, skew up to 8 words              51
+-5,600 ppm, skew up to 8 words              47
+==========================================  ===========
 
 Width changes (L0p)
 -------------------

@@ -17,6 +17,7 @@ module deskew_ctrl
 
   // RECEIVE WIDTH
   input  logic [NUM_LANES-1:0]     rx_lanes,         // lanes of the width and returning lanes
+  input  logic [NUM_LANES-1:0]     tx_lanes,         // lanes the transmit side still sends on
   input  logic [2:0]               rx_width,
   output logic                     link_up,
   output logic [NUM_LANES-1:0]     lane_deskewed
@@ -29,12 +30,17 @@ module deskew_ctrl
   // NONE, rather than from the mode at the SKP_END, keeps this side right when
   // deskew mode is raised while a SKP_END is on its way.
   logic [NUM_LANES-1:0] member;
+  logic [NUM_LANES-1:0] awaited;
+  logic [NUM_LANES-1:0] data_lanes;
+  logic [NUM_LANES-1:0] anchors;
   logic [NUM_LANES-1:0] is_end;
   logic [NUM_LANES-1:0] is_none;
   logic [NUM_LANES-1:0] end_seen_q;
   logic [NUM_LANES-1:0] member_q;
+  logic [NUM_LANES-1:0] awaited_q;
   logic [NUM_LANES-1:0] held;
   logic [NUM_LANES-1:0] width_lanes;
+  logic [2:0]           released_q;          // a release in each of the last three cycles
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     assign is_end[lane]      = word_t'(rx_type[3*lane +: 3]) == W_SKP_END;
@@ -42,16 +48,29 @@ module deskew_ctrl
     assign width_lanes[lane] = lane < (NUM_LANES >> rx_width);
   end
 
-  assign member = rx_reading & rx_lanes;
-  assign held   = end_seen_q & is_none & member;
+  // Aligned lanes that have not started reading yet are waited for, so that a
+  // returning lane that starts late still meets the round of its first SKP.
+  assign member  = rx_reading & rx_lanes;
+  assign awaited = lane_aligned & ~rx_reading & rx_lanes;
+
+  // Data lanes are the reading lanes that are already deskewed. Only they start
+  // the skew timer. Before any lane is deskewed every reading lane does.
+  assign data_lanes = member & lane_deskewed;
+  assign anchors    = data_lanes != '0 ? data_lanes : member;
+
+  // A lane whose SKP_END was read up to three cycles before a release shows its
+  // NONE after that release, although the release has already freed it. Such a
+  // stop is ignored, so that no new round starts from a lane that is reading.
+  assign held = released_q != '0 ? '0 : end_seen_q & is_none & member;
 
   // DESKEW ROUND
   logic                 mode_q;
-  logic                 waiting_q;           // a lane has stopped in this round
-  logic [SKEW_BITS-1:0] skew_q;              // cycles since the first lane stopped
+  logic                 waiting_q;           // a data lane has stopped in this round
+  logic [SKEW_BITS-1:0] skew_q;              // cycles since the first data lane stopped
   logic [NUM_LANES-1:0] stopped_q;
   logic [NUM_LANES-1:0] stopped;
-  logic                 in_round;
+  logic [NUM_LANES-1:0] expected;
+  logic                 anchor_in;
   logic                 all_in;
   logic                 timeout;
   logic                 release_now;
@@ -60,20 +79,23 @@ module deskew_ctrl
   logic                 started;
   logic [NUM_LANES-1:0] failing;
 
-  assign stopped     = stopped_q | held;
-  assign in_round    = waiting_q || held != '0;
-  assign all_in      = in_round && (member & ~stopped) == '0;
-  assign timeout     = waiting_q && skew_q == SKEW_BITS'(MAX_SKEW) && !all_in;
+  // A joining lane that stops before the data lanes waits for them without a
+  // limit of its own. Its buffer starts near EB_MID and has room for the wait.
+  assign stopped   = (stopped_q | held) & member;
+  assign expected  = member | awaited;
+  assign anchor_in = waiting_q || (held & anchors) != '0;
+  assign all_in    = stopped != '0 && (expected & ~stopped) == '0;
+  assign timeout   = waiting_q && skew_q == SKEW_BITS'(MAX_SKEW) && !all_in;
   assign release_now = all_in || timeout;
 
   // Out of deskew mode every reading lane reads its SKP_END in the same cycle.
   assign any_end  = (member & is_end) != '0;
   assign mismatch = !mode_q && any_end && (member & ~is_end) != '0;
-  assign started  = (member & ~member_q) != '0;
+  assign started  = (member & ~member_q) != '0 || (awaited & ~awaited_q) != '0;
 
   always_comb begin
     if (timeout) begin
-      failing = member & ~stopped;
+      failing = expected & ~stopped;
     end else if (mismatch) begin
       failing = member & ~is_end;
     end else begin
@@ -89,11 +111,15 @@ module deskew_ctrl
       stopped_q      <= '0;
       end_seen_q     <= '0;
       member_q       <= '0;
+      awaited_q      <= '0;
+      released_q     <= '0;
       deskew_release <= 1'b0;
       deskew_fail    <= '0;
     end else begin
       end_seen_q     <= is_end;
       member_q       <= member;
+      awaited_q      <= awaited;
+      released_q     <= {released_q[1:0], release_now};
       deskew_release <= release_now;
       deskew_fail    <= failing;
 
@@ -107,10 +133,12 @@ module deskew_ctrl
         waiting_q <= 1'b0;
         skew_q    <= '0;
         stopped_q <= '0;
-      end else if (in_round) begin
-        waiting_q <= 1'b1;
-        skew_q    <= skew_q + SKEW_BITS'(1);
+      end else begin
         stopped_q <= stopped;
+        if (anchor_in) begin
+          waiting_q <= 1'b1;
+          skew_q    <= skew_q + SKEW_BITS'(1);
+        end
       end
     end
   end
@@ -137,15 +165,21 @@ module deskew_ctrl
   end
 
   // ADD AND DROP
-  // The lowest report of the reading lanes decides for all of them. Each
-  // report becomes a thermometer code, so the minimum is a wide OR.
-  logic [5:0] below;                         // bit v: some lane reports v - 3 or less
+  // The lowest report of the deciding lanes sets the count for every reading
+  // lane. Each report becomes a thermometer code, so the minimum is a wide OR.
+  // Joining lanes are left out until they are deskewed, and so are lanes that
+  // the transmit side has left, because their buffers drain while the last
+  // words before the width marker are read.
+  logic [NUM_LANES-1:0] deciding;
+  logic [5:0]           below;               // bit v: some lane reports v - 3 or less
+
+  assign deciding = anchors & tx_lanes;
 
   always_comb begin
     below = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       for (int v = 0; v < 6; v++) begin
-        if (member[lane] && signed'(rx_fill[3*lane +: 3]) <= signed'(3'(v - 3))) begin
+        if (deciding[lane] && signed'(rx_fill[3*lane +: 3]) <= signed'(3'(v - 3))) begin
           below[v] = 1'b1;
         end
       end
@@ -167,7 +201,7 @@ module deskew_ctrl
       skp_adjust <= 3'd1;
     end else if (below[5]) begin
       skp_adjust <= 3'd2;
-    end else if (member != '0) begin
+    end else if (deciding != '0) begin
       skp_adjust <= 3'd3;
     end else begin
       skp_adjust <= 3'd0;

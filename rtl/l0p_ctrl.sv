@@ -143,7 +143,7 @@ module l0p_ctrl
     assign lane_ready[lane] = lane_status[32*lane + 24] && lane_status[32*lane + 25] && lane_deskewed[lane];
   end
 
-  assign ready_reached = powerup_wait_q && eieos_done_q && (returning_q & ~lane_ready) == '0;
+  assign ready_reached = powerup_wait_q && eieos_done_q && link_up && (returning_q & ~lane_ready) == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

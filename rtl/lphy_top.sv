@@ -157,6 +157,7 @@ module lphy_top
     .skp_adjust     (skp_adjust),
     .deskew_fail    (deskew_fail),
     .rx_lanes       (rx_lanes),
+    .tx_lanes       (tx_lanes),
     .rx_width       (rx_width),
     .link_up        (link_up),
     .lane_deskewed  (lane_deskewed)
