@@ -14,6 +14,9 @@ synthesize = FLOW_THREADS=$(FLOW_THREADS) $(SYNTH) --run-record $(4)/$(1).run.js
 PNR       ?= laypnr
 PNR_FLAGS ?= -exit -no_splash -threads $(FLOW_THREADS)
 
+# Settings of the router's own, which a flow sources after each database is read.
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) $(PNR_FLAGS) $(1) >$(2) 2>&1
 
