@@ -8,3 +8,10 @@ lphy_top_place_02,2026-12-19,lphy_top,global_place,0.0190,0.0,-0.0136,,,4700,vie
 lphy_top_place_02,2026-12-19,lphy_top,detail_place,-0.0581,-0.6838,-0.0013,,,5445,no setup repair; rst_rx_n and test_mode to u_pair7
 lphy_top_place_03,2026-12-19,lphy_top,global_place,-0.0138,-0.0138,-0.0136,,,4708,newer l0p_ctrl; worst path scan_en to u_pair7
 lphy_top_place_03,2026-12-19,lphy_top,detail_place,0.0649,0.0,0.0034,,,5189,setup repair after repair_design; ideal clocks
+lane_pair_route_01,2026-12-19,lane_pair,cts,0.0869,0.0,0.0194,,,2224,SRAM clocks on register leaves; SS and FF repaired
+lane_pair_route_01,2026-12-19,lane_pair,global_route,0.0868,0.0,0.0200,0,,2238,halo 3.24 um; M3 and M5 derated 10%
+lane_pair_route_01,2026-12-19,lane_pair,final,0.0949,0.0,0.0108,0,0,2237,extracted; hold margin 20 ps
+lane_pair_route_01,2026-12-19,lane_pair,signoff,0.0962,0.0,0.0100,0,0,2237,ir fails at 0.71% under the SRAMs
+lane_pair_route_02,2026-12-19,lane_pair,global_route,0.0853,0.0,0.0200,0,,2238,two strap pairs over each SRAM centre
+lane_pair_route_02,2026-12-19,lane_pair,final,0.0962,0.0,0.0142,0,0,2238,extracted
+lane_pair_route_02,2026-12-19,lane_pair,signoff,0.0963,0.0,0.0136,0,0,2238,ir 0.25%; every layout check passes

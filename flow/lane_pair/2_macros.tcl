@@ -29,10 +29,12 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 
-# Back to back at the centre column. The base row of each SRAM is snapped to
-# a multiple of both the row height and the M4 pitch, so its pins sit on tracks.
+# Back to back at the centre column. The base of each SRAM is snapped to a
+# multiple of die_step_y from the die origin, where rows and M4 tracks meet,
+# so that its pins sit on tracks. Counted from the core edge, the pins missed
+# the tracks by 24 nm and the router found no access to them.
 set centre_x [expr {$core_x0 + round($core_width / 2 / $die_step_x) * $die_step_x}]
-set base_y [expr {$core_y0 + round(($core_height * $sram_y_share - $sram_height / 2) / $die_step_y) * $die_step_y}]
+set base_y [expr {round(($core_y0 + $core_height * $sram_y_share - $sram_height / 2) / $die_step_y) * $die_step_y}]
 place_macro -macro_name [lindex $srams 0] -location [list [expr {$centre_x - $sram_width}] $base_y] -orientation R0 -exact
 place_macro -macro_name [lindex $srams 1] -location [list $centre_x $base_y] -orientation MY -exact
 foreach name $srams {

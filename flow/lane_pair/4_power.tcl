@@ -19,6 +19,24 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
+# SRAM STRAPS
+# The drop analysis draws each SRAM's current at its centre, through its M4
+# supply stripes and the V4 cuts under the nearest straps. Two extra pairs
+# close around each centre take that current where it enters.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set strap_step [expr {$strap_width + $strap_spacing}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set centre [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch [expr {2 * $strap_step}] \
+        -offset [expr {$centre - $core_x0 - 1.5 * $strap_step}] -number_of_straps 2 -starts_with POWER -extend_to_boundary
+}
+
 # SRAM GRID
 # The M5 straps cross the SRAMs and land on their M4 supply stripes.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \

@@ -13,4 +13,8 @@ foreach net [$block getNets] {
         }
     }
 }
-save_image -resolution 0.2 $::env(IMAGE_FILE)
+set resolution 0.2
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

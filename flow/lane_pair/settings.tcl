@@ -22,7 +22,7 @@ set clock_layers M4-M5
 
 # MACROS
 set sram_master fakeregfile_64x64
-set sram_halo_x 1.08
+set sram_halo_x 3.24                      ;# room for the pin escapes on the outer edges
 set sram_halo_y 1.08
 set sram_y_share 0.5                     ;# height of the SRAM centre in the core
 
@@ -78,3 +78,28 @@ set max_fanout 32
 # TIMING
 set path_count 20
 set setup_goal -50                       ;# ps, 5% of the period
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_pins {wclk rclk}
+
+# TIMING REPAIR
+# Flat timing at the top reads hold 4 to 6 ps worse than the block alone.
+set setup_margin 10
+set hold_margin 20
+
+# GLOBAL ROUTE
+# The vertical layers carry the SRAM pins' escapes along their edges and get
+# a lighter derating.
+set route_adjustments {M2 0.20 M3 0.10 M4 0.20 M5 0.10}
+set congestion_iterations 100
+
+# DETAILED ROUTE
+set bottom_layer M2
+set top_layer M5
+
+# FILL
+# Each threshold flavour has its own implant and needs its own fillers.
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

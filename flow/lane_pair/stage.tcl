@@ -3,8 +3,21 @@ proc read_libraries {} {
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
+    if {![info exists ::env(FAST_LIBS)]} {
+        foreach lib [concat $::env(TIMING_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty $lib
+        }
+        return
+    }
+
+    # From the clock tree on, setup and hold are repaired at both corners.
+    # The SRAM has one view, which serves both.
+    define_corners SS FF
     foreach lib [concat $::env(TIMING_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+        read_liberty -corner SS $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner FF $lib
     }
 }
 
@@ -25,6 +38,9 @@ proc read_constraints {} {
     # The platform prices clock wires at 51 ohm/um. The tree is built on M5,
     # which has 19, so the estimate follows that layer.
     set_wire_rc -clock -layer M5
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc load_stage {previous} {

@@ -1,0 +1,68 @@
+import fnmatch
+import os
+import sys
+
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+def_file = os.environ["DEF_FILE"]
+gds_file = os.environ["GDS_FILE"]
+gds_files = os.environ["GDS_FILES"].split()
+allowed_empty = os.environ.get("GDS_ALLOW_EMPTY", "").split()
+lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+
+# LAYER MAP FROM THE KIT
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# The .lyt names its LEF relative to the DEF's folder. Read from elsewhere,
+# that LEF is missed and the vias are lost with only a warning, so every LEF
+# is named here by its full path.
+config.lef_files = [os.path.abspath(path) for path in lef_files]
+
+# Cells are left as placeholders for the kit's GDS.
+config.macro_resolution_mode = 2
+options.lefdef_config = config
+
+# DESIGN
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+print(f"STREAM {def_file}: top cell {top.name}, {layout.cells()} cells")
+
+# CELL LAYOUTS
+for path in gds_files:
+    layout.read(path)
+    print(f"STREAM merged {path}")
+
+# Library cells that the design does not use become extra top cells.
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+# CHECKS
+missing = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() or cell.is_ghost_cell():
+        if any(fnmatch.fnmatch(cell.name, pattern) for pattern in allowed_empty):
+            print(f"STREAM {cell.name} has no layout and stays an empty cell")
+        else:
+            missing.append(cell.name)
+if missing:
+    print(f"STREAM no layout for {len(missing)} cells: {' '.join(sorted(missing))}")
+    sys.exit(1)
+
+via_cells = sum(1 for index in top.called_cells() if layout.cell(index).name.startswith("VIA"))
+print(f"STREAM {via_cells} via cells")
+if via_cells == 0:
+    print("STREAM the layout has no vias, so the technology LEF was not read")
+    sys.exit(1)
+
+# No timestamps, so the same DEF streams to the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
+print(f"STREAM wrote {gds_file}")

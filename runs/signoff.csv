@@ -1,0 +1,18 @@
+name,figure,value
+lane_pair,bench_cycles,19131
+lane_pair,bench_rx_beats_per_kcycle,992
+lane_pair,bench_tx_beats_per_kcycle,992
+lane_pair,bench_tx_latency_cycles,5
+lane_pair,cell_area_um2,1740.01
+lane_pair,core_area_um2,4253.16
+lane_pair,die_area_um2,4557.36
+lane_pair,excepted_endpoints,1998
+lane_pair,exceptions,22
+lane_pair,hold_slack_ns,0.013564
+lane_pair,max_delays_ns,1.8
+lane_pair,period_ns,1
+lane_pair,power_mw,22.1976
+lane_pair,setup_slack_ns,0.09628
+lane_pair,synth_cells,9208
+lane_pair,timed_endpoints,7530
+lane_pair,wire_length_um,74325.6
