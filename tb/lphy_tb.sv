@@ -19,8 +19,8 @@ module lphy_tb;
   // CLOCKS AND RESETS
   logic clk_core   = 1'b0;
   logic clk_rx     = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_rx_n   = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_rx_n   = 1'b1;
 
   // FLIT INTERFACE
   logic          tx_beat_valid = 1'b0;
@@ -650,6 +650,12 @@ module lphy_tb;
     endcase
     $display("test %s, revision %s, seed %0d, clk_core %0.3f ns, clk_rx offset %0.0f ppm, skew span %0d words",
              test_name, revision, seed, period_ns, rx_ppm, link.skew_span());
+
+    // Both resets fall before the first clock edge, so the reset synchronizers
+    // clear asynchronously whatever state the simulation starts from.
+    #(period_ns / 8.0);
+    rst_core_n = 1'b0;
+    rst_rx_n   = 1'b0;
 
     fork
       forever #(period_ns / 2.0) clk_core = ~clk_core;
