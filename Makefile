@@ -35,7 +35,7 @@ sim: build/sim/rtl.f
 # FUNCTION SIGN-OFF (the CI's share)
 .PHONY: function
 function:
-	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # EARLY CONSTRAINT CHECKS
 .PHONY: early
