@@ -2,7 +2,9 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-if {[info exists ::env(PARTITION_LEF)] && $::env(PARTITION_LEF) ne ""} {
+# Only the top's DEFs place partitions, and the partition's views may not be
+# built when only lane_pair cases run.
+if {[info exists ::env(PARTITION_LEF)] && [file readable $::env(PARTITION_LEF)]} {
     read_lef $::env(PARTITION_LEF)
 }
 read_def $::env(CASE_SOURCE)
@@ -62,13 +64,27 @@ proc pin_box {name} {
 }
 
 # The scan input pin that a net drives directly.
+# Port buffers may stand between a scan port and its first flop, so the
+# search follows buffers and inverters.
 proc scan_input_on {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[$iterm getInst] getMaster]
+            if {$pin eq "SI"} {
+                return $iterm
+            }
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
         }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
     }
-    error "net [$net getName] drives no scan input directly"
+    error "net [$net getName] reaches no scan input through buffers"
 }
 
 proc die_box {} {
