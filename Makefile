@@ -49,5 +49,23 @@ early: stitch-lane_pair synth-lphy_top
 .PHONY: ci
 ci: function stitch-lane_pair equiv-lane_pair early check-floorplan check-floorplan-selftest
 
+# WHOLE SIGN-OFF
+# Every level from RTL to GDS, the sign-off command on each, then the
+# project's own scripts. A failing level does not stop the others.
+.PHONY: signoff signoff-lane_pair signoff-lphy_top
+signoff-lane_pair: final-lane_pair views-lane_pair
+	$(SIGNOFF) run signoff/lane_pair.toml -j $(SIGNOFF_JOBS)
+
+signoff-lphy_top: final-lphy_top
+	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-lane_pair || status=1; \
+	$(MAKE) signoff-lphy_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
+
 .PHONY: all
-all: dplace-lane_pair
+all: final-lane_pair views-lane_pair final-lphy_top
