@@ -129,3 +129,54 @@ beat-accept pipeline are added here in the same form, each with the bench run
 that repeats its counterexample.
 
 .. Rows from model checking are added below this comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 11
+     - A returning lane was taken as ready for a WIDTH when its receiver
+       showed it aligned and deskewed. That status could be left over from
+       before the lane went quiet, while its marker and electrical idle were
+       still in flight, and the next marker reached lanes that were not
+       deskewed (exchange model, cases 1 and 3 of the model note).
+     - high
+     - A returning lane is ready only after its receiver aligned and deskewed
+       it after leaving electrical idle, and LANES_READY needs the receive
+       link up. A receive lane in electrical idle drops its alignment.
+     - bench ``test=width`` (WIDTH before LANES_READY is refused, every beat
+       checked); cases 2 and 4 of the model note are not yet a bench run
+   * - 12
+     - A lane powered down as soon as the receive width had left it. A
+       returning lane dropped by a WIDTH before it was used still held
+       marker and FILLER words (exchange model).
+     - medium
+     - A lane powers down only when the receive width has left it and its
+       elastic buffer is empty.
+     - bench ``test=width`` (no buffer error counted when lanes power down)
+   * - 13
+     - Revision B's rule read literally at x16 (a 2-cycle flit) still lets a
+       SKP that falls due during the 4-word marker follow right behind it
+       (beat-accept model, cases 7 and 9).
+     - medium
+     - Revision B waits when a SKP is due within the longer of the next flit
+       and the marker.
+     - revision B bench with ``+revision=B``; case 6 (revision A, SKP due at
+       the switch) is in ``test=width``
+   * - 14
+     - Widening with ``clk_rx`` 5,600 ppm fast lost beats. The returning
+       lane's low fill report stopped the data lanes' SKP drops, the deskew
+       timer started at the returning lane's early stop, and a stop seen just
+       after a release started a second round that brought the link up
+       mid-beat (bench).
+     - high
+     - Only deskewed data lanes decide add and drop, the timer starts at the
+       first data lane's stop, a joining lane that stops early waits without
+       limit, stops in the three cycles after a release are ignored.
+     - bench ``test=width +seed=3 +ppm=5600`` and ``test=width +seed=2
+       +ppm=-5600``
