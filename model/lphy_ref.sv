@@ -633,7 +633,6 @@ package lphy_ref;
         scrambler_known[l] = 0;
         gains_expect[l] = -1;
         deskew_expect[l] = -1;
-        eb_expect[l] = -1;
       end
       powerup_eieos_wait = 1;
       powerup_eieos_due = cycle + powerup_time;
@@ -656,7 +655,6 @@ package lphy_ref;
           scrambler_known[l] = 0;
           gains_expect[l] = -1;
           deskew_expect[l] = -1;
-          eb_expect[l] = -1;
         end
       end
       lane_code = mark_code;
@@ -1019,7 +1017,14 @@ package lphy_ref;
           fail($sformatf("status event %0d sent while event %0d waits", event_code, k));
         end
       end
-      if (event_code == EV_LANES_READY) ready_code = powerup_target;
+      // Every lane of the target width is up when LANES_READY leaves.
+      if (event_code == EV_LANES_READY) begin
+        ready_code = powerup_target;
+        for (int l = 0; l < (LANES >> powerup_target); l++) begin
+          if (p[32 + l] !== 1'b1) fail($sformatf("LANES_READY with lane %0d not aligned and reading", l));
+        end
+        if (p[48] !== 1'b1) fail("LANES_READY with the receive link down");
+      end
 
       // FIELDS
       settled = rx_settled(cycle);

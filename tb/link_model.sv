@@ -35,6 +35,10 @@ package link_model_pkg;
     bit          corrupt_armed;
     int          corrupt_lane;
     longint      corrupted_sets;
+    int          pause_left;              // cycles with pipe_rx_valid low on every lane
+    int          gap_period;              // short gaps that starve every lane
+    int          gap_left;
+    bit          muted[LANES];
 
     function new();
       target_fill = 16;
@@ -47,7 +51,11 @@ package link_model_pkg;
       corrupt_armed = 0;
       corrupt_lane = 0;
       corrupted_sets = 0;
+      pause_left = 0;
+      gap_period = 0;
+      gap_left = 0;
       for (int l = 0; l < LANES; l++) begin
+        muted[l] = 0;
         skew_words[l] = 0;
         skew_bytes[l] = 0;
         previous_bit[l] = 1'b0;
@@ -83,6 +91,19 @@ package link_model_pkg;
       corrupt_lane = lane;
     endfunction
 
+    // Words are held back during a pause, never lost.
+    function void pause(int cycles);
+      pause_left = cycles;
+    endfunction
+
+    // Every lane gets one word in each gap_period cycles for the given span. The gaps
+    // stay shorter than the receiver's idle detection, so the buffers run dry while
+    // the lanes still count as active.
+    function void starve(int period, int cycles);
+      gap_period = period;
+      gap_left = cycles;
+    endfunction
+
     // CLK_CORE SIDE
     function void push_core(logic [1023:0] raw, logic [15:0] idle, logic [31:0] powerdown,
                             logic [15:0] precoding);
@@ -116,10 +137,28 @@ package link_model_pkg;
 
     // CLK_RX SIDE
     // SKP words are added or dropped on every lane at once. At least one SKP word is
-    // left in each ordered set, so that the receiver still sees where the set starts.
+    // left in each ordered set, unless a long backlog is being worked off, and then
+    // a set may lose all three.
     function void pop_rx(output logic [1023:0] data, output logic [15:0] valid);
       vector_t v;
       bit      stay;
+      bit      hold;
+
+      // PAUSES
+      hold = 0;
+      if (pause_left > 0) begin
+        pause_left--;
+        hold = 1;
+      end else if (gap_left > 0) begin
+        gap_left--;
+        hold = (gap_left % gap_period) != 0;
+      end
+      if (hold) begin
+        for (int i = 0; i < 32; i++) data[32*i +: 32] = $urandom;
+        valid = '0;
+        return;
+      end
+
       if (!primed && fifo.size() >= target_fill) primed = 1;
       if (!primed) begin
         v.data = '0;
@@ -130,8 +169,8 @@ package link_model_pkg;
         v.data = '0;
         v.on = '0;
       end else begin
-        if (fifo.size() > target_fill + 1 && drops_this_set < 2 && fifo.size() > 1 &&
-            is_skp(fifo[0]) && is_skp(fifo[1])) begin
+        if (fifo.size() > target_fill + 1 && fifo.size() > 1 && is_skp(fifo[0]) &&
+            ((drops_this_set < 2 && is_skp(fifo[1])) || fifo.size() > target_fill + 8)) begin
           void'(fifo.pop_front());
           drops_this_set++;
           dropped_words++;
@@ -178,6 +217,10 @@ package link_model_pkg;
         end else begin
           data[64*l +: 64] = (current << (8 * b)) | (older >> (64 - 8 * b));
           valid[l] = history_on[l][d] | history_on[l][d+1];
+        end
+        if (muted[l]) begin
+          data[64*l +: 64] = {$urandom, $urandom};
+          valid[l] = 1'b0;
         end
       end
     endfunction

@@ -16,6 +16,9 @@ module lphy_tb;
   int     skew_words  = 4;
   longint cycle_limit = 20000;
 
+  localparam string TEST_NAMES[10] = '{"workload", "cfg_gaps", "width", "skp_corrupt", "ppm_plus",
+                                       "ppm_minus", "reset_core", "reset_rx", "status_saturated", "precode"};
+
   // CLOCKS AND RESETS
   logic clk_core   = 1'b0;
   logic clk_rx     = 1'b0;
@@ -343,9 +346,14 @@ module lphy_tb;
     end
   endtask
 
+  // Byte offsets step through all eight values across the lanes, and the starting
+  // offset moves with the run, so every lane meets every offset over the runs.
   function automatic void random_skew(int max_words);
+    int rotation;
+    rotation = seed;
+    foreach (TEST_NAMES[i]) if (TEST_NAMES[i] == test_name) rotation += i;
     for (int l = 0; l < LANES; l++) begin
-      link.set_skew(l, $urandom_range(max_words, 0), $urandom_range(7, 0));
+      link.set_skew(l, $urandom_range(max_words, 0), (l + rotation) % 8);
     end
   endfunction
 
@@ -416,6 +424,9 @@ module lphy_tb;
         default: send(O_CFG, config_beat(8'h00));
       endcase
       wait_cycles($urandom_range(40, 1));
+
+      // The PHY holds pipe_rx_valid low for a few cycles on every lane, and no word is lost.
+      if (i % 4 == 1) link.pause($urandom_range(4, 1));
     end
     status_check();
 
@@ -431,6 +442,9 @@ module lphy_tb;
     longint refused;
     bring_up();
     write_register(REG_POWERUP_TIME, 32'd40);
+
+    // Markers are precoded on a random set of lanes that always holds lanes 4 and 11.
+    write_register(REG_PRECODE, {16'h0, 16'($urandom) | 16'h0810});
     wait_cycles(200);
 
     // NARROWING
@@ -444,6 +458,10 @@ module lphy_tb;
       if (code == 1 && model.collisions == 0) fail("the first switch did not meet a due SKP");
       $display("cycle %0d: narrowed to x%0d", cycle, LANES >> code);
     end
+
+    // A drained lane that powers down counts no buffer error.
+    wait_quiet_window();
+    status_check();
 
     // WIDENING
     // The first power-up outlasts a SKP interval, so its EIEOS waits for the second
@@ -472,25 +490,52 @@ module lphy_tb;
     finish_run();
   endtask
 
-  task automatic test_skp_corrupt();
-    int lane;
-    int waited;
-    bring_up();
-    wait_cycles(300);
-    lane = $urandom_range(LANES - 1, 0);
+  task automatic corrupt_skp_end(int lane);
+    longint done_sets;
+    int     waited;
     $display("corrupting the SKP_END of lane %0d", lane);
+    done_sets = link.corrupted_sets;
     link.corrupt_next_skp_end(lane);
     waited = 0;
-    while (link.corrupted_sets == 0 && waited < 1200) begin
+    while (link.corrupted_sets == done_sets && waited < 1200) begin
       @(posedge clk_core);
       waited++;
     end
-    if (link.corrupted_sets == 0) fail("no SKP_END passed the link to corrupt");
+    if (link.corrupted_sets == done_sets) fail("no SKP_END passed the link to corrupt");
     model.allow_loss(cycle, 2 * SKP_INTERVAL + 600);
     wait_cycles(2 * SKP_INTERVAL + 300);
-    if (model.loss_gaps == 0) fail("no beats lost although the link went down");
-    model.deskew_expect[lane] = 1;
+    model.deskew_expect[lane]++;
     wait_cycles(1000);
+  endtask
+
+  // Every lane gets one word in a few cycles until its buffer runs dry. That is one
+  // elastic-buffer error per lane, and the lanes restart and deskew again.
+  task automatic starve_lanes(int period);
+    model.allow_loss(cycle, 3 * SKP_INTERVAL + 800);
+    link.starve(period, 80);
+    wait_cycles(3 * SKP_INTERVAL + 1000);
+    for (int l = 0; l < LANES; l++) begin
+      model.deskew_expect[l] = -1;
+      model.eb_expect[l]++;
+    end
+  endtask
+
+  task automatic test_skp_corrupt();
+    int gaps;
+    bring_up();
+    wait_cycles(300);
+
+    // LANE 0, THEN ANOTHER
+    corrupt_skp_end(0);
+    if (model.loss_gaps == 0) fail("no beats lost although the link went down");
+    status_check();
+    gaps = model.loss_gaps;
+    corrupt_skp_end($urandom_range(LANES - 1, 1));
+    if (model.loss_gaps == gaps) fail("no beats lost although the link went down");
+    status_check();
+
+    // UNDERFLOW
+    starve_lanes(6);
     status_check();
     finish_run();
   endtask
@@ -533,22 +578,40 @@ module lphy_tb;
     finish_run();
   endtask
 
+  task automatic pulse_rx_reset();
+    @(posedge clk_rx);
+    #(period_ns * 0.45);
+    rst_rx_n = 1'b0;
+    model.allow_loss(cycle, 3 * SKP_INTERVAL + 800);
+    repeat ($urandom_range(16, 4)) @(posedge clk_rx);
+    #(period_ns * 0.3);
+    rst_rx_n = 1'b1;
+  endtask
+
+  task automatic wait_link_up(string what);
+    longint start;
+    int     waited;
+    wait_cycles(20);
+    start = model.received_beats;
+    waited = 0;
+    while (model.received_beats < start + 8 && waited < 2500) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.received_beats < start + 8) fail($sformatf("the receive link stayed down after %s", what));
+  endtask
+
   task automatic test_reset_rx();
     longint seen;
+    longint eieos_before;
     bring_up();
     write_register(REG_EIEOS_INTERVAL, 32'd1);
     send(O_CFG, config_beat(8'h42));
     wait_cycles(300);
 
     // RECEIVE RESET
-    @(posedge clk_rx);
-    #(period_ns * 0.45);
-    rst_rx_n = 1'b0;
-    model.allow_loss(cycle, 3 * SKP_INTERVAL + 800);
+    pulse_rx_reset();
     model.expect_counters(0, 0, -1);
-    repeat ($urandom_range(16, 4)) @(posedge clk_rx);
-    #(period_ns * 0.3);
-    rst_rx_n = 1'b1;
 
     // A request in the first cycle after the reset ends.
     seen = model.packets[EV_STATUS_REPLY];
@@ -557,6 +620,51 @@ module lphy_tb;
     wait_cycles(3 * SKP_INTERVAL + 1000);
     if (model.loss_gaps == 0) fail("the receive reset lost no beats");
     model.expect_counters(0, 0, 2);
+    status_check();
+
+    // REPEATED RECEIVE RESETS
+    // Counters keep their values through a receive reset, and each realignment is
+    // one more alignment gain on every lane.
+    for (int i = 3; i <= 18; i++) begin
+      pulse_rx_reset();
+      wait_link_up("a receive reset");
+    end
+    wait_cycles(1300);
+    model.expect_counters(0, 0, 18);
+    status_check();
+
+    // RECEIVE RESET AT X1
+    // Lanes 1 to 15 are off while both sides of their buffers restart, and must come
+    // back with clean buffers.
+    wait_quiet_window();
+    seen = model.packets[EV_SWITCHED];
+    send(O_CFG, config_beat(OP_WIDTH, MAX_CODE));
+    wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+    wait_lanes_off();
+    pulse_rx_reset();
+    model.gains_expect[0] = 19;
+    wait_link_up("a receive reset at x1");
+
+    // POWER-UP WITH A LATE LANE
+    // Lane 8 misses the first EIEOS after the power-up, so LANES_READY must wait for
+    // the next one.
+    link.muted[8] = 1;
+    eieos_before = model.eieos_sets;
+    wait_quiet_window();
+    seen = model.packets[EV_LANES_READY];
+    send(O_CFG, config_beat(OP_POWER_UP, 0));
+    while (model.eieos_sets == eieos_before && model.packets[EV_LANES_READY] == seen) @(posedge clk_core);
+    wait_cycles(80);
+    link.muted[8] = 0;
+    wait_packet(EV_LANES_READY, seen, READY_TIMEOUT, "LANES_READY");
+    wait_quiet_window();
+    seen = model.packets[EV_SWITCHED];
+    send(O_CFG, config_beat(OP_WIDTH, 0));
+    wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+    wait_cycles(1300);
+    model.expect_counters(-1, 0, -1);
+    model.deskew_expect[0] = 0;
+    model.gains_expect[0] = 19;
     status_check();
     finish_run();
   endtask
@@ -596,6 +704,15 @@ module lphy_tb;
       endcase
       wait_cycles($urandom_range(300, 20));
     end
+    status_check();
+
+    // UNDERFLOW, FROM A CLEARED COUNT
+    // Lane 0 has the longest delay, so its buffer runs dry first while the others
+    // still deliver words.
+    send(O_CFG, config_beat(OP_CLEAR));
+    starve_lanes(6);
+    starve_lanes(5);
+    starve_lanes(4);
     status_check();
     finish_run();
   endtask
@@ -641,6 +758,8 @@ module lphy_tb;
       "ppm_minus": rx_ppm = -5600.0;
       "workload":  cycle_limit = 24000;
       "width":     cycle_limit = 16000;
+      "reset_rx":  cycle_limit = 40000;
+      "skp_corrupt", "status_saturated": link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
       "precode": begin
         random_skew(7);
         link.set_skew($urandom_range(7, 0), 0, 0);
