@@ -166,6 +166,13 @@ Transmit sequence
   gives 512 beats in 516 cycles.
 - Every ``EIEOS_INTERVAL``-th scheduled SKP ordered set is preceded by an
   EIEOS. So is the first scheduled one after a power-up completes.
+- Only scheduled SKP ordered sets count toward ``EIEOS_INTERVAL``. The SKP
+  ordered sets that fill empty slots restart the schedule, so a flit layer
+  that leaves a slot empty more often than every ``SKP_INTERVAL`` cycles
+  stops both the scheduled SKPs and the EIEOS. In L0 the flit layer sends NOP
+  flits, so this does not happen in normal operation.
+- The width marker is sent on every lane that is sending at the handshake,
+  the lanes being left included.
 
 Receive beat link
 -----------------
