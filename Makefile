@@ -7,6 +7,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
 include model/model.mk
+include eco/lane_pair_revb.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
