@@ -306,6 +306,7 @@ package lphy_ref;
     field_history history_tx_code;
     field_history history_powered;
     bit          rx_words_seen;           // an EIEOS_1 byte has reached the receive lanes
+    longint      rx_words_cycle;          // the core cycle in which it did
     int          deskew_expect[LANES];    // -1 where not predicted
     int          eb_expect[LANES];
     int          gains_expect[LANES];
@@ -1073,8 +1074,13 @@ package lphy_ref;
         if (eb_expect[l] >= 0 && s[15:8] !== 8'(eb_expect[l])) begin
           fail($sformatf("lane %0d elastic-buffer errors %0d, expected %0d", l, s[15:8], eb_expect[l]));
         end
-        if (rx_words_seen && gains_expect[l] >= 0 && s[23:16] !== 8'(gains_expect[l])) begin
-          fail($sformatf("lane %0d alignment gains %0d, expected %0d", l, s[23:16], gains_expect[l]));
+        // The first gain takes the aligner, the synchronizer and the counter to
+        // show, and the specification fixes no latency for it, so for 64 cycles
+        // after the first EIEOS a lower count is accepted.
+        if (rx_words_seen && gains_expect[l] >= 0) begin
+          if (cycle < rx_words_cycle + 64 ? s[23:16] > 8'(gains_expect[l]) : s[23:16] !== 8'(gains_expect[l])) begin
+            fail($sformatf("lane %0d alignment gains %0d, expected %0d", l, s[23:16], gains_expect[l]));
+          end
         end
         if (settled && l < width && s[25:24] !== 2'b11) begin
           fail($sformatf("lane %0d status shows aligned %b reading %b", l, s[24], s[25]));

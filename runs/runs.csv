@@ -15,3 +15,8 @@ lane_pair_route_01,2026-12-19,lane_pair,signoff,0.0962,0.0,0.0100,0,0,2237,ir fa
 lane_pair_route_02,2026-12-19,lane_pair,global_route,0.0853,0.0,0.0200,0,,2238,two strap pairs over each SRAM centre
 lane_pair_route_02,2026-12-19,lane_pair,final,0.0962,0.0,0.0142,0,0,2238,extracted
 lane_pair_route_02,2026-12-19,lane_pair,signoff,0.0963,0.0,0.0136,0,0,2238,ir 0.25%; every layout check passes
+lphy_top_route_01,2026-12-20,lphy_top,cts,-0.1053,-0.1842,0.0084,,,5188,routed partition views; worst path rst_core_n to tx_beat_ready
+lphy_top_route_01,2026-12-20,lphy_top,global_route,-0.1192,-0.3345,0.0100,0,,5719,crosstalk cure off; 16850 hold cells in all
+lphy_top_route_01,2026-12-20,lphy_top,final,-0.0602,-0.0614,0.0079,0,0,5719,extracted; only reset paths miss setup
+lane_pair_revb_01,2026-12-20,lane_pair,eco,0.0962,0.0,0.0142,0,0,2238,four AO21 spares and 12 nets rerouted on revision A's final database
+lane_pair_revb_01,2026-12-20,lane_pair,signoff,0.0961,0.0,0.0136,0,0,2238,frozen passes with no cell added or moved; gatesim open on the resynthesized netlist

@@ -214,7 +214,10 @@ module lphy_tb;
     pipe_rx_data  <= link_data;
     pipe_rx_valid <= link_valid;
     for (int l = 0; l < LANES; l++) begin
-      if (link_valid[l] && count_bytes(link_data[64*l +: 64], 8'hFF) > 0) model.rx_words_seen = 1'b1;
+      if (link_valid[l] && count_bytes(link_data[64*l +: 64], 8'hFF) > 0 && !model.rx_words_seen) begin
+        model.rx_words_seen = 1'b1;
+        model.rx_words_cycle = cycle;
+      end
     end
   end
 
