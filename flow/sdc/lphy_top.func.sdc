@@ -69,8 +69,11 @@ set_output_delay {*}$rx -max 200 $rx_scan_out
 set_output_delay {*}$rx -min 0 $rx_scan_out
 
 # RESETS
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$rx 0 [get_ports rst_rx_n]
+# The resets are asynchronous, so their input delay counts from the clock
+# source. Counted from a register's arrival it would charge the tree's
+# latency to every reset path a second time.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_rx 0 [get_ports rst_rx_n]
 
 # Both resets are asynchronous and meet a reset synchronizer first. Their
 # paths are bounded to one period and get no hold check.
