@@ -78,4 +78,7 @@ set_input_delay -clock clk_rx 0 [get_ports rst_rx_n]
 # Both resets are asynchronous and meet a reset synchronizer first. Their
 # paths are bounded to one period and get no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n}]
+
+# A synchronizer's first stage takes the reset at any time, so the reset
+# ports get no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]
