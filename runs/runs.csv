@@ -20,3 +20,6 @@ lphy_top_route_01,2026-12-20,lphy_top,global_route,-0.1192,-0.3345,0.0100,0,,571
 lphy_top_route_01,2026-12-20,lphy_top,final,-0.0602,-0.0614,0.0079,0,0,5719,extracted; only reset paths miss setup
 lane_pair_revb_01,2026-12-20,lane_pair,eco,0.0962,0.0,0.0142,0,0,2238,four AO21 spares and 12 nets rerouted on revision A's final database
 lane_pair_revb_01,2026-12-20,lane_pair,signoff,0.0961,0.0,0.0136,0,0,2238,frozen passes with no cell added or moved; gatesim open on the resynthesized netlist
+lphy_top_route_01,2026-12-20,lphy_top,signoff,-0.0718,-0.0839,0.0066,0,0,5719,drc and lvs pass; ir 2.02%; only reset paths miss setup
+lphy_top_revb_01,2026-12-20,lphy_top,eco,-0.0606,-0.0617,0.0079,0,0,5719,26 spare gates and 61 nets rerouted; changed paths keep 136 ps at SS
+lphy_top_route_01,2026-12-20,lphy_top,signoff,0.0121,0.0,0.0066,0,0,5719,slack alone again on the reset input delays that count from the clock source

@@ -33,3 +33,20 @@ lane_pair_revb,setup_slack_ns,0.096111
 lane_pair_revb,synth_cells,9151
 lane_pair_revb,timed_endpoints,7530
 lane_pair_revb,wire_length_um,74378.7
+lphy_top,bench_cycles,19131
+lphy_top,bench_rx_beats_per_kcycle,992
+lphy_top,bench_tx_beats_per_kcycle,992
+lphy_top,bench_tx_latency_cycles,5
+lphy_top,cell_area_um2,5718.76
+lphy_top,core_area_um2,69250.6
+lphy_top,die_area_um2,70661.4
+lphy_top,excepted_endpoints,3198
+lphy_top,exceptions,8
+lphy_top,hold_slack_ns,0.006639
+lphy_top,max_delays_ns,1
+lphy_top,period_ns,1
+lphy_top,power_mw,29.9934
+lphy_top,setup_slack_ns,0.012113
+lphy_top,synth_cells,18242
+lphy_top,timed_endpoints,36921
+lphy_top,wire_length_um,645998

@@ -120,26 +120,37 @@ close $chain_report
 
 # PARTITION CHAINS
 # These pass from the ports to u_pair<k> and back with no top flop, through
-# the buffers that timing-driven placement may have put on them.
-proc buffered_nets {net} {
-    set nets [list $net]
+# the buffers and inverter pairs that timing-driven placement may have put on
+# them. Each net is listed with the number of inversions in front of it.
+proc repeater {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc inverter {inst} {
+    return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc buffered_nets {net {inversions 0}} {
+    set nets [list [list $net [expr {$inversions % 2}]]]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend nets {*}[buffered_nets [[$inst findITerm Y] getNet]]
+        if {[$iterm isInputSignal] && [repeater $inst]} {
+            set inverting [inverter $inst]
+            lappend nets {*}[buffered_nets [[$inst findITerm Y] getNet] [expr {$inversions + $inverting}]]
         }
     }
     return $nets
 }
 
-proc source_net {net} {
+proc source_net {net {inversions 0}} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            return [source_net [[$inst findITerm A] getNet]]
+        if {[$iterm isOutputSignal] && [repeater $inst]} {
+            set inverting [inverter $inst]
+            return [source_net [[$inst findITerm A] getNet] [expr {$inversions + $inverting}]]
         }
     }
-    return $net
+    return [list $net [expr {$inversions % 2}]]
 }
 
 for {set k 0} {$k < 8} {incr k} {
@@ -148,11 +159,11 @@ for {set k 0} {$k < 8} {incr k} {
         set chain [expr {3 * $k + $local}]
         set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
-        if {[[$partition findITerm "scan_in\[$local\]"] getNet] ni [buffered_nets $input]} {
-            error "scan_in\[$chain\] does not reach u_pair$k"
+        if {[list [[$partition findITerm "scan_in\[$local\]"] getNet] 0] ni [buffered_nets $input]} {
+            error "scan_in\[$chain\] does not reach u_pair$k, or reaches it inverted"
         }
-        if {[source_net $output] ne [[$partition findITerm "scan_out\[$local\]"] getNet]} {
-            error "scan_out\[$chain\] does not come from u_pair$k"
+        if {[source_net $output] ne [list [[$partition findITerm "scan_out\[$local\]"] getNet] 0]} {
+            error "scan_out\[$chain\] does not come from u_pair$k, or comes inverted"
         }
     }
 }

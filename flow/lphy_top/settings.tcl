@@ -20,7 +20,7 @@ set core_margin 1.08                     ;# 4 rows, 20 sites
 set die_step_x 0.432                     ;# sites and M5 tracks
 set die_step_y 2.16                      ;# rows and M4 tracks
 set signal_layers M1-M7
-set clock_layers M4-M7
+set clock_layers M5-M7                    ;# trunks; nets at the sinks take the signal layers
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L
@@ -87,3 +87,36 @@ set hard_paths {
     fold_lane0    {-to {u_tx_gearbox.g_lane\[0\].data_q*}}
     unfold_lane0  {-from {u_rx_destripe.g_lane\[0\].data_q*}}
 }
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30                    ;# ps, tree and routing reserve
+set clock_skew_goal 30                   ;# ps from the mean, at port registers
+set partition_clocks {clk_core clk_rx}
+set rx_clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set rx_clock_root_buffer BUFx24_ASAP7_75t_L
+set rx_buffer_distance 120               ;# um
+set rx_cluster_size 4
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
+set hold_buffer_percent 40
+
+# GLOBAL ROUTE
+# The horizontal layers carry the wires from the partitions' north pin rows
+# into the north strip. The first gcells above those rows overflowed by a
+# track on these layers with 5 to 20% derating.
+set route_layers M2-M7                    ;# M1 is left to the cells' pins
+set route_adjustments {M2 0.0 M3 0.05 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
+set congestion_iterations 100
+
+# DETAILED ROUTE
+set bottom_layer M2
+set top_layer M7
+
+# FILL
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

@@ -1,0 +1,59 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/stage.tcl
+load_stage 10_detail_place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $report_dir
+
+# TREES
+# The tree builder reads each partition's insertion delay from the clock tree
+# paths of its timing view and reaches the partition's clock pins that much
+# earlier than the top's own registers. clk_rx has only the eight partition
+# pins as sinks.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# The PIPE receive inputs have a minimum delay of 0 at the port, so every
+# picosecond of clk_rx latency becomes hold delay on 1,040 inputs. clk_rx is
+# built again on its own, with no balancing against clk_core, longer reaches
+# between buffers and small clusters, which cut its latency by about a quarter.
+clock_tree_synthesis -clk_nets [get_nets clk_rx] -buf_list $rx_clock_buffers -root_buf $rx_clock_root_buffer \
+    -no_tree_balance -distance_between_buffers $rx_buffer_distance -sink_clustering_size $rx_cluster_size
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/11_cts.skew.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $report_dir/11_cts.skew.rpt
+report_partition_arrivals 11_cts_tree
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# The hold buffers on the PIPE receive inputs must cover the whole clk_rx
+# latency to the partitions' registers. The kit's delay cells do that in a
+# fraction of the cells that buffers would take, so they are freed for hold
+# repair alone.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+estimate_parasitics -placement
+report_stage 11_cts
+report_hard_paths 11_cts
+report_partition_arrivals 11_cts
+set outside [check_port_registers 11_cts]
+set bare [check_port_buffers]
+if {$outside > 0 || $bare > 0} {
+    error "$outside port registers outside $clock_skew_goal ps of the mean, $bare ports without a buffer"
+}
+
+save_stage 11_cts
