@@ -59,6 +59,14 @@ puts "flat_timing: $mode $corner, parasitics: top [expr {$top_spef eq "" ? "none
 set top_tree [expr {[setting FLAT_TOP_TREE] eq "1"}]
 set ::clock_tree_built $top_tree
 read_sdc [readable $::env(FLAT_SDC)]
+
+# The top's constraints carry no crossing exceptions, because the top has no
+# clk_rx register of its own. Flat, the partitions' crossings are seen, so
+# they get the partitions' bound: one period, no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
 if {$top_tree} {
     set_propagated_clock [all_clocks]
     puts "flat_timing: clocks propagated from the ports"
