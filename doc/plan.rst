@@ -681,3 +681,13 @@ stays as it is. A new flop must be a spare that already sits on a clock leaf
 and a scan chain. Each change is an RTL patch in ``eco/`` and an ECO script on
 the routed database, with its own sign-off configuration and a ``[frozen]``
 table.
+
+RTL freeze
+----------
+
+The RTL of revision A is frozen at commit ``a7055cd``. Routing, the whole
+sign-off runs of both levels, coverage (99.2% of lines, 98.5% of branches)
+and the mutant check (both levels above their bars) called for no later
+change. Any later change needs a reason from a report, a review or a failing
+test, written in its commit. Revision B changes the RTL only through the
+patches in ``eco/``, which are applied to a copy.
