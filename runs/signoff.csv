@@ -11,7 +11,7 @@ lane_pair,exceptions,22
 lane_pair,hold_slack_ns,0.013564
 lane_pair,max_delays_ns,1.8
 lane_pair,period_ns,1
-lane_pair,power_mw,22.1976
+lane_pair,power_mw,22.1944
 lane_pair,setup_slack_ns,0.09628
 lane_pair,synth_cells,9208
 lane_pair,timed_endpoints,7530
