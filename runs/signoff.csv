@@ -50,3 +50,20 @@ lphy_top,setup_slack_ns,0.012113
 lphy_top,synth_cells,18242
 lphy_top,timed_endpoints,36921
 lphy_top,wire_length_um,645998
+lphy_top_revb,bench_cycles,19135
+lphy_top_revb,bench_rx_beats_per_kcycle,992
+lphy_top_revb,bench_tx_beats_per_kcycle,992
+lphy_top_revb,bench_tx_latency_cycles,5
+lphy_top_revb,cell_area_um2,5718.76
+lphy_top_revb,core_area_um2,69250.6
+lphy_top_revb,die_area_um2,70661.4
+lphy_top_revb,excepted_endpoints,3198
+lphy_top_revb,exceptions,8
+lphy_top_revb,hold_slack_ns,0.006639
+lphy_top_revb,max_delays_ns,1
+lphy_top_revb,period_ns,1
+lphy_top_revb,power_mw,207.572
+lphy_top_revb,setup_slack_ns,0.011898
+lphy_top_revb,synth_cells,18240
+lphy_top_revb,timed_endpoints,36921
+lphy_top_revb,wire_length_um,647178
