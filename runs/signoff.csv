@@ -45,7 +45,7 @@ lphy_top,exceptions,8
 lphy_top,hold_slack_ns,0.006639
 lphy_top,max_delays_ns,1
 lphy_top,period_ns,1
-lphy_top,power_mw,29.9934
+lphy_top,power_mw,207.548
 lphy_top,setup_slack_ns,0.012113
 lphy_top,synth_cells,18242
 lphy_top,timed_endpoints,36921
