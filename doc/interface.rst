@@ -30,30 +30,30 @@ x2 and 4 is x1. At width code ``w`` lanes 0 to ``(16 >> w) - 1`` carry data.
 Top-level ports
 ---------------
 
-=======================  ======  =========  =====================================================
-port                     dir     clock      meaning
-=======================  ======  =========  =====================================================
-``clk_core``             in                 core clock, 1.0 GHz
-``rst_core_n``           in      async      core reset, active low
-``clk_rx``               in                 PHY receive clock, 1.0 GHz nominal, asynchronous
-``rst_rx_n``             in      async      receive reset, active low
-``tx_beat_valid``        in      clk_core   a beat is offered
-``tx_beat_ready``        out     clk_core   a beat is taken in a cycle with valid and ready high
-``tx_beat_data[1023:0]`` in      clk_core   beat bytes, byte ``b`` in bits ``8b+7:8b``
-``tx_beat_cfg``          in      clk_core   the beat is a configuration packet
-``rx_beat_valid``        out     clk_core   a received beat or a status packet is presented
-``rx_beat_data[1023:0]`` out     clk_core   beat bytes, as on the transmit side
-``rx_beat_status``       out     clk_core   with ``rx_beat_valid``: the beat is a status packet
-``pipe_tx_data[1023:0]`` out     clk_core   lane ``l`` in bits ``64l+63:64l``, bit 0 sent first
-``pipe_tx_elecidle[15]`` out     clk_core   lane ``l`` in electrical idle
-``pipe_tx_powerdown[31]`` out    clk_core   lane ``l`` power state in bits ``2l+1:2l``
-``pipe_rx_data[1023:0]`` in      clk_rx     lane ``l`` in bits ``64l+63:64l``
-``pipe_rx_valid[15:0]``  in      clk_rx     lane ``l`` word is valid
-``scan_en``              in                 scan shift enable
-``test_mode``            in                 test mode: clock gates open, resets from the pins
-``scan_in[31:0]``        in                 scan chain inputs
-``scan_out[31:0]``       out                scan chain outputs
-=======================  ======  =========  =====================================================
+===========================  ===  ========  ====================================================
+port                         dir  clock     meaning
+===========================  ===  ========  ====================================================
+``clk_core``                 in             core clock, 1.0 GHz
+``rst_core_n``               in   async     core reset, active low
+``clk_rx``                   in             PHY receive clock, 1.0 GHz nominal, asynchronous
+``rst_rx_n``                 in   async     receive reset, active low
+``tx_beat_valid``            in   clk_core  a beat is offered
+``tx_beat_ready``            out  clk_core  a beat is taken in a cycle with valid and ready high
+``tx_beat_data[1023:0]``     in   clk_core  beat bytes, byte ``b`` in bits ``8b+7:8b``
+``tx_beat_cfg``              in   clk_core  the beat is a configuration packet
+``rx_beat_valid``            out  clk_core  a received beat or a status packet is presented
+``rx_beat_data[1023:0]``     out  clk_core  beat bytes, as on the transmit side
+``rx_beat_status``           out  clk_core  with ``rx_beat_valid``: the beat is a status packet
+``pipe_tx_data[1023:0]``     out  clk_core  lane ``l`` in bits ``64l+63:64l``, bit 0 sent first
+``pipe_tx_elecidle[15:0]``   out  clk_core  lane ``l`` in electrical idle
+``pipe_tx_powerdown[31:0]``  out  clk_core  lane ``l`` power state in bits ``2l+1:2l``
+``pipe_rx_data[1023:0]``     in   clk_rx    lane ``l`` in bits ``64l+63:64l``
+``pipe_rx_valid[15:0]``      in   clk_rx    lane ``l`` word is valid
+``scan_en``                  in             scan shift enable
+``test_mode``                in             test mode: clock gates open, resets from the pins
+``scan_in[31:0]``            in             scan chain inputs
+``scan_out[31:0]``           out            scan chain outputs
+===========================  ===  ========  ====================================================
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. Scan chains 0 to 23
 belong to the partitions (chains ``3k`` to ``3k+2`` to ``u_pair<k>``: two on
@@ -268,24 +268,25 @@ width whose lanes are not ready is refused with a REFUSED status packet and
 changes nothing.
 
 Revision A switches at the handshake's own slot. Revision B does the same
-unless a scheduled SKP ordered set is due within the next flit, in which case
-the slot carries the SKP ordered set and the marker follows at the next flit
-boundary.
+unless a scheduled SKP ordered set is due within the next flit or the
+marker's four words, whichever is longer, in which case the slot carries the
+SKP ordered set and the marker follows at the next flit boundary. An EIEOS
+that is due at that slot keeps revision A's order.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration beat carries an opcode in bits 7:0.
 
-======  ============  ========================================================
-code    name          fields
-======  ============  ========================================================
-0x01    WIDTH         bits 10:8 width code
-0x02    POWER_UP      bits 10:8 target width code
-0x03    WRITE         bits 23:16 register address, bits 63:32 value
-0x04    STATUS        none; asks for a STATUS_REPLY status packet
-0x05    CLEAR         none; clears every counter
-======  ============  ========================================================
+====  ========  =============================================
+code  name      fields
+====  ========  =============================================
+0x01  WIDTH     bits 10:8 width code
+0x02  POWER_UP  bits 10:8 target width code
+0x03  WRITE     bits 23:16 register address, bits 63:32 value
+0x04  STATUS    none; asks for a STATUS_REPLY status packet
+0x05  CLEAR     none; clears every counter
+====  ========  =============================================
 
 Any other opcode, or a width code outside ``0`` to ``log2(16 / MIN_WIDTH)``,
 is refused (REFUSED status packet) and counted as a protocol error.
@@ -391,34 +392,33 @@ Partition ports
 Every output is driven from a register. Vectors hold local lane 0 in the low
 part.
 
-=========================  ======  =========  ==================================================
-port                       dir     clock      meaning
-=========================  ======  =========  ==================================================
-``clk_core``, ``clk_rx``   in                 clocks
-``rst_core_n``,            in      async      raw resets; each has a synchronizer inside
-``rst_rx_n``
-``pair_id[2:0]``           in      static     partition number ``k``, tied at the top
-``tx_type[5:0]``           in      clk_core   word class per lane (``lphy_pkg::word_t``)
-``tx_word[127:0]``         in      clk_core   DATA bytes, or the width code in bits 2:0 for WMARK
-``lane_on[1:0]``           in      clk_core   lane powered (P0)
-``precode_en[1:0]``        in      clk_core   precoding per lane
-``pipe_tx_data[127:0]``    out     clk_core   PIPE transmit words
-``pipe_tx_elecidle[1:0]``  out     clk_core
-``pipe_tx_powerdown[3:0]`` out     clk_core
-``pipe_rx_data[127:0]``    in      clk_rx     PIPE receive words
-``pipe_rx_valid[1:0]``     in      clk_rx
-``rx_type[5:0]``           out     clk_core   class of the word read in the previous cycle, or NONE
-``rx_word[127:0]``         out     clk_core   descrambled DATA, or the raw ordered-set word
-``rx_fill[5:0]``           out     clk_core   per lane, signed band report -3 to +3 (3 bits)
-``rx_reading[1:0]``        out     clk_core   read side started
-``rx_empty[1:0]``          out     clk_core   elastic buffer empty
-``deskew_mode``            in      clk_core   hold after the next SKP_END
-``deskew_release``         in      clk_core   one-cycle pulse: holding lanes resume
-``skp_adjust[2:0]``        in      clk_core   signed add (negative) or drop (positive) count
-``deskew_fail[1:0]``       in      clk_core   one-cycle pulse per lane: count a deskew failure
-``count_clear``            in      clk_core   clear the lane counters
-``lane_status[63:0]``      out     clk_core   32 bits per lane, as in the status packet
-``scan_en``, ``test_mode`` in
-``scan_in[2:0]``           in                 chains 0 and 1 on ``clk_core``, 2 on ``clk_rx``
-``scan_out[2:0]``          out
-=========================  ======  =========  ==================================================
+============================  ===  ========  =====================================================
+port                          dir  clock     meaning
+============================  ===  ========  =====================================================
+``clk_core``, ``clk_rx``      in             clocks
+``rst_core_n``, ``rst_rx_n``  in   async     raw resets; each has a synchronizer inside
+``pair_id[2:0]``              in   static    partition number ``k``, tied at the top
+``tx_type[5:0]``              in   clk_core  word class per lane (``lphy_pkg::word_t``)
+``tx_word[127:0]``            in   clk_core  DATA bytes, or the width code in bits 2:0 for WMARK
+``lane_on[1:0]``              in   clk_core  lane powered (P0)
+``precode_en[1:0]``           in   clk_core  precoding per lane
+``pipe_tx_data[127:0]``       out  clk_core  PIPE transmit words
+``pipe_tx_elecidle[1:0]``     out  clk_core  electrical idle per lane
+``pipe_tx_powerdown[3:0]``    out  clk_core  power state per lane
+``pipe_rx_data[127:0]``       in   clk_rx    PIPE receive words
+``pipe_rx_valid[1:0]``        in   clk_rx    receive word valid per lane
+``rx_type[5:0]``              out  clk_core  class of the word read in the previous cycle, or NONE
+``rx_word[127:0]``            out  clk_core  descrambled DATA, or the raw ordered-set word
+``rx_fill[5:0]``              out  clk_core  per lane, signed band report -3 to +3 (3 bits)
+``rx_reading[1:0]``           out  clk_core  read side started
+``rx_empty[1:0]``             out  clk_core  elastic buffer empty
+``deskew_mode``               in   clk_core  hold after the next SKP_END
+``deskew_release``            in   clk_core  one-cycle pulse: holding lanes resume
+``skp_adjust[2:0]``           in   clk_core  signed add (negative) or drop (positive) count
+``deskew_fail[1:0]``          in   clk_core  one-cycle pulse per lane: count a deskew failure
+``count_clear``               in   clk_core  clear the lane counters
+``lane_status[63:0]``         out  clk_core  32 bits per lane, as in the status packet
+``scan_en``, ``test_mode``    in             scan shift enable and test mode
+``scan_in[2:0]``              in             chains 0 and 1 on ``clk_core``, 2 on ``clk_rx``
+``scan_out[2:0]``             out            scan chain outputs
+============================  ===  ========  =====================================================

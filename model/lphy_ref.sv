@@ -814,7 +814,9 @@ package lphy_ref;
             end
             I_MARK: begin
               mark_code = r.code;
-              if (revision_b && since_skp + (2 << lane_code) >= SKP_INTERVAL) begin
+              // Revision B looks ahead over the longer of the next flit and the
+              // marker's four words.
+              if (revision_b && since_skp + ((2 << lane_code) > 4 ? (2 << lane_code) : 4) >= SKP_INTERVAL) begin
                 start_os(scheduled_eieos(cycle, raw), 1);
                 collisions++;
               end
