@@ -25,3 +25,4 @@ lphy_top_revb_01,2026-12-20,lphy_top,eco,-0.0606,-0.0617,0.0079,0,0,5719,26 spar
 lphy_top_route_01,2026-12-20,lphy_top,signoff,0.0121,0.0,0.0066,0,0,5719,slack alone again on the reset input delays that count from the clock source
 lphy_top_revb_01,2026-12-20,lphy_top,signoff,0.0119,0.0,0.0066,0,0,5719,frozen passes; ir fails at 4.27%/8.17% with partition power counted; levels open
 lphy_top_signoff_02,2026-12-20,lphy_top,signoff,0.0121,0.0,0.0066,0,0,5719,reset inputs from the clock source; ir 4.27% VDD 8.17% VSS with partitions counted
+lane_pair_signoff_03,2026-12-20,lane_pair,signoff,0.0963,0.0,0.0136,0,0,2238,SIGNOFF PASS
