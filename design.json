@@ -59,14 +59,14 @@
       "+test=cfg_gaps",
       "+test=width",
       "+test=skp_corrupt",
-      "+test=ppm_plus",
-      "+test=ppm_minus",
       "+test=reset_core",
       "+test=reset_rx",
       "+test=status_saturated",
       "+test=precode",
       "+test=width +seed=2 +ppm=-5600",
-      "+test=width +seed=3 +ppm=5600"
+      "+test=width +seed=3 +ppm=5600",
+      "+test=reset_rx_slow +ppm=5600",
+      "+test=reset_marker +ppm=-5600"
     ]
   },
   "spec": "doc/plan.rst",

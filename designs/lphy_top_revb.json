@@ -59,14 +59,14 @@
       "+test=cfg_gaps +revision=B",
       "+test=width +revision=B",
       "+test=skp_corrupt +revision=B",
-      "+test=ppm_plus +revision=B",
-      "+test=ppm_minus +revision=B",
       "+test=reset_core +revision=B",
       "+test=reset_rx +revision=B",
       "+test=status_saturated +revision=B",
       "+test=precode +revision=B",
       "+test=width +seed=2 +ppm=-5600 +revision=B",
-      "+test=width +seed=3 +ppm=5600 +revision=B"
+      "+test=width +seed=3 +ppm=5600 +revision=B",
+      "+test=reset_rx_slow +ppm=5600 +revision=B",
+      "+test=reset_marker +ppm=-5600 +revision=B"
     ]
   },
   "spec": "doc/plan.rst",

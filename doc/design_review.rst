@@ -71,7 +71,8 @@ Review of the plan
      - Once deskewed, the lanes read in lockstep with no hold. One add/drop
        decision per SKP ordered set, taken from the lowest fill report, applies
        to all active lanes. Up to 3 words per 516 cycles covers 5,814 ppm.
-     - ``ppm_plus``, ``ppm_minus``, ``workload``
+     - ``reset_rx_slow`` at +5,600 ppm, ``reset_marker`` at -5,600 ppm,
+       ``width`` at both, ``workload``
    * - 6
      - A reset of one domain alone corrupts the elastic-buffer pointers. A Gray
        pointer reset from 37 to 0 changes 5 bits at once, the other side
@@ -180,3 +181,65 @@ that repeats its counterexample.
        limit, stops in the three cycles after a release are ignored.
      - bench ``test=width +seed=3 +ppm=5600`` and ``test=width +seed=2
        +ppm=-5600``
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements looked at how the
+receive side recovers on its own. Each case became a bench test, which was
+first run on the design as it stood (record Bench runs for the receive
+recovery cases). Rows 15 and 18 passed there, and the design was left alone
+for them. Rows 16 and 17 failed and were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - ``rst_rx_n`` alone in x16 traffic clears every lane's block alignment,
+       which returns only on an EIEOS. If the far transmitter sent an EIEOS
+       only when widening, the link would never come back, and a failed or
+       late returning lane would stay out.
+     - high
+     - None needed. The transmitter sends an EIEOS before every
+       ``EIEOS_INTERVAL``-th scheduled SKP ordered set (32 after reset) and
+       after a core reset, and a lane that fails deskew keeps its alignment.
+       The interface now says that ``EIEOS_INTERVAL`` at 0 is meant for tests.
+     - bench ``test=reset_rx_slow`` (default interval, no help from the link
+       model), ``test=skp_corrupt``, ``test=reset_rx`` (late returning lane)
+   * - 16
+     - The receive port has no flit marker. When the link drops after the
+       first half of a flit was delivered, a flit layer that counts beats
+       pairs every later beat with the wrong partner.
+     - high
+     - A LINK_UP status packet goes ahead of the first data beat each time
+       the link comes up. That beat starts a flit, and the flit layer drops a
+       half flit that it holds.
+     - bench ``test=reset_rx_slow`` (receive resets between flit halves),
+       and flit framing checked in every run
+   * - 17
+     - A receive reset while a width marker is in the elastic buffers loses
+       the marker. The receive width stays at the old value, deskew waits for
+       lanes that the sender has left, and the link never comes up.
+     - high
+     - Every SKP_END carries the transmit width, and the receiver takes its
+       width from each one on lane 0, so the width is right before the lanes
+       deskew.
+     - bench ``test=reset_marker``
+   * - 18
+     - Status packets had no stated rule for a busy or a dropped receive
+       link. Against saturated x16 traffic several answers can wait for one
+       free cycle, and while the link is down a strict reading of the reset
+       rule would hold every answer.
+     - medium
+     - Pending events are kept until sent, LINK_UP first and the rest in code
+       order. Status packets leave while the link is down. A flit layer that
+       counts answers keeps one answer-expecting packet outstanding, and its
+       answer comes within three SKP intervals at x16.
+     - bench ``test=status_saturated`` (answers with the link held down,
+       and one outstanding answer at a time under full traffic)

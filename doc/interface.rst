@@ -107,7 +107,7 @@ FILLER      64 zero bits, scrambled; sent on lanes that are powered but not yet
             active, in the cycles where active lanes send DATA
 SKP         ``AA`` in every byte
 SKP_END     bytes 0 to 3 ``E1``, bytes 4 to 6 the scrambler state (bit 23 is 0),
-            byte 7 ``E1``
+            byte 7 ``E0`` plus the transmit width code (``E0`` to ``E4``)
 EIEOS_0     ``00`` in every byte
 EIEOS_1     ``FF`` in every byte
 WMARK       bytes 0 to 3 ``2D``, byte 4 the new width code, byte 5 its
@@ -122,8 +122,9 @@ Ordered sets are sent on every powered lane at once and are never scrambled:
 - Width marker: 4 WMARK words.
 
 A receiver classifies a word by content: a word that is none of the ordered-set
-words is DATA. A SKP_END is recognised by its five ``E1`` bytes, a WMARK by its
-six ``2D`` bytes and the complement check.
+words is DATA. A SKP_END is recognised by its four ``E1`` bytes, bit 23 at 0
+and a byte 7 from ``E0`` to ``E0`` plus the largest width code. A WMARK is
+recognised by its six ``2D`` bytes and the complement check.
 
 Byte striping
 ~~~~~~~~~~~~~
@@ -173,6 +174,10 @@ Transmit sequence
   flits, so this does not happen in normal operation.
 - The width marker is sent on every lane that is sending at the handshake,
   the lanes being left included.
+- Every SKP_END carries the transmit width in force when its ordered set is
+  sent, on returning lanes too. A width marker changes it for everything after
+  the marker, so a SKP ordered set that follows a marker carries the new code
+  and one that goes ahead of it (revision B) the old one.
 
 Receive beat link
 -----------------
@@ -181,10 +186,20 @@ Receive beat link
   status packet. There is no ready: the receive stream cannot be stopped.
 - A data beat has ``rx_beat_status`` low. Received data beats appear in the
   order they were sent, each exactly once.
-- Beats are delivered only while the receive link is up. The link is up once
-  every receive lane of the current width is block-aligned, reading and
+- Data beats are delivered only while the receive link is up. The link is up
+  once every receive lane of the current width is block-aligned, reading and
   deskewed at a SKP ordered set. Beats sent while it is down are lost, never
   corrupted or reordered. The flit layer's replay recovers them.
+- Each time the link comes up, a LINK_UP status packet is sent before the
+  first data beat. That beat is the first half of a flit. A flit layer that
+  holds a first half when LINK_UP arrives discards it, because its second half
+  was lost with the link.
+- While the link stays up, received data beats pair into flits in order. Every
+  ordered set stands at a flit boundary of the sender, so this holds across
+  SKPs and width changes. The one exception is a second half that the far flit
+  layer left out, which the far end counts as a protocol error.
+- Status packets do not depend on the receive link. They are sent while it is
+  down, and only ``rst_core_n`` stops them.
 - The latency from the elastic-buffer read of a beat's last word to
   ``rx_beat_valid`` is 3 cycles at x16.
 
@@ -213,6 +228,11 @@ Deskew. The receive lanes are deskewed at a SKP ordered set:
 - Out of deskew mode the lanes read in lockstep. Every reading lane must read
   its SKP_END in the same cycle. A lane that does not, while another does, is
   counted as a deskew failure, the link goes down and deskew mode is set.
+- While the link is up, the lanes of the receive width must also read words of
+  one class in every cycle. A lane that reads another class (a data word that
+  arrived corrupted into an ordered-set word, say) takes the link down and sets
+  deskew mode, with no deskew failure counted. The beat of that cycle is lost,
+  and LINK_UP follows when the lanes are deskewed at the next SKP ordered set.
 
 Joining lanes. The reading lanes that are already deskewed are the data lanes.
 A lane that reads but is not yet deskewed with them is joining, for example a
@@ -244,8 +264,11 @@ plus and minus 5,600 ppm between ``clk_rx`` and ``clk_core``.
 Beat assembly. After every ordered set the next data word starts a beat. At
 width ``W`` a beat is complete after ``16 / W`` data cycles.
 
-Width. The receive width changes when a width marker is read. The marker's
-width code applies to the data after it.
+Width. The receive width is set from lane 0 by every width marker and by every
+SKP_END that is read, from their width codes, and applies to the data after
+them. After a receive reset, or where a marker was lost, the receive width is
+therefore the sender's again at the first SKP ordered set, before the lanes
+are deskewed. Deskew and the link state take the lanes of that width.
 
 L0p width control
 -----------------
@@ -307,20 +330,44 @@ address  name               reset    meaning
 A WRITE to any other address is refused. A written value takes effect at the
 next flit boundary.
 
+The periodic EIEOS is what lets the far receiver regain block alignment after
+its own receive reset, without any help from this side. With
+``EIEOS_INTERVAL`` at 0 such a receiver waits for the next power-up or core
+reset here, so 0 is meant for tests.
+
 Status packets
 ~~~~~~~~~~~~~~
 
 A status packet is a beat with ``rx_beat_status`` high. It is sent in a cycle
-in which no data beat is delivered; received data always wins, so against a
-saturated x16 stream it waits for the next ordered set. Events that are still
-pending are kept one per kind and sent in code order; two events of one kind
-before it is sent give one packet. Its fields are sampled when it is sent.
+in which no data beat is delivered. Received data always win, so against a
+saturated x16 stream a packet waits for the next ordered set. Events that are
+still pending are kept, one per kind, until they are sent. LINK_UP goes first
+and the others follow in code order. Two events of one kind before it is sent
+give one packet. Its fields are sampled when it is sent.
+
+Answers follow the packets as below. WRITE, CLEAR and an accepted POWER_UP get
+no answer of their own (LANES_READY follows a POWER_UP once the lanes are
+ready).
+
+================  ===========================
+packet            answer
+================  ===========================
+STATUS            STATUS_REPLY
+WIDTH             SWITCHED, or REFUSED
+any refused one   REFUSED
+================  ===========================
+
+Because two pending events of one kind merge, a flit layer that counts answers
+keeps at most one packet that expects an answer outstanding, and sends the
+next one after the answer. Each event then waits at most for the events ahead
+of it. At x16 under full traffic that is one SKP ordered set each, so an
+answer arrives within three SKP intervals (about 1,560 cycles).
 
 ==============  ==============================================================
 bits            field
 ==============  ==============================================================
 7:0             event: 0x01 STATUS_REPLY, 0x02 LANES_READY, 0x03 SWITCHED
-                (a width marker was sent), 0x04 REFUSED
+                (a width marker was sent), 0x04 REFUSED, 0x05 LINK_UP
 10:8            transmit width code
 13:11           receive width code
 15:14           0
@@ -362,6 +409,11 @@ switch                                          the next boundary; revision B se
 counter cleared in the cycle it counts          the clear wins; the counter reads 0
 two status events of one kind pending           one packet
 WIDTH before LANES_READY                        refused, no change
+LINK_UP pending with other events               LINK_UP is sent first
+configuration packet while the receive link     answered as usual; the status packet leaves
+is down                                         in the next cycle without a data beat
+``rst_rx_n`` while a width marker is in the     the marker is lost; the receive width follows
+elastic buffers                                 the first SKP_END read after the reset
 ==============================================  ===============================================
 
 Resets
@@ -377,8 +429,11 @@ reset                         effect
                               receive link drops until realigned.
 ``rst_rx_n`` alone            block alignment and both sides of every elastic
                               buffer restart; the receive link drops until the
-                              lanes realign on the next EIEOS and deskew.
-                              Transmit, widths, registers and counters stay.
+                              lanes realign on the far end's next EIEOS (at
+                              most ``EIEOS_INTERVAL`` scheduled SKP intervals
+                              away) and deskew. The receive width follows the
+                              first SKP_END, and LINK_UP is sent when the link
+                              is up. Transmit, registers and counters stay.
 ============================  ================================================
 
 Both resets are asserted asynchronously and released through synchronizers,

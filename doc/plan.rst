@@ -166,7 +166,7 @@ SKP schedule and throughput
 ---------------------------
 
 A SKP ordered set is four words on every active lane (three SKP words and a
-SKP_END that carries the scrambler state). It is due once ``SKP_INTERVAL``
+SKP_END that carries the scrambler state and the transmit width code). It is due once ``SKP_INTERVAL``
 (512) cycles have passed since the end of the previous one and starts at the
 next flit boundary. Every ``EIEOS_INTERVAL``-th scheduled SKP ordered set
 (32 after reset) is preceded by a four-word EIEOS.
@@ -319,7 +319,9 @@ configuration packet:
    lane in place of a SKP ordered set, and a SWITCHED event is raised.
 #. Data continue at the new width from the next flit boundary. The lanes above
    the new width go to electrical idle.
-#. The receive side switches its width when it reads the marker.
+#. The receive side switches its width when it reads the marker. It also
+   takes the sender's width from every SKP_END, so a marker lost to a
+   receive reset is made good at the next SKP ordered set.
 #. A lane is put into P1 and its clocks are gated once both directions have
    left it and its elastic buffer is empty.
 
@@ -374,12 +376,21 @@ reset alone         effect
   reset by ``rst_rx_n`` or by a synchronized copy of ``rst_core_n``. Both
   pointers restart together, because a Gray pointer that is reset on one side
   alone changes several bits at once and the other side would see any fill.
-- ``rx_beat_valid`` stays low until both domains are out of reset and the lanes
+- No data beat is delivered until both domains are out of reset and the lanes
   are aligned and deskewed again. Beats sent while the link is down are lost,
-  not corrupted. The flit layer replays them.
+  not corrupted. The flit layer replays them. Status packets only wait for
+  the core domain, so configuration packets are answered while the receive
+  link is down.
 - After a receive reset the far transmitter does not restart, so the lanes
   realign only at its next EIEOS. The periodic EIEOS bounds that wait to
-  ``EIEOS_INTERVAL`` SKP intervals (16,516 cycles after reset).
+  ``EIEOS_INTERVAL`` SKP intervals (16,516 cycles after reset) without any
+  help from the far end. A lane that fails deskew or restarts its elastic
+  buffer keeps its alignment and rejoins at the next SKP ordered set.
+- The receive width comes back from the first SKP_END, so a width marker that
+  was in the elastic buffers when they were cleared is not needed.
+- When the link is up again a LINK_UP status packet goes ahead of the first
+  data beat, which starts a flit. The flit layer drops a first half that it
+  still holds, so its flit framing restarts with the link.
 
 Floorplan, first cut
 --------------------
@@ -641,8 +652,6 @@ width               narrowing from x16 to x1 and widening back in steps under
                     switch. Checks each received beat and the status packets.
 skp_corrupt         one lane's SKP_END corrupted. Checks the deskew timeout, the
                     failure count and that the link comes back.
-ppm_plus            ``clk_rx`` at +5,600 ppm. Checks the fill and each beat.
-ppm_minus           ``clk_rx`` at -5,600 ppm. Checks the fill and each beat.
 reset_core          ``rst_core_n`` alone in mid-traffic, with a beat offered in
                     the first cycle after it ends. Asserts that no transfer
                     completes during reset.
@@ -652,8 +661,27 @@ reset_rx            ``rst_rx_n`` alone in mid-traffic, with a PIPE word in the
                     ``EIEOS_INTERVAL`` is written first to keep the run short.
 status_saturated    status requests against a saturated x16 stream, two events
                     of one kind, and a clear in the cycle a counter counts.
+                    Also answers while ``rst_rx_n`` holds the link down, and one
+                    outstanding answer at a time under full traffic, each
+                    within three SKP intervals.
 precode             precoding on some lanes, undone in the link model.
+reset_rx_slow       ``rst_rx_n`` alone at the default ``EIEOS_INTERVAL`` and
+                    +5,600 ppm, with no help from the link model. Checks that
+                    the link returns by itself at the next periodic EIEOS with
+                    a LINK_UP. Then receive resets that cut a flit between its
+                    halves, with flit framing checked after each.
+reset_marker        ``rst_rx_n`` while a width marker to x8 sits in the elastic
+                    buffers, at -5,600 ppm. Checks that the link returns at x8
+                    from the SKP_END's width code, that lanes 8 to 15 power
+                    down, and a later widening with LANES_READY and LINK_UP
+                    pending together.
 ==================  =============================================================
+
+Every run also plays the flit layer on the receive port. It pairs data beats
+into flits, restarts at each LINK_UP and drops a held first half there, and
+checks each flit against the sent ones. The width runs at +5,600 and
+-5,600 ppm, ``reset_rx_slow`` and ``reset_marker`` cover the ``clk_rx``
+offsets at x16 and narrower widths.
 
 The project's own scripts add a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, the

@@ -18,6 +18,7 @@ package lphy_ref;
   localparam int EIEOS_SLACK     = 24;
   localparam int MAX_PENDING     = 6;
   localparam int ERROR_LIMIT     = 8;
+  localparam int DROP_SLACK      = 8;      // beats and packets from before a drop of the link arrive this late
 
   // WORD CLASSES
   typedef enum int {
@@ -52,6 +53,12 @@ package lphy_ref;
   localparam int EV_LANES_READY  = 2;
   localparam int EV_SWITCHED     = 3;
   localparam int EV_REFUSED      = 4;
+  localparam int EV_LINK_UP      = 5;
+
+  // LANE COUNTERS
+  localparam int C_DESKEW = 0;
+  localparam int C_EB     = 1;
+  localparam int C_GAINS  = 2;
 
   localparam logic [1:0] PD_P0 = 2'd0;
   localparam logic [1:0] PD_P1 = 2'd2;
@@ -77,6 +84,8 @@ package lphy_ref;
     longint        seq;
     longint        cycle;          // lane cycle of the last word
     logic [1023:0] data;
+    bit            second_half;
+    int            code;           // transmit width code on the lanes
   } beat_t;
 
   typedef struct {
@@ -142,8 +151,8 @@ package lphy_ref;
   endfunction
 
   // WORD FORMATS
-  function automatic logic [63:0] skp_end_word(logic [22:0] s);
-    return {8'hE1, 1'b0, s[22:16], s[15:8], s[7:0], 32'hE1E1E1E1};
+  function automatic logic [63:0] skp_end_word(logic [22:0] s, int code);
+    return {8'hE0 + 8'(code), 1'b0, s[22:16], s[15:8], s[7:0], 32'hE1E1E1E1};
   endfunction
 
   function automatic logic [63:0] wmark_word(int code);
@@ -165,7 +174,8 @@ package lphy_ref;
     if (word === SKP_WORD) return K_SKP;
     if (word === EIEOS_0_WORD) return K_EIEOS_0;
     if (word === EIEOS_1_WORD) return K_EIEOS_1;
-    if (word[31:0] === 32'hE1E1E1E1 && word[63:56] === 8'hE1 && word[55] === 1'b0) return K_SKP_END;
+    if (word[31:0] === 32'hE1E1E1E1 && word[55] === 1'b0 && word[63:56] >= 8'hE0 && word[63:56] <= 8'hE0 + 8'(MAX_CODE))
+      return K_SKP_END;
     if (word[31:0] === 32'h2D2D2D2D && word[63:48] === 16'h2D2D && word[47:40] === ~word[39:32])
       return K_WMARK;
     return K_DATA;
@@ -257,6 +267,7 @@ package lphy_ref;
     int          beat_word;
     logic [1023:0] beat;
     longint      beat_taken;
+    bit          beat_second;
     bit          flit_mid;
     role_t       role[LANES];
     longint      role_deadline[LANES];
@@ -295,12 +306,47 @@ package lphy_ref;
     longint      last_rx_beat;
     longint      last_disturbance;
     longint      beats_since_disturbance;
+    longint      switch_seq;              // first beat sent after the last width marker
+    longint      last_rx_seq;
+    bit          last_rx_second;
+    int          last_rx_code;
+    int          mid_flit_cuts;           // losses that began between the halves of a flit
+
+    // FLIT FRAMING
+    // The checker pairs received beats as the flit layer does. A lone first half
+    // is replaced by the next first half only where the transmit side sent it lone.
+    bit          lone_half[longint];
+    bit          held_valid;
+    longint      held_seq;
+    bit          held_second;
+    bit          framing_lost;
+    longint      flits_checked;
+    longint      misframed_flits;
+
+    // LINK_UP
+    // A LINK_UP is owed from a known drop of the link until it arrives. Every beat
+    // after a loss, and the first after the core reset, needs exactly one ahead of it.
+    bit          link_owed;
+    longint      link_drop_at;
+    int          link_ups_since_beat;
+    bit          first_beat_due;
+    int          early_event;             // a packet that showed the link up ahead of LINK_UP
+    longint      early_cycle;
+
+    // RECEIVE WIDTH
+    // A status packet between two beats of one width, with nothing lost, must show
+    // that width. The check waits for the beat after the packet.
+    bit          width_check;
+    longint      width_check_cycle;
+    int          width_check_code;
+    int          width_check_value;
 
     // STATUS
     longint      requests[5][$];
     bit          optional[5][$];
-    longint      packets[5];
-    longint      last_packet[5];
+    longint      packets[6];
+    longint      last_packet[6];
+    logic [1023:0] last_fields[6];
     field_history history_errors;
     field_history history_refused;
     field_history history_tx_code;
@@ -310,18 +356,39 @@ package lphy_ref;
     int          deskew_expect[LANES];    // -1 where not predicted
     int          eb_expect[LANES];
     int          gains_expect[LANES];
+    bit          step_pending[3][LANES];  // one count due before the next LINK_UP
+    int          step_base[3][LANES];
 
     function new();
       history_errors  = new();
       history_refused = new();
       history_tx_code = new();
       history_powered = new();
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 6; k++) begin
         packets[k] = 0;
         last_packet[k] = -1;
+        last_fields[k] = '0;
       end
       expected.delete();
       sent_seq = 0;
+      switch_seq = 0;
+      last_rx_seq = -1;
+      last_rx_second = 0;
+      last_rx_code = 0;
+      mid_flit_cuts = 0;
+      held_valid = 0;
+      held_seq = -1;
+      held_second = 0;
+      framing_lost = 0;
+      flits_checked = 0;
+      misframed_flits = 0;
+      link_owed = 1;
+      link_drop_at = 0;
+      link_ups_since_beat = 0;
+      first_beat_due = 1;
+      early_event = 0;
+      early_cycle = -1;
+      width_check = 0;
       must_receive_from = 64'h7FFF_FFFF_FFFF_FFFF;
       received_beats = 0;
       last_rx_beat = -1;
@@ -345,6 +412,7 @@ package lphy_ref;
         deskew_expect[l] = 0;
         eb_expect[l] = 0;
         gains_expect[l] = 1;
+        for (int c = 0; c < 3; c++) step_pending[c][l] = 0;
       end
       reset_core(0);
       allow_loss(0, 4 * SKP_INTERVAL);
@@ -391,6 +459,29 @@ package lphy_ref;
       history_tx_code.set(cycle, 0);
       last_disturbance = cycle;
       beats_since_disturbance = 0;
+
+      // The flit layer restarts with the core.
+      held_valid = 0;
+      link_dropped(cycle);
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = 0; c < 3; c++) step_pending[c][l] = 0;
+      end
+      link_ups_since_beat = 0;
+      first_beat_due = 1;
+    endfunction
+
+    // Every lane with a known count gains one alignment before LINK_UP.
+    function void rx_reset(longint cycle);
+      link_dropped(cycle);
+      for (int l = 0; l < LANES; l++) step_counter(C_GAINS, l);
+    endfunction
+
+    function void link_dropped(longint cycle);
+      link_owed = 1;
+      link_drop_at = cycle;
+      early_event = 0;
+      early_cycle = -1;
+      width_check = 0;
     endfunction
 
     function void release_core(longint cycle);
@@ -408,6 +499,43 @@ package lphy_ref;
       loss_until = cycle + span;
       last_disturbance = cycle;
       beats_since_disturbance = 0;
+    endfunction
+
+    function int expected_count(int counter, int lane);
+      case (counter)
+        C_DESKEW: return deskew_expect[lane];
+        C_EB:     return eb_expect[lane];
+        default:  return gains_expect[lane];
+      endcase
+    endfunction
+
+    function void set_expected(int counter, int lane, int value);
+      case (counter)
+        C_DESKEW: deskew_expect[lane] = value;
+        C_EB:     eb_expect[lane] = value;
+        default:  gains_expect[lane] = value;
+      endcase
+    endfunction
+
+    function string counter_name(int counter);
+      case (counter)
+        C_DESKEW: return "deskew failures";
+        C_EB:     return "elastic-buffer errors";
+        default:  return "alignment gains";
+      endcase
+    endfunction
+
+    // A count that lands while the link is down, before the next LINK_UP. Status
+    // packets may show the old or the new count until LINK_UP, and the new one from
+    // then on. A second step before that leaves the count open.
+    function void step_counter(int counter, int lane);
+      if (step_pending[counter][lane] || expected_count(counter, lane) < 0) begin
+        step_pending[counter][lane] = 0;
+        set_expected(counter, lane, -1);
+      end else begin
+        step_pending[counter][lane] = 1;
+        step_base[counter][lane] = expected_count(counter, lane);
+      end
     endfunction
 
     function void expect_counters(int deskew, int eb, int gains);
@@ -492,6 +620,10 @@ package lphy_ref;
             deskew_expect[l] = 0;
             eb_expect[l] = 0;
             gains_expect[l] = (role[l] == R_ACTIVE) ? 0 : -1;
+            for (int c = 0; c < 3; c++) begin
+              if (step_pending[c][l]) set_expected(c, l, -1);
+              step_pending[c][l] = 0;
+            end
           end
         end
         default: begin
@@ -572,7 +704,7 @@ package lphy_ref;
         K_EIEOS_1: word = EIEOS_1_WORD;
         K_WMARK:   word = wmark_word(mark_code);
         K_SKP_END: begin
-          word = skp_end_word(scrambler[lane]);
+          word = skp_end_word(scrambler[lane], lane_code);
           check = scrambler_known[lane];
         end
         K_DATA: begin
@@ -660,6 +792,7 @@ package lphy_ref;
       end
       lane_code = mark_code;
       last_switch = cycle;
+      switch_seq = sent_seq;
       history_tx_code.set(cycle, lane_code);
       last_disturbance = cycle;
       beats_since_disturbance = 0;
@@ -709,6 +842,8 @@ package lphy_ref;
       b.seq = sent_seq++;
       b.cycle = cycle;
       b.data = beat;
+      b.second_half = beat_second;
+      b.code = lane_code;
       expected.push_back(b);
       lane_beats++;
     endfunction
@@ -806,6 +941,7 @@ package lphy_ref;
               if (r.second_half != flit_mid) fail("flit halves out of step between port and lanes");
               beat = r.data;
               beat_taken = r.cycle;
+              beat_second = r.second_half;
               beat_left = 1 << lane_code;
               beat_word = 0;
               flit_mid = !flit_mid;
@@ -813,6 +949,7 @@ package lphy_ref;
               if (int'(cycle - r.cycle - 1) > max_latency) max_latency = int'(cycle - r.cycle - 1);
             end
             I_MARK: begin
+              if (flit_mid) lone_half[sent_seq - 1] = 1;
               mark_code = r.code;
               // Revision B looks ahead over the longer of the next flit and the
               // marker's four words.
@@ -826,6 +963,7 @@ package lphy_ref;
               kind = os_queue.pop_front();
             end
             default: begin
+              if (flit_mid) lone_half[sent_seq - 1] = 1;
               if (r.write_valid) apply_write(r);
               if (r.power_up) start_powerup(r, cycle);
               start_os(0, 0);
@@ -890,6 +1028,9 @@ package lphy_ref;
               if (kind == K_SKP_END && !scrambler_known[l]) begin
                 if (classify(plain) != K_SKP_END) begin
                   fail($sformatf("returning lane %0d sends %h in a SKP_END cycle", l, plain));
+                end else if (plain[63:56] !== 8'hE0 + 8'(lane_code)) begin
+                  fail($sformatf("returning lane %0d SKP_END width code %h, active lanes send %h", l, plain[63:56],
+                                 8'hE0 + 8'(lane_code)));
                 end else begin
                   scrambler[l] = {plain[54:48], plain[47:40], plain[39:32]};
                   scrambler_known[l] = 1;
@@ -944,7 +1085,8 @@ package lphy_ref;
 
     // RECEIVE DATA
     function void rx_beat(longint cycle, logic [1023:0] data);
-      int index;
+      int    index;
+      beat_t received;
       now = cycle;
       index = -1;
       for (int i = 0; i < expected.size(); i++) begin
@@ -966,11 +1108,76 @@ package lphy_ref;
         loss_allowed = 0;
         loss_gaps++;
         lost_beats += index;
+        if (last_rx_seq >= 0 && !last_rx_second && !lone_half.exists(last_rx_seq) &&
+            expected[0].seq == last_rx_seq + 1) begin
+          mid_flit_cuts++;
+        end
       end
+      received = expected[index];
       for (int i = 0; i <= index; i++) void'(expected.pop_front());
+
+      // LINK_UP AHEAD OF THE BEAT
+      if (index > 0 || first_beat_due) begin
+        if (link_ups_since_beat == 0) begin
+          fail($sformatf("beat %0d arrived after the receive link came back, with no LINK_UP ahead of it", received.seq));
+        end else if (link_ups_since_beat > 1) begin
+          fail($sformatf("%0d LINK_UP packets for one return of the receive link", link_ups_since_beat));
+        end
+        if (received.second_half) fail($sformatf("beat %0d, the first after LINK_UP, is a second half", received.seq));
+      end else if (link_ups_since_beat > 0) begin
+        fail($sformatf("LINK_UP ahead of beat %0d, although the receive link lost no beat", received.seq));
+      end
+      link_ups_since_beat = 0;
+      first_beat_due = 0;
+
+      // Beats already on their way to the port when the link fell still arrive.
+      if (cycle > link_drop_at + DROP_SLACK) link_owed = 0;
+
+      // RECEIVE WIDTH IN THE LAST STATUS PACKET
+      if (width_check && index == 0 && received.code == width_check_code && cycle - width_check_cycle <= 16 &&
+          width_check_value != width_check_code) begin
+        fail($sformatf("status at cycle %0d shows receive width code %0d between beats sent at code %0d",
+                       width_check_cycle, width_check_value, width_check_code));
+      end
+      width_check = 0;
+
+      frame_beat(received);
+      if (last_rx_seq >= 0 && lone_half.exists(last_rx_seq)) lone_half.delete(last_rx_seq);
+      last_rx_seq = received.seq;
+      last_rx_second = received.second_half;
+      last_rx_code = received.code;
       received_beats++;
       beats_since_disturbance++;
       last_rx_beat = cycle;
+    endfunction
+
+    // One received beat through the flit layer's pairing. The first bad flit after
+    // a good one is reported, and the rest of a misframed run is only counted.
+    function void frame_beat(beat_t b);
+      bit good;
+      if (!held_valid) begin
+        held_valid = 1;
+        held_seq = b.seq;
+        held_second = b.second_half;
+        return;
+      end
+      if (!held_second && !b.second_half && lone_half.exists(held_seq)) begin
+        held_seq = b.seq;
+        return;
+      end
+      good = !held_second && b.second_half && b.seq == held_seq + 1;
+      flits_checked++;
+      if (good) begin
+        framing_lost = 0;
+      end else begin
+        misframed_flits++;
+        if (!framing_lost) begin
+          fail($sformatf("flit framing: beats %0d (%s half) and %0d (%s half) taken as one flit",
+                         held_seq, held_second ? "second" : "first", b.seq, b.second_half ? "second" : "first"));
+        end
+        framing_lost = 1;
+      end
+      held_valid = 0;
     endfunction
 
     // Beats that were sent long enough ago must have arrived.
@@ -995,29 +1202,73 @@ package lphy_ref;
       bit settled;
       now = cycle;
       event_code = int'(p[7:0]);
-      if (event_code < 1 || event_code > 4) begin
+      if (event_code < 1 || event_code > 5) begin
         fail($sformatf("status packet with event %h", p[7:0]));
         return;
       end
       packets[event_code]++;
       last_packet[event_code] = cycle;
+      last_fields[event_code] = p;
       show_status(cycle, p);
 
-      // EVENT BOOKKEEPING
-      if (requests[event_code].size() == 0) begin
-        fail($sformatf("status event %0d with no request", event_code));
-      end else begin
-        while (requests[event_code].size() > 0 &&
-               (requests[event_code][0] <= cycle - MERGE_WINDOW || optional[event_code][0])) begin
-          void'(requests[event_code].pop_front());
-          void'(optional[event_code].pop_front());
-        end
-        for (int i = 0; i < optional[event_code].size(); i++) optional[event_code][i] = 1;
+      // LINK_UP
+      // A packet sent in the cycle the link came up may show it up and still go
+      // ahead of LINK_UP, which is raised from that cycle on. Any other packet that
+      // shows the link up while a LINK_UP is owed has overtaken it. LANES_READY needs
+      // the link up to be raised, so it never goes first.
+      if (p[48] !== 1'b1) begin
+        if (!link_owed) link_dropped(cycle - DROP_SLACK);
+      end else if (event_code == EV_LANES_READY && link_owed && cycle > link_drop_at + DROP_SLACK) begin
+        fail("LANES_READY sent ahead of LINK_UP");
+      end else if (event_code != EV_LINK_UP && link_owed && cycle > link_drop_at + DROP_SLACK && early_cycle < 0) begin
+        early_event = event_code;
+        early_cycle = cycle;
       end
-      for (int k = 1; k < 5; k++) begin
-        if (k != EV_LANES_READY && k < event_code && requests[k].size() > 0 && !optional[k][0] &&
-            requests[k][0] < cycle - 40) begin
-          fail($sformatf("status event %0d sent while event %0d waits", event_code, k));
+      if (event_code == EV_LINK_UP) begin
+        if (p[48] !== 1'b1) fail("LINK_UP shows the receive link down");
+        if (early_cycle >= 0 && cycle - early_cycle > 1) begin
+          fail($sformatf("status event %0d showed the link up %0d cycles ahead of LINK_UP", early_event,
+                         cycle - early_cycle));
+        end
+        link_ups_since_beat++;
+        link_owed = 0;
+        for (int l = 0; l < LANES; l++) begin
+          for (int c = 0; c < 3; c++) begin
+            if (step_pending[c][l]) set_expected(c, l, step_base[c][l] + 1);
+            step_pending[c][l] = 0;
+          end
+        end
+        early_event = 0;
+        early_cycle = -1;
+        held_valid = 0;
+      end else if (early_cycle >= 0 && cycle - early_cycle > 1) begin
+        fail($sformatf("status event %0d showed the link up ahead of LINK_UP", early_event));
+        early_cycle = -1;
+      end
+
+      // RECEIVE WIDTH
+      width_check = !loss_window(cycle) && last_rx_beat >= 0 && cycle - last_rx_beat <= 16 && !link_owed;
+      width_check_cycle = cycle;
+      width_check_code = last_rx_code;
+      width_check_value = int'(p[13:11]);
+
+      // EVENT BOOKKEEPING
+      // LINK_UP is raised by the receive side and has no request.
+      if (event_code != EV_LINK_UP) begin
+        if (requests[event_code].size() == 0) begin
+          fail($sformatf("status event %0d with no request", event_code));
+        end else begin
+          while (requests[event_code].size() > 0 &&
+                 (requests[event_code][0] <= cycle - MERGE_WINDOW || optional[event_code][0])) begin
+            void'(requests[event_code].pop_front());
+            void'(optional[event_code].pop_front());
+          end
+          for (int i = 0; i < optional[event_code].size(); i++) optional[event_code][i] = 1;
+        end
+        for (int k = 1; k < event_code; k++) begin
+          if (k != EV_LANES_READY && requests[k].size() > 0 && !optional[k][0] && requests[k][0] < cycle - 40) begin
+            fail($sformatf("status event %0d sent while event %0d waits", event_code, k));
+          end
         end
       end
       // Every lane of the target width is up when LANES_READY leaves.
@@ -1070,18 +1321,24 @@ package lphy_ref;
       for (int l = 0; l < LANES; l++) begin
         logic [31:0] s;
         s = p[128 + 32*l +: 32];
-        if (deskew_expect[l] >= 0 && s[7:0] !== 8'(deskew_expect[l])) begin
-          fail($sformatf("lane %0d deskew failures %0d, expected %0d", l, s[7:0], deskew_expect[l]));
-        end
-        if (eb_expect[l] >= 0 && s[15:8] !== 8'(eb_expect[l])) begin
-          fail($sformatf("lane %0d elastic-buffer errors %0d, expected %0d", l, s[15:8], eb_expect[l]));
-        end
-        // The first gain takes the aligner, the synchronizer and the counter to
-        // show, and the specification fixes no latency for it, so for 64 cycles
-        // after the first EIEOS a lower count is accepted.
-        if (rx_words_seen && gains_expect[l] >= 0) begin
-          if (cycle < rx_words_cycle + 64 ? s[23:16] > 8'(gains_expect[l]) : s[23:16] !== 8'(gains_expect[l])) begin
-            fail($sformatf("lane %0d alignment gains %0d, expected %0d", l, s[23:16], gains_expect[l]));
+        for (int c = 0; c < 3; c++) begin
+          int count;
+          count = int'(s[8*c +: 8]);
+          if (step_pending[c][l]) begin
+            if (count != step_base[c][l] && count != step_base[c][l] + 1) begin
+              fail($sformatf("lane %0d %s %0d, expected %0d or %0d", l, counter_name(c), count, step_base[c][l],
+                             step_base[c][l] + 1));
+            end
+          end else if (c == C_GAINS) begin
+            // The first gain takes the aligner, the synchronizer and the counter to
+            // show, and the specification fixes no latency for it, so for 64 cycles
+            // after the first EIEOS a lower count is accepted.
+            if (rx_words_seen && gains_expect[l] >= 0 &&
+                (cycle < rx_words_cycle + 64 ? count > gains_expect[l] : count != gains_expect[l])) begin
+              fail($sformatf("lane %0d alignment gains %0d, expected %0d", l, count, gains_expect[l]));
+            end
+          end else if (expected_count(c, l) >= 0 && count != expected_count(c, l)) begin
+            fail($sformatf("lane %0d %s %0d, expected %0d", l, counter_name(c), count, expected_count(c, l)));
           end
         end
         if (settled && l < width && s[25:24] !== 2'b11) begin

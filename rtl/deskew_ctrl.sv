@@ -91,6 +91,19 @@ module deskew_ctrl
   // Out of deskew mode every reading lane reads its SKP_END in the same cycle.
   assign any_end  = (member & is_end) != '0;
   assign mismatch = !mode_q && any_end && (member & ~is_end) != '0;
+
+  // While the link is up, the lanes of the width read words of one class in
+  // every cycle. A lane that shows another class, for example a data word
+  // that was corrupted into an ordered-set word, drops the link, because the
+  // beat of that cycle is lost and the flit layer must see LINK_UP again.
+  logic [NUM_LANES-1:0] same_class;
+  logic                 split;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_same
+    assign same_class[lane] = rx_type[3*lane +: 3] == rx_type[2:0];
+  end
+
+  assign split = link_up && (width_lanes & member & ~same_class) != '0;
   assign started  = (member & ~member_q) != '0 || (awaited & ~awaited_q) != '0;
 
   always_comb begin
@@ -123,7 +136,7 @@ module deskew_ctrl
       deskew_release <= release_now;
       deskew_fail    <= failing;
 
-      if (mismatch || started) begin
+      if (mismatch || split || started) begin
         mode_q <= 1'b1;
       end else if (all_in) begin
         mode_q <= 1'b0;
@@ -160,7 +173,7 @@ module deskew_ctrl
       link_up       <= 1'b0;
     end else begin
       lane_deskewed <= deskewed_next;
-      link_up       <= lanes_good && (release_now || (link_up && !mismatch));
+      link_up       <= lanes_good && (release_now || (link_up && !mismatch && !split));
     end
   end
 

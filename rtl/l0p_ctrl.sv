@@ -221,18 +221,21 @@ module l0p_ctrl
   end
 
   // STATUS EVENTS
-  // One pending bit per kind; the lowest code goes first.
-  logic [4:1] pending_q;
-  logic [4:1] event_set;
-  logic [4:1] lowest;
+  // One pending bit per kind. LINK_UP goes first, because it must reach the
+  // flit layer ahead of the first data beat, and the others in code order.
+  logic [5:1] pending_q;
+  logic [5:1] event_set;
+  logic [5:1] lowest;
   logic [7:0] lowest_code;
   logic [7:0] sent_event_q;
   logic [7:0] refused_opcode_q;
+  logic       link_up_q;
 
   assign event_set[EV_STATUS_REPLY] = cfg_valid && is_status;
   assign event_set[EV_LANES_READY]  = ready_reached;
   assign event_set[EV_SWITCHED]     = accept_width;
   assign event_set[EV_REFUSED]      = refuse;
+  assign event_set[EV_LINK_UP]      = link_up && !link_up_q;
 
   always_comb begin
     lowest      = '0;
@@ -244,6 +247,11 @@ module l0p_ctrl
         lowest_code = 8'(code);
       end
     end
+    if (pending_q[EV_LINK_UP]) begin
+      lowest      = '0;
+      lowest[EV_LINK_UP] = 1'b1;
+      lowest_code = EV_LINK_UP;
+    end
   end
 
   assign ready_sent     = status_send && lowest[EV_LANES_READY];
@@ -254,7 +262,9 @@ module l0p_ctrl
       pending_q        <= '0;
       sent_event_q     <= 8'd0;
       refused_opcode_q <= 8'd0;
+      link_up_q        <= 1'b0;
     end else begin
+      link_up_q <= link_up;
       pending_q <= (pending_q & ~(status_send ? lowest : '0)) | event_set;
       if (status_send) begin
         sent_event_q <= lowest_code;

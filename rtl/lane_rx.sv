@@ -143,7 +143,7 @@ module lane_rx
   word_t      word_class;
   logic [7:0] skp_byte;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0] end_byte;                 // bytes 4 to 6 carry the scrambler state
+  logic [7:0] end_byte;                 // bytes 4 to 7 carry the scrambler state and width code
   logic [7:0] mark_byte;                // bytes 4 and 5 carry the width code
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -156,7 +156,7 @@ module lane_rx
 
     if (&skp_byte) begin
       word_class = W_SKP;
-    end else if (&{end_byte[7], end_byte[3:0]}) begin
+    end else if (&end_byte[3:0] && word_q[63:59] == CODE_BYTE[7:3] && word_q[58:56] <= 3'(WIDTH_CODES - 1) && !word_q[55]) begin
       word_class = W_SKP_END;
     end else if (word_q == '0) begin
       word_class = W_EIEOS_0;

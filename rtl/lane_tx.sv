@@ -63,15 +63,17 @@ module lane_tx
 
   // WORD GENERATION
   localparam logic [63:0] SKP_WORD  = {8{SKP_BYTE}};
-  localparam logic [63:0] END_WORD  = {END_BYTE, 24'd0, {4{END_BYTE}}};
+  localparam logic [63:0] END_WORD  = {CODE_BYTE, 24'd0, {4{END_BYTE}}};
   localparam logic [63:0] MARK_WORD = {{2{WMARK_BYTE}}, 8'hFF, 8'h00, {4{WMARK_BYTE}}};
 
   logic [63:0] end_fields;
+  logic [63:0] end_code;
   logic [63:0] mark_fields;
   logic [63:0] plain;
   logic        silent;
 
-  assign end_fields  = {9'd0, scramble_state, 32'd0};
+  assign end_code    = {5'd0, word_q[2:0], 56'd0};
+  assign end_fields  = {9'd0, scramble_state, 32'd0} | end_code;
   assign mark_fields = {16'd0, 5'd0, word_q[2:0], 5'd0, word_q[2:0], 32'd0};
   assign silent      = !on_q || kind[W_NONE];
 
@@ -132,7 +134,7 @@ module lane_tx
 
   assign word_prefix = prefix_xor(word_q);
   assign mark_prefix = prefix_xor(mark_fields);
-  assign end_prefix  = {{9{state_prefix[22]}}, state_prefix, 32'd0};
+  assign end_prefix  = {{9{state_prefix[22]}}, state_prefix, 32'd0} ^ prefix_xor(end_code);
 
   assign precoded = ({64{kind[W_DATA]}} & word_prefix)
                   ^ ({64{scrambled}} & key_prefix)

@@ -32,6 +32,7 @@ package lphy_pkg;
   // ORDERED-SET BYTES
   localparam logic [7:0] SKP_BYTE   = 8'hAA;
   localparam logic [7:0] END_BYTE   = 8'hE1;
+  localparam logic [7:0] CODE_BYTE  = 8'hE0;            // SKP_END byte 7, plus the transmit width code
   localparam logic [7:0] WMARK_BYTE = 8'h2D;
 
   // SCRAMBLER
@@ -54,6 +55,7 @@ package lphy_pkg;
   localparam logic [7:0] EV_LANES_READY  = 8'h02;
   localparam logic [7:0] EV_SWITCHED     = 8'h03;
   localparam logic [7:0] EV_REFUSED      = 8'h04;
+  localparam logic [7:0] EV_LINK_UP      = 8'h05;
 
   // PIPE POWER STATES
   localparam logic [1:0] PD_P0 = 2'd0;

@@ -64,6 +64,10 @@ module rx_destripe
   logic                  complete;
   logic                  marker_read;
   logic [2:0]            marker_code;
+  logic                  end_read;
+  logic [2:0]            end_code;
+  logic                  code_read;
+  logic [2:0]            code_value;
 
   always_comb begin
     word_last = '0;
@@ -78,9 +82,15 @@ module rx_destripe
   assign complete    = data_cycle && word_q == word_last;
   assign status_send = status_pending && !data_cycle;
 
-  // The width code is byte 4 of lane 0's marker word.
+  // The width code is byte 4 of lane 0's marker word and the low bits of byte
+  // 7 of its SKP_END. Taking it from every SKP_END restores the sender's width
+  // after a receive reset, even where the marker itself was lost.
   assign marker_code = rx_word[34:32];
   assign marker_read = class_of[0] == W_WMARK && marker_code <= 3'(MAX_CODE);
+  assign end_code    = rx_word[58:56];
+  assign end_read    = class_of[0] == W_SKP_END;
+  assign code_read   = marker_read || end_read;
+  assign code_value  = marker_read ? marker_code : end_code;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,10 +98,10 @@ module rx_destripe
       width_lanes_q <= '1;
       word_q        <= '0;
     end else begin
-      if (marker_read) begin
-        width_q <= marker_code;
+      if (code_read) begin
+        width_q <= code_value;
         for (int lane = 0; lane < NUM_LANES; lane++) begin
-          width_lanes_q[lane] <= lane < (NUM_LANES >> marker_code);
+          width_lanes_q[lane] <= lane < (NUM_LANES >> code_value);
         end
       end
       if (data_cycle && !complete) begin

@@ -422,9 +422,12 @@ module tx_gearbox
   logic [NUM_LANES-1:0]         active_2_q;
   logic [NUM_LANES-1:0]         lanes_2_q;
   logic [NUM_LANES-1:0]         word_load_2_q;
-  logic                         marker_2_q;
-  logic [2:0]                   marker_width_2_q;
+  logic                         code_2_q;           // a width marker or a SKP_END, which carry a width code
+  logic [2:0]                   code_value_2_q;
+  logic                         code_word_1;
   logic [NUM_LANES-1:0]         precode_2_q;
+
+  assign code_word_1 = os_1_q && (os_type == W_WMARK || os_type == W_SKP_END);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -432,8 +435,8 @@ module tx_gearbox
       active_2_q       <= '0;
       lanes_2_q        <= '0;
       word_load_2_q    <= '0;
-      marker_2_q       <= 1'b0;
-      marker_width_2_q <= 3'd0;
+      code_2_q         <= 1'b0;
+      code_value_2_q   <= 3'd0;
       precode_2_q      <= '0;
       for (int group = 0; group < GROUPS; group++) begin
         os_type_2_q[group] <= W_NONE;
@@ -442,9 +445,9 @@ module tx_gearbox
       data_2_q         <= {GROUPS{data_1_q}};
       active_2_q       <= active_1 & lanes_1_q;
       lanes_2_q        <= lanes_1_q;
-      word_load_2_q    <= ({NUM_LANES{data_1_q}} & active_1 & lanes_1_q) | ({NUM_LANES{os_1_q && os_type == W_WMARK}} & lanes_1_q);
-      marker_2_q       <= os_1_q && os_type == W_WMARK;
-      marker_width_2_q <= marker_width;
+      word_load_2_q    <= ({NUM_LANES{data_1_q}} & active_1 & lanes_1_q) | ({NUM_LANES{code_word_1}} & lanes_1_q);
+      code_2_q         <= code_word_1;
+      code_value_2_q   <= os_type == W_WMARK ? marker_width : width_1_q;
       precode_2_q      <= precode_1_q;
       for (int group = 0; group < GROUPS; group++) begin
         os_type_2_q[group] <= os_1_q ? os_type : W_NONE;
@@ -600,10 +603,11 @@ module tx_gearbox
       .gated_clk (word_clock)
     );
 
-    // A width marker carries its code in bits 2:0.
+    // A width marker carries the new width code in bits 2:0, and a SKP_END
+    // the width in force at its ordered set.
     always_ff @(posedge word_clock) begin
       data_q[WORD_BITS-1:3] <= g_fold[MAX_CODE].out[lane][WORD_BITS-1:3];
-      data_q[2:0]           <= marker_2_q ? marker_width_2_q : g_fold[MAX_CODE].out[lane][2:0];
+      data_q[2:0]           <= code_2_q ? code_value_2_q : g_fold[MAX_CODE].out[lane][2:0];
     end
 
     assign lane_type[3*lane +: 3]                 = type_q;

@@ -40,6 +40,9 @@ package link_model_pkg;
     int          gap_left;
     bit          muted[LANES];
 
+    // WIDTH MARKERS
+    longint      marker_words;            // WMARK words on lane 0 passed to the receiver
+
     function new();
       target_fill = 16;
       primed = 0;
@@ -54,6 +57,7 @@ package link_model_pkg;
       pause_left = 0;
       gap_period = 0;
       gap_left = 0;
+      marker_words = 0;
       for (int l = 0; l < LANES; l++) begin
         muted[l] = 0;
         skew_words[l] = 0;
@@ -187,6 +191,7 @@ package link_model_pkg;
           drops_this_set = 0;
           adds_this_set = 0;
         end
+        if (v.on[0] && classify(v.data[63:0]) == K_WMARK) marker_words++;
         if (corrupt_armed && v.on[corrupt_lane] &&
             classify(v.data[64*corrupt_lane +: 64]) == K_SKP_END) begin
           v.data[64*corrupt_lane +: 8] = 8'h00;

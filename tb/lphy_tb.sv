@@ -16,8 +16,11 @@ module lphy_tb;
   int     skew_words  = 4;
   longint cycle_limit = 20000;
 
-  localparam string TEST_NAMES[10] = '{"workload", "cfg_gaps", "width", "skp_corrupt", "ppm_plus",
-                                       "ppm_minus", "reset_core", "reset_rx", "status_saturated", "precode"};
+  localparam string TEST_NAMES[10] = '{"workload", "cfg_gaps", "width", "skp_corrupt", "reset_rx_slow",
+                                       "reset_marker", "reset_core", "reset_rx", "status_saturated", "precode"};
+
+  // Three events ahead of an answer, each waiting up to one SKP interval at x16.
+  localparam int ANSWER_LIMIT = 3 * 520 + 100;
 
   // CLOCKS AND RESETS
   logic clk_core   = 1'b0;
@@ -44,8 +47,8 @@ module lphy_tb;
   // SCAN, HELD IN FUNCTIONAL MODE
   logic          scan_en   = 1'b0;
   logic          test_mode = 1'b0;
-  logic [31:0]   scan_in   = '0;
-  logic [31:0]   scan_out;
+  logic [lphy_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [lphy_pkg::SCAN_CHAINS-1:0] scan_out;
 
   lphy_top dut (
     .clk_core          (clk_core),
@@ -339,6 +342,8 @@ module lphy_tb;
              model.taken_beats, model.lane_beats, model.received_beats, model.lost_beats, model.loss_gaps);
     $display("ordered sets: %0d scheduled SKP, %0d fill SKP, %0d EIEOS, %0d width markers",
              model.scheduled_count, model.fill_sets, model.eieos_sets, model.marker_sets);
+    $display("flits: %0d checked, %0d misframed, %0d losses began inside a flit",
+             model.flits_checked, model.misframed_flits, model.mid_flit_cuts);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -506,21 +511,20 @@ module lphy_tb;
     end
     if (link.corrupted_sets == done_sets) fail("no SKP_END passed the link to corrupt");
     model.allow_loss(cycle, 2 * SKP_INTERVAL + 600);
-    wait_cycles(2 * SKP_INTERVAL + 300);
-    model.deskew_expect[lane]++;
-    wait_cycles(1000);
+    model.step_counter(C_DESKEW, lane);
+    wait_cycles(2 * SKP_INTERVAL + 1300);
   endtask
 
   // Every lane gets one word in a few cycles until its buffer runs dry. That is one
   // elastic-buffer error per lane, and the lanes restart and deskew again.
   task automatic starve_lanes(int period);
     model.allow_loss(cycle, 3 * SKP_INTERVAL + 800);
-    link.starve(period, 80);
-    wait_cycles(3 * SKP_INTERVAL + 1000);
     for (int l = 0; l < LANES; l++) begin
       model.deskew_expect[l] = -1;
-      model.eb_expect[l]++;
+      model.step_counter(C_EB, l);
     end
+    link.starve(period, 80);
+    wait_cycles(3 * SKP_INTERVAL + 1000);
   endtask
 
   task automatic test_skp_corrupt();
@@ -539,13 +543,6 @@ module lphy_tb;
 
     // UNDERFLOW
     starve_lanes(6);
-    status_check();
-    finish_run();
-  endtask
-
-  task automatic test_ppm();
-    bring_up();
-    wait_cycles(6000);
     status_check();
     finish_run();
   endtask
@@ -586,6 +583,7 @@ module lphy_tb;
     #(period_ns * 0.45);
     rst_rx_n = 1'b0;
     model.allow_loss(cycle, 3 * SKP_INTERVAL + 800);
+    model.rx_reset(cycle);
     repeat ($urandom_range(16, 4)) @(posedge clk_rx);
     #(period_ns * 0.3);
     rst_rx_n = 1'b1;
@@ -679,6 +677,9 @@ module lphy_tb;
     wait_cycles(200);
     status_check();
 
+    // ANSWERS WHILE THE RECEIVE LINK IS DOWN
+    answers_link_down();
+
     // TWO REQUESTS OF ONE KIND
     replies = model.packets[EV_STATUS_REPLY];
     send_pair(config_beat(OP_STATUS), config_beat(OP_STATUS));
@@ -709,6 +710,9 @@ module lphy_tb;
     end
     status_check();
 
+    // ANSWERS UNDER SATURATED TRAFFIC
+    answers_saturated();
+
     // UNDERFLOW, FROM A CLEARED COUNT
     // Lane 0 has the longest delay, so its buffer runs dry first while the others
     // still deliver words.
@@ -735,6 +739,267 @@ module lphy_tb;
     finish_run();
   endtask
 
+  // Sends one configuration beat that expects an answer and waits for it.
+  task automatic ask(int event_code, logic [1023:0] beat, int limit, string what, output int took);
+    longint seen;
+    longint start;
+    seen = model.packets[event_code];
+    send(O_CFG, beat);
+    start = cycle;
+    wait_packet(event_code, seen, limit, what);
+    took = int'(cycle - start);
+  endtask
+
+  task automatic test_reset_rx_slow();
+    longint ups;
+    longint reset_at;
+    int     eieos_before;
+    int     gaps;
+    longint start;
+    int     limit;
+    int     waited;
+    bring_up();
+    wait_cycles(200);
+
+    // RECEIVE RESET AT THE DEFAULT EIEOS INTERVAL
+    // Only an EIEOS realigns the lanes, and the next one is up to 32 scheduled SKP
+    // ordered sets away.
+    eieos_before = model.eieos_sets;
+    gaps = model.loss_gaps;
+    ups = model.packets[EV_LINK_UP];
+    reset_at = cycle;
+    pulse_rx_reset();
+    limit = 33 * (SKP_INTERVAL + 4) + 600;
+    model.allow_loss(cycle, longint'(limit) + 200);
+    start = model.received_beats;
+    waited = 0;
+    while (model.received_beats < start + 8 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.received_beats < start + 8) begin
+      fail($sformatf("the receive link stayed down for %0d cycles after the receive reset", cycle - reset_at));
+    end else begin
+      $display("cycle %0d: receive link back %0d cycles after the receive reset", cycle, cycle - reset_at);
+    end
+    if (model.eieos_sets == eieos_before) fail("the receive link came back without an EIEOS");
+    if (model.loss_gaps == gaps) fail("the receive reset lost no beats");
+    if (model.packets[EV_LINK_UP] == ups) fail("no LINK_UP after the receive reset");
+
+    wait_cycles(1300);
+    model.expect_counters(0, 0, 2);
+    status_check();
+
+    // RECEIVE RESETS BETWEEN FLIT HALVES
+    mid_flit_resets(2);
+    finish_run();
+  endtask
+
+  // The receive link drops between the halves of a flit, and the flit layer must
+  // pair the following beats as they were sent.
+  task automatic mid_flit_resets(int gains);
+    int     cuts;
+    longint seen;
+    int     attempt;
+    int     waited;
+    write_register(REG_EIEOS_INTERVAL, 32'd1);
+    wait_cycles(300);
+
+    // RECEIVE RESET BETWEEN THE HALVES OF A FLIT
+    // The reset follows a first half on the receive port, one cycle later on each
+    // attempt, until a loss begins inside a flit.
+    cuts = model.mid_flit_cuts;
+    attempt = 0;
+    while (model.mid_flit_cuts == cuts && attempt < 8) begin
+      seen = model.last_rx_seq;
+      waited = 0;
+      while ((model.last_rx_seq == seen || model.last_rx_second) && waited < 100) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (attempt % 4 > 0) wait_cycles(attempt % 4);
+      pulse_rx_reset();
+      wait_link_up("a receive reset between flit halves");
+      attempt++;
+    end
+    if (model.mid_flit_cuts == cuts) fail($sformatf("no loss began inside a flit in %0d receive resets", attempt));
+    $display("cycle %0d: %0d receive resets, %0d losses began inside a flit", cycle, attempt,
+             model.mid_flit_cuts - cuts);
+
+    seen = model.flits_checked;
+    wait_cycles(2000);
+    if (model.flits_checked < seen + 500) fail("too few flits checked after the loss");
+    model.expect_counters(0, 0, gains + attempt);
+    status_check();
+  endtask
+
+  task automatic test_reset_marker();
+    longint ups;
+    int     eieos_before;
+    longint seen;
+    longint replies;
+    longint words;
+    int     waited;
+    bring_up();
+    write_register(REG_EIEOS_INTERVAL, 32'd2);
+    wait_cycles(200);
+
+    // NARROWING WITH THE MARKER LOST IN THE ELASTIC BUFFERS
+    // The marker reaches the buffers at most about 13 cycles after it leaves the
+    // retimer, and is read only once EB_MID words have piled up behind it, so a reset
+    // 14 cycles after it left clears it unread.
+    wait_quiet_window();
+    words = link.marker_words;
+    seen = model.packets[EV_SWITCHED];
+    send(O_CFG, config_beat(OP_WIDTH, 1));
+    waited = 0;
+    while (link.marker_words < words + 4 && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (link.marker_words < words + 4) fail("the width marker never passed the link");
+    wait_cycles(14);
+    if (model.last_rx_seq >= model.switch_seq) fail("a beat sent at x8 arrived before the receive reset");
+    pulse_rx_reset();
+    ups = model.packets[EV_LINK_UP];
+    model.expect_counters(0, 0, -1);
+
+    // The receive width stays x16 until something on the lanes changes it.
+    replies = model.packets[EV_STATUS_REPLY];
+    send(O_CFG, config_beat(OP_STATUS));
+    wait_packet(EV_STATUS_REPLY, replies, 40, "STATUS_REPLY after the receive reset");
+    if (model.last_fields[EV_STATUS_REPLY][13:11] !== 3'd0) fail("the receive side read the marker before the reset");
+    wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+
+    // RETURN AT X8
+    wait_link_up("a receive reset with the width marker in the buffers");
+    if (model.packets[EV_LINK_UP] == ups) fail("no LINK_UP after the receive reset");
+    if (model.last_rx_code != 1) fail($sformatf("beats arrive at x%0d, not x8", LANES >> model.last_rx_code));
+    for (int l = 0; l < LANES / 2; l++) model.gains_expect[l] = 2;
+    wait_lanes_off();
+    for (int l = LANES / 2; l < LANES; l++) begin
+      if (model.role[l] != R_OFF) fail($sformatf("lane %0d not powered down after the switch to x8", l));
+    end
+    wait_cycles(1300);
+    status_check();
+    if (model.last_fields[EV_STATUS_REPLY][13:11] !== 3'd1) begin
+      fail($sformatf("status receive width code %0d at x8", model.last_fields[EV_STATUS_REPLY][13:11]));
+    end
+
+    // WIDEN BACK TO X16
+    write_register(REG_POWERUP_TIME, 32'd40);
+    wait_quiet_window();
+    seen = model.packets[EV_LANES_READY];
+    send(O_CFG, config_beat(OP_POWER_UP, 0));
+    wait_packet(EV_LANES_READY, seen, READY_TIMEOUT, "LANES_READY");
+    wait_quiet_window();
+    seen = model.packets[EV_SWITCHED];
+    send(O_CFG, config_beat(OP_WIDTH, 0));
+    wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+    wait_lanes_off();
+    wait_cycles(1300);
+    status_check();
+    if (model.last_fields[EV_STATUS_REPLY][13:11] !== 3'd0) begin
+      fail($sformatf("status receive width code %0d after widening to x16", model.last_fields[EV_STATUS_REPLY][13:11]));
+    end
+    if (model.last_rx_code != 0) fail($sformatf("beats arrive at x%0d after widening", LANES >> model.last_rx_code));
+
+    // POWER-UP ACROSS A RECEIVE RESET
+    // The reset follows the power-up EIEOS, so the returning lanes deskew in the
+    // round that brings the link up. LANES_READY and LINK_UP are then raised
+    // together, and LINK_UP must go first.
+    wait_quiet_window();
+    seen = model.packets[EV_SWITCHED];
+    send(O_CFG, config_beat(OP_WIDTH, 1));
+    wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+    wait_lanes_off();
+    wait_quiet_window();
+    eieos_before = model.eieos_sets;
+    seen = model.packets[EV_LANES_READY];
+    send(O_CFG, config_beat(OP_POWER_UP, 0));
+    waited = 0;
+    while (model.eieos_sets == eieos_before && waited < SKP_INTERVAL + 100) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.eieos_sets == eieos_before) fail("no EIEOS after POWER_UP");
+    pulse_rx_reset();
+    ups = model.packets[EV_LINK_UP];
+    wait_packet(EV_LANES_READY, seen, READY_TIMEOUT, "LANES_READY after a receive reset");
+    if (model.packets[EV_LINK_UP] == ups) fail("no LINK_UP after the receive reset");
+    $display("cycle %0d: LINK_UP at cycle %0d, LANES_READY at cycle %0d", cycle, model.last_packet[EV_LINK_UP],
+             model.last_packet[EV_LANES_READY]);
+    wait_quiet_window();
+    seen = model.packets[EV_SWITCHED];
+    send(O_CFG, config_beat(OP_WIDTH, 0));
+    wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+    wait_cycles(1300);
+    status_check();
+    finish_run();
+  endtask
+
+  // Configuration packets are answered while the receive link is held down.
+  task automatic answers_link_down();
+    int took;
+    int longest;
+    write_register(REG_EIEOS_INTERVAL, 32'd1);
+    wait_cycles(300);
+    @(posedge clk_rx);
+    #(period_ns * 0.45);
+    rst_rx_n = 1'b0;
+    model.allow_loss(cycle, 4000 + 3 * SKP_INTERVAL + 800);
+    model.rx_reset(cycle);
+    wait_cycles(100);
+    longest = 0;
+    for (int i = 0; i < 6; i++) begin
+      if (i % 2 == 0) begin
+        ask(EV_STATUS_REPLY, config_beat(OP_STATUS), 40, "STATUS_REPLY with the receive link down", took);
+        if (model.last_fields[EV_STATUS_REPLY][48:32] !== '0) begin
+          fail($sformatf("STATUS_REPLY shows reading lanes %h and link %b in a receive reset",
+                         model.last_fields[EV_STATUS_REPLY][47:32], model.last_fields[EV_STATUS_REPLY][48]));
+        end
+      end else begin
+        ask(EV_REFUSED, config_beat(8'hC3), 40, "REFUSED with the receive link down", took);
+        if (model.last_fields[EV_REFUSED][48] !== 1'b0) fail("REFUSED shows the link up in a receive reset");
+      end
+      if (took > longest) longest = took;
+      wait_cycles($urandom_range(700, 300));
+    end
+    $display("cycle %0d: longest answer with the receive link down %0d cycles", cycle, longest);
+    #(period_ns * 0.3);
+    rst_rx_n = 1'b1;
+    wait_link_up("a long receive reset");
+    wait_cycles(1300);
+    model.expect_counters(0, 0, 2);
+    status_check();
+  endtask
+
+  // One answer is outstanding at a time, against saturated x16 traffic. WRITE and
+  // CLEAR get no answer, so any status packet they raise fails as unrequested.
+  task automatic answers_saturated();
+    int took;
+    int longest;
+    longest = 0;
+    for (int i = 0; i < 12; i++) begin
+      case ($urandom_range(4, 0))
+        0, 1: ask(EV_STATUS_REPLY, config_beat(OP_STATUS), ANSWER_LIMIT, "STATUS_REPLY", took);
+        2: ask(EV_REFUSED, config_beat(8'h9E), ANSWER_LIMIT, "REFUSED for an unknown opcode", took);
+        3: ask(EV_REFUSED, config_beat(OP_WIDTH, 6), ANSWER_LIMIT, "REFUSED for a bad width code", took);
+        default: ask(EV_REFUSED, config_beat(OP_WRITE, 0, 8'h0B, 32'h1), ANSWER_LIMIT,
+                     "REFUSED for a bad address", took);
+      endcase
+      if (took > longest) longest = took;
+      case ($urandom_range(3, 0))
+        0: send(O_CFG, config_beat(OP_WRITE, 0, REG_EIEOS_INTERVAL, 32'd1));
+        1: send(O_CFG, config_beat(OP_CLEAR));
+        default: ;
+      endcase
+      wait_cycles($urandom_range(600, 1));
+    end
+    $display("cycle %0d: longest answer under saturated traffic %0d cycles", cycle, longest);
+    status_check();
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -757,12 +1022,14 @@ module lphy_tb;
     next_offer();
 
     case (test_name)
-      "ppm_plus":  rx_ppm = 5600.0;
-      "ppm_minus": rx_ppm = -5600.0;
       "workload":  cycle_limit = 24000;
       "width":     cycle_limit = 16000;
-      "reset_rx":  cycle_limit = 40000;
-      "skp_corrupt", "status_saturated": link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
+      "reset_rx", "reset_rx_slow": cycle_limit = 40000;
+      "skp_corrupt": link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
+      "status_saturated": begin
+        cycle_limit = 40000;
+        link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
+      end
       "precode": begin
         random_skew(7);
         link.set_skew($urandom_range(7, 0), 0, 0);
@@ -802,12 +1069,12 @@ module lphy_tb;
       "cfg_gaps":         test_cfg_gaps();
       "width":            test_width();
       "skp_corrupt":      test_skp_corrupt();
-      "ppm_plus":         test_ppm();
-      "ppm_minus":        test_ppm();
       "reset_core":       test_reset_core();
       "reset_rx":         test_reset_rx();
       "status_saturated": test_status_saturated();
       "precode":          test_precode();
+      "reset_rx_slow":    test_reset_rx_slow();
+      "reset_marker":     test_reset_marker();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
