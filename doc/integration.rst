@@ -60,10 +60,10 @@ the control, clock and test pins on M5 at 0.96 um pitch, from west to east:
 
 #. ``tx_beat_valid``, ``tx_beat_cfg``, ``tx_beat_ready``
 #. ``rx_beat_valid``, ``rx_beat_status``
-#. ``scan_in[0]`` to ``scan_in[31]``
+#. ``scan_in[0]`` to ``scan_in[33]``
 #. ``clk_core``, ``rst_core_n``
 #. ``scan_en``, ``test_mode``
-#. ``scan_out[0]`` to ``scan_out[31]``
+#. ``scan_out[0]`` to ``scan_out[33]``
 
 The valid, cfg and ready pins sit next to the beat-accept control above the
 notch, because ``tx_beat_valid`` and ``tx_beat_cfg`` feed the ready register

@@ -51,14 +51,15 @@ port                         dir  clock     meaning
 ``pipe_rx_valid[15:0]``      in   clk_rx    lane ``l`` word is valid
 ``scan_en``                  in             scan shift enable
 ``test_mode``                in             test mode: clock gates open, resets from the pins
-``scan_in[31:0]``            in             scan chain inputs
-``scan_out[31:0]``           out            scan chain outputs
+``scan_in[33:0]``            in             scan chain inputs
+``scan_out[33:0]``           out            scan chain outputs
 ===========================  ===  ========  ====================================================
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. Scan chains 0 to 23
 belong to the partitions (chains ``3k`` to ``3k+2`` to ``u_pair<k>``: two on
 ``clk_core``, one on ``clk_rx``), chains 24 to 31 to the top's own
-``clk_core`` flops.
+``clk_core`` flops and chains 32 and 33 to the top's ``clk_rx`` flops, which
+register the PIPE receive inputs.
 
 ``pipe_tx_powerdown`` uses the PIPE codes 0 (P0, on) and 2 (P1, off). A lane in
 P1 also has ``pipe_tx_elecidle`` high and ``pipe_tx_data`` at 0.

@@ -36,6 +36,8 @@ lane 1). The top holds these units:
 - ``l0p_ctrl`` decodes configuration packets, holds the transmit and receive
   widths and the registers, drives the lane power states and raises status
   events.
+- The PIPE receive register takes ``pipe_rx_data`` and ``pipe_rx_valid`` on
+  ``clk_rx`` in the south strip, in front of the partitions.
 
 The partition holds these units:
 
@@ -412,7 +414,7 @@ item                    first cut     derivation
 ======================  ============  ===============================================
 partition               48 x 130 um   sizing rule above
 channel                 8 um          limit 12 um
-south strip             6 um          one row group of PHY port buffers
+south strip             6 um          PHY port buffers and the PIPE receive flops
 north strip             30 um         skid, beat and lane registers, receive beat register
 die width               520 um        8 x 48 + 6 x 8 (channels) + 65 (notch) + 4 x 5.75
                                       (gaps at the die edges and beside the notch)
@@ -547,9 +549,17 @@ top-facing outputs                clk_core    output 500 ps   the wire up to the
 ================================  ==========  ==============  ==============================================
 
 The constraints of the top use the same numbers for the other side of each path.
-The minimum port delays are 0, so the insertion delay of ``clk_rx`` at the
-PIPE receive registers must be matched by hold delay on those inputs. We
-therefore keep the ``clk_rx`` tree short at the south side of each partition.
+
+The top registers the PIPE receive inputs in the south strip on 1,040 flops of
+its own on ``clk_rx``, which the tree balances with the partitions' registers.
+The top's port budget then counts from the same clock arrival as flat timing
+does, and each partition's ``pipe_rx_*`` inputs come from a register like its
+other inputs. Without these flops the top had no ``clk_rx`` register, its
+budget counted from the clock source, and the flow padded every input with
+hold delay for the whole insertion delay (about 16,850 cells). Flat timing
+counted the same budget from the partitions' registers and lost 355 ps of
+setup to that padding. The flops cost one ``clk_rx`` cycle ahead of the
+elastic buffers, which no latency figure includes, and two scan chains.
 
 Timing constraints
 ------------------
@@ -596,6 +606,7 @@ chains        owner            clock
 3k, 3k+1      ``u_pair<k>``    ``clk_core``
 3k+2          ``u_pair<k>``    ``clk_rx``
 24 to 31      ``lphy_top``     ``clk_core``
+32, 33        ``lphy_top``     ``clk_rx``
 ============  ===============  ===============
 
 The first synthesis must confirm that the ``clk_rx`` flops of a partition (the

@@ -14,8 +14,9 @@ package lphy_pkg;
   localparam int EB_BAND      = 1;
   localparam int MAX_SKEW     = 8;
   localparam int PAIR_CHAINS  = 3;
-  localparam int TOP_CHAINS   = 8;
-  localparam int SCAN_CHAINS  = NUM_PAIRS * PAIR_CHAINS + TOP_CHAINS;
+  localparam int TOP_CHAINS   = 8;                 // clk_core
+  localparam int RX_CHAINS    = 2;                 // the top's clk_rx flops
+  localparam int SCAN_CHAINS  = NUM_PAIRS * PAIR_CHAINS + TOP_CHAINS + RX_CHAINS;
 
   // WORD CLASSES
   typedef enum logic [2:0] {

@@ -29,7 +29,7 @@ module lphy_top
   input  logic                       scan_en,
   input  logic                       test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SCAN_CHAINS-1:0]     scan_in,       // chains 24 to 31 have no load before scan insertion
+  input  logic [SCAN_CHAINS-1:0]     scan_in,       // chains 24 to 33 have no load before scan insertion
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0]     scan_out
 );
@@ -199,6 +199,19 @@ module lphy_top
     .status_packet   (status_packet)
   );
 
+  // PIPE RECEIVE CAPTURE
+  // The PIPE receive words are registered at the south edge on the top's own
+  // clk_rx flops, which the tree balances with the partitions' registers. The
+  // port budget then counts from the same arrival at this level and in flat
+  // timing.
+  logic [NUM_LANES*WORD_BITS-1:0] rx_data_q;
+  logic [NUM_LANES-1:0]           rx_valid_q;
+
+  always_ff @(posedge clk_rx) begin
+    rx_data_q  <= pipe_rx_data;
+    rx_valid_q <= pipe_rx_valid;
+  end
+
   // LANE PAIRS
   // Partition k serves lanes 2k and 2k+1 and scan chains 3k to 3k+2.
 
@@ -215,8 +228,8 @@ module lphy_top
     .pipe_tx_data      (pipe_tx_data[0 +: 128]),
     .pipe_tx_elecidle  (pipe_tx_elecidle[0 +: 2]),
     .pipe_tx_powerdown (pipe_tx_powerdown[0 +: 4]),
-    .pipe_rx_data      (pipe_rx_data[0 +: 128]),
-    .pipe_rx_valid     (pipe_rx_valid[0 +: 2]),
+    .pipe_rx_data      (rx_data_q[0 +: 128]),
+    .pipe_rx_valid     (rx_valid_q[0 +: 2]),
     .rx_type           (rx_type[0 +: 6]),
     .rx_word           (rx_word[0 +: 128]),
     .rx_fill           (rx_fill[0 +: 6]),
@@ -247,8 +260,8 @@ module lphy_top
     .pipe_tx_data      (pipe_tx_data[128 +: 128]),
     .pipe_tx_elecidle  (pipe_tx_elecidle[2 +: 2]),
     .pipe_tx_powerdown (pipe_tx_powerdown[4 +: 4]),
-    .pipe_rx_data      (pipe_rx_data[128 +: 128]),
-    .pipe_rx_valid     (pipe_rx_valid[2 +: 2]),
+    .pipe_rx_data      (rx_data_q[128 +: 128]),
+    .pipe_rx_valid     (rx_valid_q[2 +: 2]),
     .rx_type           (rx_type[6 +: 6]),
     .rx_word           (rx_word[128 +: 128]),
     .rx_fill           (rx_fill[6 +: 6]),
@@ -279,8 +292,8 @@ module lphy_top
     .pipe_tx_data      (pipe_tx_data[256 +: 128]),
     .pipe_tx_elecidle  (pipe_tx_elecidle[4 +: 2]),
     .pipe_tx_powerdown (pipe_tx_powerdown[8 +: 4]),
-    .pipe_rx_data      (pipe_rx_data[256 +: 128]),
-    .pipe_rx_valid     (pipe_rx_valid[4 +: 2]),
+    .pipe_rx_data      (rx_data_q[256 +: 128]),
+    .pipe_rx_valid     (rx_valid_q[4 +: 2]),
     .rx_type           (rx_type[12 +: 6]),
     .rx_word           (rx_word[256 +: 128]),
     .rx_fill           (rx_fill[12 +: 6]),
@@ -311,8 +324,8 @@ module lphy_top
     .pipe_tx_data      (pipe_tx_data[384 +: 128]),
     .pipe_tx_elecidle  (pipe_tx_elecidle[6 +: 2]),
     .pipe_tx_powerdown (pipe_tx_powerdown[12 +: 4]),
-    .pipe_rx_data      (pipe_rx_data[384 +: 128]),
-    .pipe_rx_valid     (pipe_rx_valid[6 +: 2]),
+    .pipe_rx_data      (rx_data_q[384 +: 128]),
+    .pipe_rx_valid     (rx_valid_q[6 +: 2]),
     .rx_type           (rx_type[18 +: 6]),
     .rx_word           (rx_word[384 +: 128]),
     .rx_fill           (rx_fill[18 +: 6]),
@@ -343,8 +356,8 @@ module lphy_top
     .pipe_tx_data      (pipe_tx_data[512 +: 128]),
     .pipe_tx_elecidle  (pipe_tx_elecidle[8 +: 2]),
     .pipe_tx_powerdown (pipe_tx_powerdown[16 +: 4]),
-    .pipe_rx_data      (pipe_rx_data[512 +: 128]),
-    .pipe_rx_valid     (pipe_rx_valid[8 +: 2]),
+    .pipe_rx_data      (rx_data_q[512 +: 128]),
+    .pipe_rx_valid     (rx_valid_q[8 +: 2]),
     .rx_type           (rx_type[24 +: 6]),
     .rx_word           (rx_word[512 +: 128]),
     .rx_fill           (rx_fill[24 +: 6]),
@@ -375,8 +388,8 @@ module lphy_top
     .pipe_tx_data      (pipe_tx_data[640 +: 128]),
     .pipe_tx_elecidle  (pipe_tx_elecidle[10 +: 2]),
     .pipe_tx_powerdown (pipe_tx_powerdown[20 +: 4]),
-    .pipe_rx_data      (pipe_rx_data[640 +: 128]),
-    .pipe_rx_valid     (pipe_rx_valid[10 +: 2]),
+    .pipe_rx_data      (rx_data_q[640 +: 128]),
+    .pipe_rx_valid     (rx_valid_q[10 +: 2]),
     .rx_type           (rx_type[30 +: 6]),
     .rx_word           (rx_word[640 +: 128]),
     .rx_fill           (rx_fill[30 +: 6]),
@@ -407,8 +420,8 @@ module lphy_top
     .pipe_tx_data      (pipe_tx_data[768 +: 128]),
     .pipe_tx_elecidle  (pipe_tx_elecidle[12 +: 2]),
     .pipe_tx_powerdown (pipe_tx_powerdown[24 +: 4]),
-    .pipe_rx_data      (pipe_rx_data[768 +: 128]),
-    .pipe_rx_valid     (pipe_rx_valid[12 +: 2]),
+    .pipe_rx_data      (rx_data_q[768 +: 128]),
+    .pipe_rx_valid     (rx_valid_q[12 +: 2]),
     .rx_type           (rx_type[36 +: 6]),
     .rx_word           (rx_word[768 +: 128]),
     .rx_fill           (rx_fill[36 +: 6]),
@@ -439,8 +452,8 @@ module lphy_top
     .pipe_tx_data      (pipe_tx_data[896 +: 128]),
     .pipe_tx_elecidle  (pipe_tx_elecidle[14 +: 2]),
     .pipe_tx_powerdown (pipe_tx_powerdown[28 +: 4]),
-    .pipe_rx_data      (pipe_rx_data[896 +: 128]),
-    .pipe_rx_valid     (pipe_rx_valid[14 +: 2]),
+    .pipe_rx_data      (rx_data_q[896 +: 128]),
+    .pipe_rx_valid     (rx_valid_q[14 +: 2]),
     .rx_type           (rx_type[42 +: 6]),
     .rx_word           (rx_word[896 +: 128]),
     .rx_fill           (rx_fill[42 +: 6]),

@@ -554,7 +554,7 @@ run_check {
             }
         }
         for {set chain 0} {$chain < $chain_count} {incr chain} {
-            set expected_clock [expr {$chain < 24 && $chain % 3 == 2 ? "clk_rx" : "clk_core"}]
+            set expected_clock [expr {($chain < 24 && $chain % 3 == 2) || $chain >= 32 ? "clk_rx" : "clk_core"}]
             set bterm [$block findBTerm "scan_in\[$chain\]"]
             set net [$bterm getNet]
             set where "scan_in\[$chain\]"

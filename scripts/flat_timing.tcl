@@ -60,9 +60,9 @@ set top_tree [expr {[setting FLAT_TOP_TREE] eq "1"}]
 set ::clock_tree_built $top_tree
 read_sdc [readable $::env(FLAT_SDC)]
 
-# The top's constraints carry no crossing exceptions, because the top has no
-# clk_rx register of its own. Flat, the partitions' crossings are seen, so
-# they get the partitions' bound: one period, no hold check.
+# The top's constraints carry no crossing exceptions, because no path of the
+# top's own crosses between the clocks. Flat, the partitions' crossings are
+# seen, so they get the partitions' bound: one period, no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]

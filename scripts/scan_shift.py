@@ -5,6 +5,7 @@ from pathlib import Path
 
 PAIRS = 8
 PAIR_CHAINS = 3
+TOP_CHAINS = 10                 # 8 on clk_core, 2 on clk_rx
 
 
 def fail(text):
@@ -55,7 +56,7 @@ def main():
             for chain, length in partition.items():
                 lengths[PAIR_CHAINS * pair + chain] = length
 
-    chains = PAIR_CHAINS * PAIRS + 8 if args.level == "lphy_top" else PAIR_CHAINS
+    chains = PAIR_CHAINS * PAIRS + TOP_CHAINS if args.level == "lphy_top" else PAIR_CHAINS
     missing = [chain for chain in range(chains) if chain not in lengths]
     if missing:
         fail(f"no length for chains {missing}")

@@ -8,16 +8,9 @@ file mkdir $report_dir
 # TREES
 # The tree builder reads each partition's insertion delay from the clock tree
 # paths of its timing view and reaches the partition's clock pins that much
-# earlier than the top's own registers. clk_rx has only the eight partition
-# pins as sinks.
+# earlier than the top's own registers. On clk_rx that puts the PIPE receive
+# flops level with the partitions' receive registers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-
-# The PIPE receive inputs have a minimum delay of 0 at the port, so every
-# picosecond of clk_rx latency becomes hold delay on 1,040 inputs. clk_rx is
-# built again on its own, with no balancing against clk_core, longer reaches
-# between buffers and small clusters, which cut its latency by about a quarter.
-clock_tree_synthesis -clk_nets [get_nets clk_rx] -buf_list $rx_clock_buffers -root_buf $rx_clock_root_buffer \
-    -no_tree_balance -distance_between_buffers $rx_buffer_distance -sink_clustering_size $rx_cluster_size
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
@@ -32,10 +25,8 @@ report_partition_arrivals 11_cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
-# The hold buffers on the PIPE receive inputs must cover the whole clk_rx
-# latency to the partitions' registers. The kit's delay cells do that in a
-# fraction of the cells that buffers would take, so they are freed for hold
-# repair alone.
+# The kit's delay cells mend a hold miss in a fraction of the cells that
+# buffers would take, so they are freed for hold repair alone.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

@@ -47,11 +47,11 @@ for {set lane 0} {$lane < 16} {incr lane} {
 
 # NORTH EDGE, CENTRE GROUP
 set centre_pins {tx_beat_valid tx_beat_cfg tx_beat_ready rx_beat_valid rx_beat_status}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 34} {incr chain} {
     lappend centre_pins "scan_in\[$chain\]"
 }
 lappend centre_pins clk_core rst_core_n scan_en test_mode
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 34} {incr chain} {
     lappend centre_pins "scan_out\[$chain\]"
 }
 set centre_x0 [expr {[lindex $partition_xs 3] + $partition_width}]
@@ -62,20 +62,41 @@ if {$first < $centre_x0 || $last > $centre_x1} {
 }
 
 # SOUTH EDGE UNDER THE PARTITION PINS
-# Each PHY pin takes the x of the partition pin that its net reaches, so the
-# south-strip buffer only has to go straight up.
+# Each PHY pin takes the x of the partition pin that its net reaches, directly
+# or through its PIPE receive flop and inverter, so the south-strip buffer and
+# the flop only have to go straight up.
+proc partition_pin {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::partition_master} {
+            return $iterm
+        }
+    }
+    if {$depth == 3} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set found [partition_pin [$output getNet] [expr {$depth + 1}]]
+                if {$found ne ""} {
+                    return $found
+                }
+            }
+        }
+    }
+    return ""
+}
+
 set south_count 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![string match pipe_* $name]} {
         continue
     }
-    set target ""
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
-            set target $iterm
-        }
-    }
+    set target [partition_pin [$bterm getNet]]
     if {$target eq ""} {
         error "$name reaches no partition pin"
     }

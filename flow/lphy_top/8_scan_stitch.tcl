@@ -38,27 +38,18 @@ proc clock_root {net} {
     return ""
 }
 
-set flops {}
+set flops(clk_core) {}
+set flops(clk_rx) {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]
-    if {$root ne "clk_core"} {
+    if {$root ni {clk_core clk_rx}} {
         error "scan flop [$inst getName] is clocked from '$root'"
     }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-}
-
-# CHAIN ORDER
-# The flops are cut west to east into one slice a chain. Each chain runs in
-# bands of rows, west to east and back.
-set flops [lsort -real -index 1 $flops]
-set chain_count [llength $top_chains]
-set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
-if {$per_chain > $max_chain_length} {
-    error "[llength $flops] flops need chains of $per_chain, over $max_chain_length"
+    lappend flops($root) [list $inst [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
 proc serpentine {members} {
@@ -73,48 +64,57 @@ proc serpentine {members} {
 }
 
 # STITCHING
+# Each clock has its own chains. Its flops are cut west to east into one
+# slice a chain, and each chain runs in bands of rows, west to east and back.
 file mkdir $report_dir
 set chain_report [open $report_dir/scan_chains.rpt w]
 puts $chain_report "chain clock flops first last"
-set index 0
-foreach chain $top_chains {
-    set order [serpentine [lrange $flops $index [expr {$index + $per_chain - 1}]]]
-    incr index $per_chain
-
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in connect $previous
+foreach {clock chains} [list clk_core $top_core_chains clk_rx $top_rx_chains] {
+    set members [lsort -real -index 1 $flops($clock)]
+    set per_chain [expr {int(ceil(double([llength $members]) / [llength $chains]))}]
+    if {$per_chain > $max_chain_length} {
+        error "[llength $members] flops on $clock need chains of $per_chain, over $max_chain_length"
     }
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block [$inst getName]_scan]
+    set index 0
+    foreach chain $chains {
+        set order [serpentine [lrange $members $index [expr {$index + $per_chain - 1}]]]
+        incr index $per_chain
+
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set previous [$scan_in getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $scan_in connect $previous
         }
-        set previous [$output getNet]
-    }
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block [$inst getName]_scan]
+            }
+            set previous [$output getNet]
+        }
 
-    # The RTL ties the scan output low: the tie cell goes and the port
-    # takes the last flop's output.
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set old_net [$port getNet]
-    $port disconnect
-    if {$old_net ne "NULL"} {
-        foreach iterm [$old_net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-                odb::dbInst_destroy $inst
+        # The RTL ties the scan output low: the tie cell goes and the port
+        # takes the last flop's output.
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set old_net [$port getNet]
+        $port disconnect
+        if {$old_net ne "NULL"} {
+            foreach iterm [$old_net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+                odb::dbNet_destroy $old_net
             }
         }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        $port connect $previous
+        puts $chain_report "$chain $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+        puts "SCAN chain $chain on $clock: [llength $order] flops"
     }
-    $port connect $previous
-    puts $chain_report "$chain clk_core [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
-    puts "SCAN chain $chain on clk_core: [llength $order] flops"
 }
 close $chain_report
 

@@ -57,7 +57,8 @@ set scan_swaps {
     DFFHQNx3 SDFHx3
 }
 set scan_enable scan_en
-set top_chains {24 25 26 27 28 29 30 31}
+set top_core_chains {24 25 26 27 28 29 30 31}
+set top_rx_chains {32 33}                 ;# the PIPE receive capture flops
 set max_chain_length 1000
 set scan_band 2.16                       ;# height of one serpentine pass
 
@@ -94,10 +95,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30                    ;# ps, tree and routing reserve
 set clock_skew_goal 30                   ;# ps from the mean, at port registers
 set partition_clocks {clk_core clk_rx}
-set rx_clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set rx_clock_root_buffer BUFx24_ASAP7_75t_L
-set rx_buffer_distance 120               ;# um
-set rx_cluster_size 4
 
 # TIMING REPAIR
 set setup_margin 10

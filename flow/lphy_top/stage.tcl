@@ -196,17 +196,21 @@ proc check_port_registers {name} {
     set report [open $::report_dir/$name.port_registers.rpt w]
     set outside 0
     foreach corner {SS FF} {
-        set mean [mean_clock_arrival clk_core $corner]
         set worst 0.0
         set worst_pin ""
         foreach pin $pins {
             set arrival [rising_arrival $pin $corner]
-            if {$arrival eq ""} {
-                puts $report "$corner [get_full_name $pin] has no rising clock arrival"
+            set clocks [get_property $pin clocks]
+            if {$arrival eq "" || [llength $clocks] != 1} {
+                puts $report "$corner [get_full_name $pin] has no rising arrival of a single clock"
                 incr outside
                 continue
             }
-            set offset [expr {$arrival - $mean}]
+            set clock [get_name [lindex $clocks 0]]
+            if {![info exists mean($clock)]} {
+                set mean($clock) [mean_clock_arrival $clock $corner]
+            }
+            set offset [expr {$arrival - $mean($clock)}]
             if {abs($offset) > abs($worst)} {
                 set worst $offset
                 set worst_pin [get_full_name $pin]
@@ -216,10 +220,12 @@ proc check_port_registers {name} {
                 incr outside
             }
         }
-        set line [format "CLOCK %s %s: %d port registers, mean arrival %.1f ps, worst %+.1f ps at %s" \
-            $name $corner [llength $pins] $mean $worst $worst_pin]
+        set means [join [lmap clock [lsort [array names mean]] {format "%s %.1f ps" $clock $mean($clock)}] ", "]
+        set line [format "CLOCK %s %s: %d port registers, mean arrival %s, worst %+.1f ps at %s" \
+            $name $corner [llength $pins] $means $worst $worst_pin]
         puts $report $line
         puts $line
+        array unset mean
     }
     close $report
     return $outside

@@ -44,9 +44,10 @@ set_input_delay {*}$rx -max 400 $pipe_inputs
 set_input_delay {*}$rx -min 0 $pipe_inputs
 
 # SCAN PORTS
-# Chain 3k+2 of each partition is on clk_rx, the others on clk_core.
+# Chain 3k+2 of each partition and the top's chains 32 and 33 are on clk_rx,
+# the others on clk_core.
 set core_chains {0 1 3 4 6 7 9 10 12 13 15 16 18 19 21 22 24 25 26 27 28 29 30 31}
-set rx_chains {2 5 8 11 14 17 20 23}
+set rx_chains {2 5 8 11 14 17 20 23 32 33}
 set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set rx_scan_in [get_ports [lmap chain $rx_chains {format {scan_in[%d]} $chain}]]

@@ -23,7 +23,7 @@ module rx_latency_tb;
   logic [31:0]   pipe_tx_powerdown;
   logic [1023:0] pipe_rx_data  = '0;
   logic [15:0]   pipe_rx_valid = '0;
-  logic [31:0]   scan_out;
+  logic [33:0]   scan_out;
 
   lphy_top dut (
     .clk_core          (clk_core),

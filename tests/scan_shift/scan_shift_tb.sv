@@ -3,7 +3,7 @@
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS = 32;
+  localparam int CHAINS = 34;
 `else
   localparam int CHAINS = 3;
 `endif

@@ -17,7 +17,7 @@ module xprop_tb;
   logic [1023:0] pipe_tx_data;
   logic [15:0]   pipe_tx_elecidle;
   logic [31:0]   pipe_tx_powerdown;
-  logic [31:0]   scan_out;
+  logic [33:0]   scan_out;
 
   // Every input is known from the start and every register is left unknown.
   lphy_top dut (
