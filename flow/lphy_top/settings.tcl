@@ -98,7 +98,9 @@ set partition_clocks {clk_core clk_rx}
 
 # TIMING REPAIR
 set setup_margin 10
-set hold_margin 10
+# Flat timing reads hold at the top's input port registers about 4 ps worse
+# than the top alone, so the top keeps twice the usual hold margin.
+set hold_margin 20
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 set hold_buffer_percent 40
 

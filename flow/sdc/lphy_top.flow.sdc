@@ -71,8 +71,10 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core 0 $test_controls
 
 # RESETS
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$rx 0 [get_ports rst_rx_n]
+# The resets are asynchronous, so their input delay counts from the clock
+# source, as in the sign-off modes.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_rx 0 [get_ports rst_rx_n]
 
 # Both resets are asynchronous. With test_mode free they also bypass the
 # synchronizers. Every reset path is bounded to one period and gets no hold
