@@ -131,17 +131,28 @@ Power and bump map
 ------------------
 
 ``lphy_top`` uses every layer up to M9 over its area. Its power mesh is on M8
-and M9, and the chip feeds it only through bumps on M9. The IR-drop analysis
-assumes this bump map:
+and M9, with straps 2 um wide at 6.25 um for each rail, and the chip feeds it
+only through bumps on M9. The IR-drop analysis assumes this bump map, with x
+and y from the lower left corner of the die:
 
-- VDD and VSS bumps each on their own 50 um grid over the die, the two grids
-  interleaved, and no bump over the notch.
-- Each bump is a source spread over its pad, with at least 16 um of M9 strap
-  under it.
+=====  ==================  ===============  =====
+rail   columns x (um)      rows y (um)      bumps
+=====  ==================  ===============  =====
+VDD    22.132 + 50k        18, 68, 118      28
+VSS    47.132 + 50k        18, 68, 118      28
+=====  ==================  ===============  =====
 
-A sparser map, or point feeds, gives more drop than the top's 2.5% share of
-the 3% limit, and must be analysed again. The analysis takes 2 mW per SRAM at
-the slow corner.
+Here k runs from 0 to 9, so each rail is on its own 50 um grid and the two
+alternate 25 um apart along every row. Pads are 16 um square, and none lies
+over the notch, which leaves out VDD at x = 222.132 and 272.132 um and VSS at
+x = 247.132 and 297.132 um in the row at y = 18 um. Every pad covers two whole
+M9 straps of its own rail, and the analysis feeds each bump at five points
+along each of them, as an ideal source.
+
+With this map the top's static drop stays within its 2.5% share of the 3%
+limit. A sparser map, point feeds, or a pad that covers fewer straps of its
+rail gives more drop and must be analysed again. The analysis counts each SRAM
+at the slow corner with its Liberty power plus 2 mW, about 7.6 mW.
 
 What the integrator provides
 ----------------------------

@@ -112,61 +112,124 @@ to = ["u_rx_destripe.g_beat[*].g_byte[*].g_lane[*].beat_q"]
 reason = "the top five bits of each lane's 32-bit status word are tied low inside the partition, so their pins have no timing arc"
 
 # POWER
-# Bumps as the integration notes assume them: each rail on its own 50 um grid,
-# the two grids interleaved, none over the notch. Each bump is fed over the
-# 16 um of M9 strap under its pad, at five points 4 um apart.
+# Bumps as the integration notes give them: 28 for each rail with 16 um pads,
+# each rail on its own 50 um grid and the two alternating 25 um apart along
+# three rows, none over the notch. Each bump is fed at five points on each of
+# the two M9 straps of its own rail under its pad.
 [power]
 sources.VDD = [
-    ["M9", 8.68, 10.0], ["M9", 8.68, 14.0], ["M9", 8.68, 18.0], ["M9", 8.68, 22.0], ["M9", 8.68, 26.0],
-    ["M9", 8.68, 60.0], ["M9", 8.68, 64.0], ["M9", 8.68, 68.0], ["M9", 8.68, 72.0], ["M9", 8.68, 76.0],
-    ["M9", 8.68, 110.0], ["M9", 8.68, 114.0], ["M9", 8.68, 118.0], ["M9", 8.68, 122.0], ["M9", 8.68, 126.0],
-    ["M9", 58.68, 10.0], ["M9", 58.68, 14.0], ["M9", 58.68, 18.0], ["M9", 58.68, 22.0], ["M9", 58.68, 26.0],
-    ["M9", 58.68, 60.0], ["M9", 58.68, 64.0], ["M9", 58.68, 68.0], ["M9", 58.68, 72.0], ["M9", 58.68, 76.0],
-    ["M9", 58.68, 110.0], ["M9", 58.68, 114.0], ["M9", 58.68, 118.0], ["M9", 58.68, 122.0], ["M9", 58.68, 126.0],
-    ["M9", 108.68, 10.0], ["M9", 108.68, 14.0], ["M9", 108.68, 18.0], ["M9", 108.68, 22.0], ["M9", 108.68, 26.0],
-    ["M9", 108.68, 60.0], ["M9", 108.68, 64.0], ["M9", 108.68, 68.0], ["M9", 108.68, 72.0], ["M9", 108.68, 76.0],
-    ["M9", 108.68, 110.0], ["M9", 108.68, 114.0], ["M9", 108.68, 118.0], ["M9", 108.68, 122.0], ["M9", 108.68, 126.0],
-    ["M9", 158.68, 10.0], ["M9", 158.68, 14.0], ["M9", 158.68, 18.0], ["M9", 158.68, 22.0], ["M9", 158.68, 26.0],
-    ["M9", 158.68, 60.0], ["M9", 158.68, 64.0], ["M9", 158.68, 68.0], ["M9", 158.68, 72.0], ["M9", 158.68, 76.0],
-    ["M9", 158.68, 110.0], ["M9", 158.68, 114.0], ["M9", 158.68, 118.0], ["M9", 158.68, 122.0], ["M9", 158.68, 126.0],
-    ["M9", 208.68, 10.0], ["M9", 208.68, 14.0], ["M9", 208.68, 18.0], ["M9", 208.68, 22.0], ["M9", 208.68, 26.0],
-    ["M9", 208.68, 60.0], ["M9", 208.68, 64.0], ["M9", 208.68, 68.0], ["M9", 208.68, 72.0], ["M9", 208.68, 76.0],
-    ["M9", 208.68, 110.0], ["M9", 208.68, 114.0], ["M9", 208.68, 118.0], ["M9", 208.68, 122.0], ["M9", 208.68, 126.0],
-    ["M9", 258.68, 60.0], ["M9", 258.68, 64.0], ["M9", 258.68, 68.0], ["M9", 258.68, 72.0], ["M9", 258.68, 76.0],
-    ["M9", 258.68, 110.0], ["M9", 258.68, 114.0], ["M9", 258.68, 118.0], ["M9", 258.68, 122.0], ["M9", 258.68, 126.0],
-    ["M9", 308.68, 10.0], ["M9", 308.68, 14.0], ["M9", 308.68, 18.0], ["M9", 308.68, 22.0], ["M9", 308.68, 26.0],
-    ["M9", 308.68, 60.0], ["M9", 308.68, 64.0], ["M9", 308.68, 68.0], ["M9", 308.68, 72.0], ["M9", 308.68, 76.0],
-    ["M9", 308.68, 110.0], ["M9", 308.68, 114.0], ["M9", 308.68, 118.0], ["M9", 308.68, 122.0], ["M9", 308.68, 126.0],
-    ["M9", 358.68, 10.0], ["M9", 358.68, 14.0], ["M9", 358.68, 18.0], ["M9", 358.68, 22.0], ["M9", 358.68, 26.0],
-    ["M9", 358.68, 60.0], ["M9", 358.68, 64.0], ["M9", 358.68, 68.0], ["M9", 358.68, 72.0], ["M9", 358.68, 76.0],
-    ["M9", 358.68, 110.0], ["M9", 358.68, 114.0], ["M9", 358.68, 118.0], ["M9", 358.68, 122.0], ["M9", 358.68, 126.0],
-    ["M9", 408.68, 10.0], ["M9", 408.68, 14.0], ["M9", 408.68, 18.0], ["M9", 408.68, 22.0], ["M9", 408.68, 26.0],
-    ["M9", 408.68, 60.0], ["M9", 408.68, 64.0], ["M9", 408.68, 68.0], ["M9", 408.68, 72.0], ["M9", 408.68, 76.0],
-    ["M9", 408.68, 110.0], ["M9", 408.68, 114.0], ["M9", 408.68, 118.0], ["M9", 408.68, 122.0], ["M9", 408.68, 126.0],
-    ["M9", 458.68, 10.0], ["M9", 458.68, 14.0], ["M9", 458.68, 18.0], ["M9", 458.68, 22.0], ["M9", 458.68, 26.0],
-    ["M9", 458.68, 60.0], ["M9", 458.68, 64.0], ["M9", 458.68, 68.0], ["M9", 458.68, 72.0], ["M9", 458.68, 76.0],
-    ["M9", 458.68, 110.0], ["M9", 458.68, 114.0], ["M9", 458.68, 118.0], ["M9", 458.68, 122.0], ["M9", 458.68, 126.0],
-    ["M9", 508.68, 10.0], ["M9", 508.68, 14.0], ["M9", 508.68, 18.0], ["M9", 508.68, 22.0], ["M9", 508.68, 26.0],
-    ["M9", 508.68, 60.0], ["M9", 508.68, 64.0], ["M9", 508.68, 68.0], ["M9", 508.68, 72.0], ["M9", 508.68, 76.0],
-    ["M9", 508.68, 110.0], ["M9", 508.68, 114.0], ["M9", 508.68, 118.0], ["M9", 508.68, 122.0], ["M9", 508.68, 126.0],
+    ["M9", 17.757, 11.0], ["M9", 17.757, 14.5], ["M9", 17.757, 18.0], ["M9", 17.757, 21.5], ["M9", 17.757, 25.0],
+    ["M9", 24.007, 11.0], ["M9", 24.007, 14.5], ["M9", 24.007, 18.0], ["M9", 24.007, 21.5], ["M9", 24.007, 25.0],
+    ["M9", 67.757, 11.0], ["M9", 67.757, 14.5], ["M9", 67.757, 18.0], ["M9", 67.757, 21.5], ["M9", 67.757, 25.0],
+    ["M9", 74.007, 11.0], ["M9", 74.007, 14.5], ["M9", 74.007, 18.0], ["M9", 74.007, 21.5], ["M9", 74.007, 25.0],
+    ["M9", 117.757, 11.0], ["M9", 117.757, 14.5], ["M9", 117.757, 18.0], ["M9", 117.757, 21.5], ["M9", 117.757, 25.0],
+    ["M9", 124.007, 11.0], ["M9", 124.007, 14.5], ["M9", 124.007, 18.0], ["M9", 124.007, 21.5], ["M9", 124.007, 25.0],
+    ["M9", 167.757, 11.0], ["M9", 167.757, 14.5], ["M9", 167.757, 18.0], ["M9", 167.757, 21.5], ["M9", 167.757, 25.0],
+    ["M9", 174.007, 11.0], ["M9", 174.007, 14.5], ["M9", 174.007, 18.0], ["M9", 174.007, 21.5], ["M9", 174.007, 25.0],
+    ["M9", 317.757, 11.0], ["M9", 317.757, 14.5], ["M9", 317.757, 18.0], ["M9", 317.757, 21.5], ["M9", 317.757, 25.0],
+    ["M9", 324.007, 11.0], ["M9", 324.007, 14.5], ["M9", 324.007, 18.0], ["M9", 324.007, 21.5], ["M9", 324.007, 25.0],
+    ["M9", 367.757, 11.0], ["M9", 367.757, 14.5], ["M9", 367.757, 18.0], ["M9", 367.757, 21.5], ["M9", 367.757, 25.0],
+    ["M9", 374.007, 11.0], ["M9", 374.007, 14.5], ["M9", 374.007, 18.0], ["M9", 374.007, 21.5], ["M9", 374.007, 25.0],
+    ["M9", 417.757, 11.0], ["M9", 417.757, 14.5], ["M9", 417.757, 18.0], ["M9", 417.757, 21.5], ["M9", 417.757, 25.0],
+    ["M9", 424.007, 11.0], ["M9", 424.007, 14.5], ["M9", 424.007, 18.0], ["M9", 424.007, 21.5], ["M9", 424.007, 25.0],
+    ["M9", 467.757, 11.0], ["M9", 467.757, 14.5], ["M9", 467.757, 18.0], ["M9", 467.757, 21.5], ["M9", 467.757, 25.0],
+    ["M9", 474.007, 11.0], ["M9", 474.007, 14.5], ["M9", 474.007, 18.0], ["M9", 474.007, 21.5], ["M9", 474.007, 25.0],
+    ["M9", 17.757, 61.0], ["M9", 17.757, 64.5], ["M9", 17.757, 68.0], ["M9", 17.757, 71.5], ["M9", 17.757, 75.0],
+    ["M9", 24.007, 61.0], ["M9", 24.007, 64.5], ["M9", 24.007, 68.0], ["M9", 24.007, 71.5], ["M9", 24.007, 75.0],
+    ["M9", 67.757, 61.0], ["M9", 67.757, 64.5], ["M9", 67.757, 68.0], ["M9", 67.757, 71.5], ["M9", 67.757, 75.0],
+    ["M9", 74.007, 61.0], ["M9", 74.007, 64.5], ["M9", 74.007, 68.0], ["M9", 74.007, 71.5], ["M9", 74.007, 75.0],
+    ["M9", 117.757, 61.0], ["M9", 117.757, 64.5], ["M9", 117.757, 68.0], ["M9", 117.757, 71.5], ["M9", 117.757, 75.0],
+    ["M9", 124.007, 61.0], ["M9", 124.007, 64.5], ["M9", 124.007, 68.0], ["M9", 124.007, 71.5], ["M9", 124.007, 75.0],
+    ["M9", 167.757, 61.0], ["M9", 167.757, 64.5], ["M9", 167.757, 68.0], ["M9", 167.757, 71.5], ["M9", 167.757, 75.0],
+    ["M9", 174.007, 61.0], ["M9", 174.007, 64.5], ["M9", 174.007, 68.0], ["M9", 174.007, 71.5], ["M9", 174.007, 75.0],
+    ["M9", 217.757, 61.0], ["M9", 217.757, 64.5], ["M9", 217.757, 68.0], ["M9", 217.757, 71.5], ["M9", 217.757, 75.0],
+    ["M9", 224.007, 61.0], ["M9", 224.007, 64.5], ["M9", 224.007, 68.0], ["M9", 224.007, 71.5], ["M9", 224.007, 75.0],
+    ["M9", 267.757, 61.0], ["M9", 267.757, 64.5], ["M9", 267.757, 68.0], ["M9", 267.757, 71.5], ["M9", 267.757, 75.0],
+    ["M9", 274.007, 61.0], ["M9", 274.007, 64.5], ["M9", 274.007, 68.0], ["M9", 274.007, 71.5], ["M9", 274.007, 75.0],
+    ["M9", 317.757, 61.0], ["M9", 317.757, 64.5], ["M9", 317.757, 68.0], ["M9", 317.757, 71.5], ["M9", 317.757, 75.0],
+    ["M9", 324.007, 61.0], ["M9", 324.007, 64.5], ["M9", 324.007, 68.0], ["M9", 324.007, 71.5], ["M9", 324.007, 75.0],
+    ["M9", 367.757, 61.0], ["M9", 367.757, 64.5], ["M9", 367.757, 68.0], ["M9", 367.757, 71.5], ["M9", 367.757, 75.0],
+    ["M9", 374.007, 61.0], ["M9", 374.007, 64.5], ["M9", 374.007, 68.0], ["M9", 374.007, 71.5], ["M9", 374.007, 75.0],
+    ["M9", 417.757, 61.0], ["M9", 417.757, 64.5], ["M9", 417.757, 68.0], ["M9", 417.757, 71.5], ["M9", 417.757, 75.0],
+    ["M9", 424.007, 61.0], ["M9", 424.007, 64.5], ["M9", 424.007, 68.0], ["M9", 424.007, 71.5], ["M9", 424.007, 75.0],
+    ["M9", 467.757, 61.0], ["M9", 467.757, 64.5], ["M9", 467.757, 68.0], ["M9", 467.757, 71.5], ["M9", 467.757, 75.0],
+    ["M9", 474.007, 61.0], ["M9", 474.007, 64.5], ["M9", 474.007, 68.0], ["M9", 474.007, 71.5], ["M9", 474.007, 75.0],
+    ["M9", 17.757, 111.0], ["M9", 17.757, 114.5], ["M9", 17.757, 118.0], ["M9", 17.757, 121.5], ["M9", 17.757, 125.0],
+    ["M9", 24.007, 111.0], ["M9", 24.007, 114.5], ["M9", 24.007, 118.0], ["M9", 24.007, 121.5], ["M9", 24.007, 125.0],
+    ["M9", 67.757, 111.0], ["M9", 67.757, 114.5], ["M9", 67.757, 118.0], ["M9", 67.757, 121.5], ["M9", 67.757, 125.0],
+    ["M9", 74.007, 111.0], ["M9", 74.007, 114.5], ["M9", 74.007, 118.0], ["M9", 74.007, 121.5], ["M9", 74.007, 125.0],
+    ["M9", 117.757, 111.0], ["M9", 117.757, 114.5], ["M9", 117.757, 118.0], ["M9", 117.757, 121.5], ["M9", 117.757, 125.0],
+    ["M9", 124.007, 111.0], ["M9", 124.007, 114.5], ["M9", 124.007, 118.0], ["M9", 124.007, 121.5], ["M9", 124.007, 125.0],
+    ["M9", 167.757, 111.0], ["M9", 167.757, 114.5], ["M9", 167.757, 118.0], ["M9", 167.757, 121.5], ["M9", 167.757, 125.0],
+    ["M9", 174.007, 111.0], ["M9", 174.007, 114.5], ["M9", 174.007, 118.0], ["M9", 174.007, 121.5], ["M9", 174.007, 125.0],
+    ["M9", 217.757, 111.0], ["M9", 217.757, 114.5], ["M9", 217.757, 118.0], ["M9", 217.757, 121.5], ["M9", 217.757, 125.0],
+    ["M9", 224.007, 111.0], ["M9", 224.007, 114.5], ["M9", 224.007, 118.0], ["M9", 224.007, 121.5], ["M9", 224.007, 125.0],
+    ["M9", 267.757, 111.0], ["M9", 267.757, 114.5], ["M9", 267.757, 118.0], ["M9", 267.757, 121.5], ["M9", 267.757, 125.0],
+    ["M9", 274.007, 111.0], ["M9", 274.007, 114.5], ["M9", 274.007, 118.0], ["M9", 274.007, 121.5], ["M9", 274.007, 125.0],
+    ["M9", 317.757, 111.0], ["M9", 317.757, 114.5], ["M9", 317.757, 118.0], ["M9", 317.757, 121.5], ["M9", 317.757, 125.0],
+    ["M9", 324.007, 111.0], ["M9", 324.007, 114.5], ["M9", 324.007, 118.0], ["M9", 324.007, 121.5], ["M9", 324.007, 125.0],
+    ["M9", 367.757, 111.0], ["M9", 367.757, 114.5], ["M9", 367.757, 118.0], ["M9", 367.757, 121.5], ["M9", 367.757, 125.0],
+    ["M9", 374.007, 111.0], ["M9", 374.007, 114.5], ["M9", 374.007, 118.0], ["M9", 374.007, 121.5], ["M9", 374.007, 125.0],
+    ["M9", 417.757, 111.0], ["M9", 417.757, 114.5], ["M9", 417.757, 118.0], ["M9", 417.757, 121.5], ["M9", 417.757, 125.0],
+    ["M9", 424.007, 111.0], ["M9", 424.007, 114.5], ["M9", 424.007, 118.0], ["M9", 424.007, 121.5], ["M9", 424.007, 125.0],
+    ["M9", 467.757, 111.0], ["M9", 467.757, 114.5], ["M9", 467.757, 118.0], ["M9", 467.757, 121.5], ["M9", 467.757, 125.0],
+    ["M9", 474.007, 111.0], ["M9", 474.007, 114.5], ["M9", 474.007, 118.0], ["M9", 474.007, 121.5], ["M9", 474.007, 125.0],
 ]
 sources.VSS = [
-    ["M9", 30.08, 35.0], ["M9", 30.08, 39.0], ["M9", 30.08, 43.0], ["M9", 30.08, 47.0], ["M9", 30.08, 51.0],
-    ["M9", 30.08, 85.0], ["M9", 30.08, 89.0], ["M9", 30.08, 93.0], ["M9", 30.08, 97.0], ["M9", 30.08, 101.0],
-    ["M9", 80.08, 35.0], ["M9", 80.08, 39.0], ["M9", 80.08, 43.0], ["M9", 80.08, 47.0], ["M9", 80.08, 51.0],
-    ["M9", 80.08, 85.0], ["M9", 80.08, 89.0], ["M9", 80.08, 93.0], ["M9", 80.08, 97.0], ["M9", 80.08, 101.0],
-    ["M9", 130.08, 35.0], ["M9", 130.08, 39.0], ["M9", 130.08, 43.0], ["M9", 130.08, 47.0], ["M9", 130.08, 51.0],
-    ["M9", 130.08, 85.0], ["M9", 130.08, 89.0], ["M9", 130.08, 93.0], ["M9", 130.08, 97.0], ["M9", 130.08, 101.0],
-    ["M9", 180.08, 35.0], ["M9", 180.08, 39.0], ["M9", 180.08, 43.0], ["M9", 180.08, 47.0], ["M9", 180.08, 51.0],
-    ["M9", 180.08, 85.0], ["M9", 180.08, 89.0], ["M9", 180.08, 93.0], ["M9", 180.08, 97.0], ["M9", 180.08, 101.0],
-    ["M9", 230.08, 85.0], ["M9", 230.08, 89.0], ["M9", 230.08, 93.0], ["M9", 230.08, 97.0], ["M9", 230.08, 101.0],
-    ["M9", 280.08, 85.0], ["M9", 280.08, 89.0], ["M9", 280.08, 93.0], ["M9", 280.08, 97.0], ["M9", 280.08, 101.0],
-    ["M9", 330.08, 35.0], ["M9", 330.08, 39.0], ["M9", 330.08, 43.0], ["M9", 330.08, 47.0], ["M9", 330.08, 51.0],
-    ["M9", 330.08, 85.0], ["M9", 330.08, 89.0], ["M9", 330.08, 93.0], ["M9", 330.08, 97.0], ["M9", 330.08, 101.0],
-    ["M9", 380.08, 35.0], ["M9", 380.08, 39.0], ["M9", 380.08, 43.0], ["M9", 380.08, 47.0], ["M9", 380.08, 51.0],
-    ["M9", 380.08, 85.0], ["M9", 380.08, 89.0], ["M9", 380.08, 93.0], ["M9", 380.08, 97.0], ["M9", 380.08, 101.0],
-    ["M9", 430.08, 35.0], ["M9", 430.08, 39.0], ["M9", 430.08, 43.0], ["M9", 430.08, 47.0], ["M9", 430.08, 51.0],
-    ["M9", 430.08, 85.0], ["M9", 430.08, 89.0], ["M9", 430.08, 93.0], ["M9", 430.08, 97.0], ["M9", 430.08, 101.0],
-    ["M9", 480.08, 35.0], ["M9", 480.08, 39.0], ["M9", 480.08, 43.0], ["M9", 480.08, 47.0], ["M9", 480.08, 51.0],
-    ["M9", 480.08, 85.0], ["M9", 480.08, 89.0], ["M9", 480.08, 93.0], ["M9", 480.08, 97.0], ["M9", 480.08, 101.0],
+    ["M9", 45.882, 11.0], ["M9", 45.882, 14.5], ["M9", 45.882, 18.0], ["M9", 45.882, 21.5], ["M9", 45.882, 25.0],
+    ["M9", 52.132, 11.0], ["M9", 52.132, 14.5], ["M9", 52.132, 18.0], ["M9", 52.132, 21.5], ["M9", 52.132, 25.0],
+    ["M9", 95.882, 11.0], ["M9", 95.882, 14.5], ["M9", 95.882, 18.0], ["M9", 95.882, 21.5], ["M9", 95.882, 25.0],
+    ["M9", 102.132, 11.0], ["M9", 102.132, 14.5], ["M9", 102.132, 18.0], ["M9", 102.132, 21.5], ["M9", 102.132, 25.0],
+    ["M9", 145.882, 11.0], ["M9", 145.882, 14.5], ["M9", 145.882, 18.0], ["M9", 145.882, 21.5], ["M9", 145.882, 25.0],
+    ["M9", 152.132, 11.0], ["M9", 152.132, 14.5], ["M9", 152.132, 18.0], ["M9", 152.132, 21.5], ["M9", 152.132, 25.0],
+    ["M9", 195.882, 11.0], ["M9", 195.882, 14.5], ["M9", 195.882, 18.0], ["M9", 195.882, 21.5], ["M9", 195.882, 25.0],
+    ["M9", 202.132, 11.0], ["M9", 202.132, 14.5], ["M9", 202.132, 18.0], ["M9", 202.132, 21.5], ["M9", 202.132, 25.0],
+    ["M9", 345.882, 11.0], ["M9", 345.882, 14.5], ["M9", 345.882, 18.0], ["M9", 345.882, 21.5], ["M9", 345.882, 25.0],
+    ["M9", 352.132, 11.0], ["M9", 352.132, 14.5], ["M9", 352.132, 18.0], ["M9", 352.132, 21.5], ["M9", 352.132, 25.0],
+    ["M9", 395.882, 11.0], ["M9", 395.882, 14.5], ["M9", 395.882, 18.0], ["M9", 395.882, 21.5], ["M9", 395.882, 25.0],
+    ["M9", 402.132, 11.0], ["M9", 402.132, 14.5], ["M9", 402.132, 18.0], ["M9", 402.132, 21.5], ["M9", 402.132, 25.0],
+    ["M9", 445.882, 11.0], ["M9", 445.882, 14.5], ["M9", 445.882, 18.0], ["M9", 445.882, 21.5], ["M9", 445.882, 25.0],
+    ["M9", 452.132, 11.0], ["M9", 452.132, 14.5], ["M9", 452.132, 18.0], ["M9", 452.132, 21.5], ["M9", 452.132, 25.0],
+    ["M9", 495.882, 11.0], ["M9", 495.882, 14.5], ["M9", 495.882, 18.0], ["M9", 495.882, 21.5], ["M9", 495.882, 25.0],
+    ["M9", 502.132, 11.0], ["M9", 502.132, 14.5], ["M9", 502.132, 18.0], ["M9", 502.132, 21.5], ["M9", 502.132, 25.0],
+    ["M9", 45.882, 61.0], ["M9", 45.882, 64.5], ["M9", 45.882, 68.0], ["M9", 45.882, 71.5], ["M9", 45.882, 75.0],
+    ["M9", 52.132, 61.0], ["M9", 52.132, 64.5], ["M9", 52.132, 68.0], ["M9", 52.132, 71.5], ["M9", 52.132, 75.0],
+    ["M9", 95.882, 61.0], ["M9", 95.882, 64.5], ["M9", 95.882, 68.0], ["M9", 95.882, 71.5], ["M9", 95.882, 75.0],
+    ["M9", 102.132, 61.0], ["M9", 102.132, 64.5], ["M9", 102.132, 68.0], ["M9", 102.132, 71.5], ["M9", 102.132, 75.0],
+    ["M9", 145.882, 61.0], ["M9", 145.882, 64.5], ["M9", 145.882, 68.0], ["M9", 145.882, 71.5], ["M9", 145.882, 75.0],
+    ["M9", 152.132, 61.0], ["M9", 152.132, 64.5], ["M9", 152.132, 68.0], ["M9", 152.132, 71.5], ["M9", 152.132, 75.0],
+    ["M9", 195.882, 61.0], ["M9", 195.882, 64.5], ["M9", 195.882, 68.0], ["M9", 195.882, 71.5], ["M9", 195.882, 75.0],
+    ["M9", 202.132, 61.0], ["M9", 202.132, 64.5], ["M9", 202.132, 68.0], ["M9", 202.132, 71.5], ["M9", 202.132, 75.0],
+    ["M9", 245.882, 61.0], ["M9", 245.882, 64.5], ["M9", 245.882, 68.0], ["M9", 245.882, 71.5], ["M9", 245.882, 75.0],
+    ["M9", 252.132, 61.0], ["M9", 252.132, 64.5], ["M9", 252.132, 68.0], ["M9", 252.132, 71.5], ["M9", 252.132, 75.0],
+    ["M9", 295.882, 61.0], ["M9", 295.882, 64.5], ["M9", 295.882, 68.0], ["M9", 295.882, 71.5], ["M9", 295.882, 75.0],
+    ["M9", 302.132, 61.0], ["M9", 302.132, 64.5], ["M9", 302.132, 68.0], ["M9", 302.132, 71.5], ["M9", 302.132, 75.0],
+    ["M9", 345.882, 61.0], ["M9", 345.882, 64.5], ["M9", 345.882, 68.0], ["M9", 345.882, 71.5], ["M9", 345.882, 75.0],
+    ["M9", 352.132, 61.0], ["M9", 352.132, 64.5], ["M9", 352.132, 68.0], ["M9", 352.132, 71.5], ["M9", 352.132, 75.0],
+    ["M9", 395.882, 61.0], ["M9", 395.882, 64.5], ["M9", 395.882, 68.0], ["M9", 395.882, 71.5], ["M9", 395.882, 75.0],
+    ["M9", 402.132, 61.0], ["M9", 402.132, 64.5], ["M9", 402.132, 68.0], ["M9", 402.132, 71.5], ["M9", 402.132, 75.0],
+    ["M9", 445.882, 61.0], ["M9", 445.882, 64.5], ["M9", 445.882, 68.0], ["M9", 445.882, 71.5], ["M9", 445.882, 75.0],
+    ["M9", 452.132, 61.0], ["M9", 452.132, 64.5], ["M9", 452.132, 68.0], ["M9", 452.132, 71.5], ["M9", 452.132, 75.0],
+    ["M9", 495.882, 61.0], ["M9", 495.882, 64.5], ["M9", 495.882, 68.0], ["M9", 495.882, 71.5], ["M9", 495.882, 75.0],
+    ["M9", 502.132, 61.0], ["M9", 502.132, 64.5], ["M9", 502.132, 68.0], ["M9", 502.132, 71.5], ["M9", 502.132, 75.0],
+    ["M9", 45.882, 111.0], ["M9", 45.882, 114.5], ["M9", 45.882, 118.0], ["M9", 45.882, 121.5], ["M9", 45.882, 125.0],
+    ["M9", 52.132, 111.0], ["M9", 52.132, 114.5], ["M9", 52.132, 118.0], ["M9", 52.132, 121.5], ["M9", 52.132, 125.0],
+    ["M9", 95.882, 111.0], ["M9", 95.882, 114.5], ["M9", 95.882, 118.0], ["M9", 95.882, 121.5], ["M9", 95.882, 125.0],
+    ["M9", 102.132, 111.0], ["M9", 102.132, 114.5], ["M9", 102.132, 118.0], ["M9", 102.132, 121.5], ["M9", 102.132, 125.0],
+    ["M9", 145.882, 111.0], ["M9", 145.882, 114.5], ["M9", 145.882, 118.0], ["M9", 145.882, 121.5], ["M9", 145.882, 125.0],
+    ["M9", 152.132, 111.0], ["M9", 152.132, 114.5], ["M9", 152.132, 118.0], ["M9", 152.132, 121.5], ["M9", 152.132, 125.0],
+    ["M9", 195.882, 111.0], ["M9", 195.882, 114.5], ["M9", 195.882, 118.0], ["M9", 195.882, 121.5], ["M9", 195.882, 125.0],
+    ["M9", 202.132, 111.0], ["M9", 202.132, 114.5], ["M9", 202.132, 118.0], ["M9", 202.132, 121.5], ["M9", 202.132, 125.0],
+    ["M9", 245.882, 111.0], ["M9", 245.882, 114.5], ["M9", 245.882, 118.0], ["M9", 245.882, 121.5], ["M9", 245.882, 125.0],
+    ["M9", 252.132, 111.0], ["M9", 252.132, 114.5], ["M9", 252.132, 118.0], ["M9", 252.132, 121.5], ["M9", 252.132, 125.0],
+    ["M9", 295.882, 111.0], ["M9", 295.882, 114.5], ["M9", 295.882, 118.0], ["M9", 295.882, 121.5], ["M9", 295.882, 125.0],
+    ["M9", 302.132, 111.0], ["M9", 302.132, 114.5], ["M9", 302.132, 118.0], ["M9", 302.132, 121.5], ["M9", 302.132, 125.0],
+    ["M9", 345.882, 111.0], ["M9", 345.882, 114.5], ["M9", 345.882, 118.0], ["M9", 345.882, 121.5], ["M9", 345.882, 125.0],
+    ["M9", 352.132, 111.0], ["M9", 352.132, 114.5], ["M9", 352.132, 118.0], ["M9", 352.132, 121.5], ["M9", 352.132, 125.0],
+    ["M9", 395.882, 111.0], ["M9", 395.882, 114.5], ["M9", 395.882, 118.0], ["M9", 395.882, 121.5], ["M9", 395.882, 125.0],
+    ["M9", 402.132, 111.0], ["M9", 402.132, 114.5], ["M9", 402.132, 118.0], ["M9", 402.132, 121.5], ["M9", 402.132, 125.0],
+    ["M9", 445.882, 111.0], ["M9", 445.882, 114.5], ["M9", 445.882, 118.0], ["M9", 445.882, 121.5], ["M9", 445.882, 125.0],
+    ["M9", 452.132, 111.0], ["M9", 452.132, 114.5], ["M9", 452.132, 118.0], ["M9", 452.132, 121.5], ["M9", 452.132, 125.0],
+    ["M9", 495.882, 111.0], ["M9", 495.882, 114.5], ["M9", 495.882, 118.0], ["M9", 495.882, 121.5], ["M9", 495.882, 125.0],
+    ["M9", 502.132, 111.0], ["M9", 502.132, 114.5], ["M9", 502.132, 118.0], ["M9", 502.132, 121.5], ["M9", 502.132, 125.0],
 ]

@@ -17,8 +17,21 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.6 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+
+# PARTITION MIDLINE
+# One more M6 pair runs along the middle of the partitions, so that every
+# supply pin has a landing where the IR analysis draws the partition's current.
+# The pins are 0.12 um wide and meet M6 through two cuts, and the regular
+# straps missed that point by 2.1 to 3.3 um.
+set geometry [floorplan_geometry]
+set core_y [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set midline [expr {[dict get $geometry partition_y] + [dict get $geometry partition_height] / 2.0}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+    -offset [expr {$midline - $core_y - ($m6_width + $m6_spacing) / 2.0}] -number_of_straps 1
+
+# CONNECTIONS
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -47,8 +47,10 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
-set mesh_width 1.6                       ;# M8 and M9
-set mesh_pitch 25.0
+set mesh_width 2.0                       ;# M8 and M9, the widest the deck allows
+set mesh_spacing 1.125
+set mesh_pitch 6.25                      ;# eight to the bump pitch of 50 um
+set mesh_offset 1.052                    ;# two whole straps under every bump pad
 
 # SCAN
 set scan_swaps {
