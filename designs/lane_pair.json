@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=cfg_gaps",
       "+test=width",
-      "+test=skp_corrupt",
+      "+test=skp_corrupt +ppm=5600",
       "+test=reset_core",
       "+test=reset_rx",
       "+test=status_saturated",

@@ -58,7 +58,7 @@
       "+test=workload +revision=B",
       "+test=cfg_gaps +revision=B",
       "+test=width +revision=B",
-      "+test=skp_corrupt +revision=B",
+      "+test=skp_corrupt +ppm=5600 +revision=B",
       "+test=reset_core +revision=B",
       "+test=reset_rx +revision=B",
       "+test=status_saturated +revision=B",

@@ -243,3 +243,43 @@ for them. Rows 16 and 17 failed and were fixed.
        answer comes within three SKP intervals at x16.
      - bench ``test=status_saturated`` (answers with the link held down,
        and one outstanding answer at a time under full traffic)
+
+Findings from layout and sign-off
+---------------------------------
+
+Two later changes to the architecture came from the project's own checks and
+were reviewed against the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - The top had no ``clk_rx`` register, so its port budget for
+       ``pipe_rx_*`` counted from the clock source and the flow padded each
+       of the 1,040 inputs with about 300 ps of hold cells. Flat timing counts
+       the same budget from the partitions' receive registers and missed
+       setup by 355 ps at SS.
+     - high
+     - The top registers the PIPE receive inputs in the south strip on its own
+       ``clk_rx`` flops, balanced with the partitions' registers by the main
+       tree, on two new scan chains (32 and 33).
+     - ``make flat-timing``, both sign-offs of ``lphy_top``
+   * - 20
+     - With the link up, one lane whose data word arrives corrupted into an
+       ordered-set word made the cycle a non-data cycle. That beat was lost
+       while the link stayed up, so the flit layer's framing broke with no
+       LINK_UP to restart it. This was found while writing a test for a
+       surviving mutant of the data-cycle term.
+     - medium
+     - While the link is up, a lane of the width that reads another word
+       class than the others takes the link down and sets deskew mode. A
+       SKP word is dropped only where the set goes on behind it, because
+       under a positive add/drop decision the corrupted word was dropped and
+       the lane slipped one word with no class disagreement.
+     - bench ``test=skp_corrupt +ppm=5600`` (corrupted data words)

@@ -210,7 +210,8 @@ Receive side
 Block alignment. Each lane searches its byte stream for EIEOS_0 followed by
 EIEOS_1 at any byte offset, and locks to that offset. A later EIEOS at another
 offset moves the lock. Before the first lock nothing is written into the
-elastic buffer.
+elastic buffer. A lane in P1 takes no word, whatever ``pipe_rx_valid`` shows,
+counts nothing, and starts its block alignment afresh when it is powered up.
 
 Elastic buffer. Aligned words with ``pipe_rx_valid`` high are written on
 ``clk_rx``, each with its word class. The read side on ``clk_core`` starts
@@ -256,7 +257,10 @@ Add and drop. Each reading lane compares its fill with ``EB_MID`` and reports
 ``EB_MID``, clipped to -3 and +3. The lowest report of the data lanes decides
 for every reading lane, at the start of each SKP ordered set: a negative one
 adds that many SKP words, and a positive one drops that many, as long as SKP
-words are left ahead of the SKP_END. Reports of joining lanes are ignored until
+words are left ahead of the SKP_END. A SKP word is dropped only where the word
+that follows it is a SKP or the SKP_END, so a data word that arrived
+corrupted into a SKP word is read as it is (and takes the link down, see
+Deskew). Reports of joining lanes are ignored until
 they are deskewed, and so are reports of lanes on which the transmit side has
 already sent the width marker that removes them. Before any lane is deskewed
 every reading lane takes part. This keeps every lane in lockstep and covers

@@ -538,6 +538,13 @@ package lphy_ref;
       end
     endfunction
 
+    // A pending count that lands while the link stays up is made once the bench
+    // knows that its cause is over.
+    function void settle_counter(int counter, int lane);
+      if (step_pending[counter][lane]) set_expected(counter, lane, step_base[counter][lane] + 1);
+      step_pending[counter][lane] = 0;
+    endfunction
+
     function void expect_counters(int deskew, int eb, int gains);
       for (int l = 0; l < LANES; l++) begin
         deskew_expect[l] = deskew;

@@ -113,9 +113,21 @@ module lane_rd
   assign add_request  = first_skp && skp_adjust[2];
   assign add_count    = 3'd0 - skp_adjust;
 
-  assign drop[0] = drop_request && visible[1];
-  assign drop[1] = drop[0] && skp_adjust[1] && ahead[1] == W_SKP && visible[2];
-  assign drop[2] = drop[1] && skp_adjust[0] && ahead[2] == W_SKP && visible[3];
+  // A SKP word is dropped only where the word read in its place still belongs
+  // to the set. A data word that arrived corrupted into a SKP word is then read
+  // as it is, so the lanes disagree on its class and the link drops, instead
+  // of this lane slipping one word against the others.
+  logic [3:1] in_set;
+
+  always_comb begin
+    for (int i = 1; i < 4; i++) begin
+      in_set[i] = ahead[i] == W_SKP || ahead[i] == W_SKP_END;
+    end
+  end
+
+  assign drop[0] = drop_request && visible[1] && in_set[1];
+  assign drop[1] = drop[0] && skp_adjust[1] && ahead[1] == W_SKP && visible[2] && in_set[2];
+  assign drop[2] = drop[1] && skp_adjust[0] && ahead[2] == W_SKP && visible[3] && in_set[3];
   assign skip    = 2'(drop[0]) + 2'(drop[1]) + 2'(drop[2]);
 
   assign stall      = add_request || (add_left != 3'd0 && ahead[0] == W_SKP);

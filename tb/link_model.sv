@@ -39,6 +39,21 @@ package link_model_pkg;
     int          gap_period;              // short gaps that starve every lane
     int          gap_left;
     bit          muted[LANES];
+    bit          word_armed;
+    int          word_lane;
+    longint      corrupted_words;
+    logic [15:0] swap_lanes;              // lanes whose next SKP_END after an EIEOS becomes a SKP word
+    bit          swap_after_eieos;
+    longint      swapped_sets;
+
+    // WORDS ON POWERED-DOWN LANES
+    // A lane that was seen in P1 gets valid words until its own words return
+    // after a power-up. Mode 1 repeats an EIEOS, mode 2 repeats off_word.
+    int          off_mode;
+    logic [63:0] off_word;
+    int          off_phase;
+    bit          powered_down[LANES];
+    bit          off_words_on[LANES];
 
     // WIDTH MARKERS
     longint      marker_words;            // WMARK words on lane 0 passed to the receiver
@@ -58,8 +73,19 @@ package link_model_pkg;
       gap_period = 0;
       gap_left = 0;
       marker_words = 0;
+      word_armed = 0;
+      word_lane = 0;
+      corrupted_words = 0;
+      swap_lanes = '0;
+      swap_after_eieos = 0;
+      swapped_sets = 0;
+      off_mode = 0;
+      off_word = '0;
+      off_phase = 0;
       for (int l = 0; l < LANES; l++) begin
         muted[l] = 0;
+        powered_down[l] = 0;
+        off_words_on[l] = 0;
         skew_words[l] = 0;
         skew_bytes[l] = 0;
         previous_bit[l] = 1'b0;
@@ -95,6 +121,29 @@ package link_model_pkg;
       corrupt_lane = lane;
     endfunction
 
+    // The next DATA word of the lane, in a cycle where every powered lane sends
+    // DATA, arrives as a SKP word.
+    function void corrupt_next_data(int lane);
+      word_armed = 1;
+      word_lane = lane;
+    endfunction
+
+    // After the next EIEOS, the SKP_END of the given lanes arrives as a SKP word,
+    // so those lanes pass that SKP ordered set without a stop.
+    function void swap_next_skp_end(logic [15:0] lanes);
+      swap_lanes = lanes;
+      swap_after_eieos = 0;
+    endfunction
+
+    function void words_when_off(int mode, logic [63:0] word = '0);
+      off_mode = mode;
+      off_word = word;
+      off_phase = 0;
+      if (mode == 0) begin
+        for (int l = 0; l < LANES; l++) off_words_on[l] = 0;
+      end
+    endfunction
+
     // Words are held back during a pause, never lost.
     function void pause(int cycles);
       pause_left = cycles;
@@ -121,6 +170,7 @@ package link_model_pkg;
         v.data[64*l +: 64] = precoding[l] ? undo_precode(word, previous_bit[l]) : word;
         v.on[l] = on;
         if (!on) v.data[64*l +: 64] = '0;
+        powered_down[l] = (powerdown[2*l +: 2] === PD_P1);
         previous_bit[l] = word[63];
       end
       fifo.push_back(v);
@@ -198,9 +248,37 @@ package link_model_pkg;
           corrupt_armed = 0;
           corrupted_sets++;
         end
+        if (word_armed && v.on[word_lane]) begin
+          bit all_data;
+          all_data = 1;
+          for (int l = 0; l < LANES; l++) begin
+            if (v.on[l] && classify(v.data[64*l +: 64]) != K_DATA) all_data = 0;
+          end
+          if (all_data) begin
+            v.data[64*word_lane +: 64] = SKP_WORD;
+            word_armed = 0;
+            corrupted_words++;
+          end
+        end
+        if (swap_lanes != '0) begin
+          bit swapped;
+          swapped = 0;
+          for (int l = 0; l < LANES; l++) begin
+            if (v.on[l] && classify(v.data[64*l +: 64]) == K_EIEOS_1) swap_after_eieos = 1;
+            if (swap_after_eieos && swap_lanes[l] && v.on[l] && classify(v.data[64*l +: 64]) == K_SKP_END) begin
+              v.data[64*l +: 64] = SKP_WORD;
+              swapped = 1;
+            end
+          end
+          if (swapped) begin
+            swap_lanes = '0;
+            swapped_sets++;
+          end
+        end
       end
 
       // PER-LANE SKEW
+      off_phase++;
       for (int l = 0; l < LANES; l++) begin
         logic [63:0] current;
         logic [63:0] older;
@@ -222,6 +300,12 @@ package link_model_pkg;
         end else begin
           data[64*l +: 64] = (current << (8 * b)) | (older >> (64 - 8 * b));
           valid[l] = history_on[l][d] | history_on[l][d+1];
+        end
+        if (valid[l]) off_words_on[l] = 0;
+        else if (off_mode != 0 && powered_down[l]) off_words_on[l] = 1;
+        if (off_words_on[l]) begin
+          data[64*l +: 64] = (off_mode == 2) ? off_word : (off_phase % 2 == 0) ? EIEOS_0_WORD : EIEOS_1_WORD;
+          valid[l] = 1'b1;
         end
         if (muted[l]) begin
           data[64*l +: 64] = {$urandom, $urandom};

@@ -485,7 +485,11 @@ module lphy_tb;
         send(O_CFG, config_beat(OP_WIDTH, code));
         wait_packet(EV_REFUSED, refused, 1500, "REFUSED");
       end
+      if (code == 2) overflow_joining_lanes(16'h0003, 16'h000C, seen);
       wait_packet(EV_LANES_READY, seen, READY_TIMEOUT, "LANES_READY");
+      if (code == 2) begin
+        for (int l = 2; l < 4; l++) model.settle_counter(C_EB, l);
+      end
       wait_quiet_window();
       seen = model.packets[EV_SWITCHED];
       send(O_CFG, config_beat(OP_WIDTH, code));
@@ -496,6 +500,27 @@ module lphy_tb;
     wait_cycles(1300);
     status_check();
     finish_run();
+  endtask
+
+  // ELASTIC-BUFFER OVERFLOW OF JOINING LANES
+  // The data lanes pass the SKP ordered set after the power-up EIEOS without a
+  // stop, because their SKP_END arrives as a SKP word. The joining lanes stop
+  // there and wait for the data lanes' next SKP_END, which their buffers cannot
+  // hold. Each overflows once, counts an elastic-buffer error and starts again,
+  // and the lanes are deskewed at the next SKP ordered set.
+  task automatic overflow_joining_lanes(logic [15:0] data_lanes, logic [15:0] joining, longint ready_seen);
+    longint swapped;
+    int     waited;
+    swapped = link.swapped_sets;
+    link.swap_next_skp_end(data_lanes);
+    for (int l = 0; l < LANES; l++) if (joining[l]) model.step_counter(C_EB, l);
+    waited = 0;
+    while (link.swapped_sets == swapped && waited < READY_TIMEOUT) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (link.swapped_sets == swapped) fail("no SKP_END after the power-up EIEOS passed the link");
+    if (model.packets[EV_LANES_READY] != ready_seen) fail("LANES_READY before the joining lanes could overflow");
   endtask
 
   task automatic corrupt_skp_end(int lane);
@@ -513,6 +538,40 @@ module lphy_tb;
     model.allow_loss(cycle, 2 * SKP_INTERVAL + 600);
     model.step_counter(C_DESKEW, lane);
     wait_cycles(2 * SKP_INTERVAL + 1300);
+  endtask
+
+  // The lanes disagree on the class of one word while the link is up. The beat of
+  // that cycle is lost, no deskew failure is counted, and LINK_UP comes back at
+  // the next SKP ordered set.
+  task automatic corrupt_data_word(int lane);
+    longint done_words;
+    longint ups;
+    int     gaps;
+    longint start;
+    int     waited;
+    $display("corrupting a DATA word of lane %0d", lane);
+    wait_quiet_window();
+    done_words = link.corrupted_words;
+    ups = model.packets[EV_LINK_UP];
+    gaps = model.loss_gaps;
+    link.corrupt_next_data(lane);
+    model.allow_loss(cycle, SKP_INTERVAL + 600);
+    waited = 0;
+    while (link.corrupted_words == done_words && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (link.corrupted_words == done_words) fail("no DATA word passed the link to corrupt");
+    start = model.received_beats;
+    waited = 0;
+    while ((model.loss_gaps == gaps || model.received_beats < start + 8) && waited < SKP_INTERVAL + 600) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.loss_gaps == gaps) fail($sformatf("a corrupted DATA word on lane %0d lost no beat", lane));
+    if (model.packets[EV_LINK_UP] == ups) fail($sformatf("no LINK_UP after a corrupted DATA word on lane %0d", lane));
+    wait_cycles(1300);
+    status_check();
   endtask
 
   // Every lane gets one word in a few cycles until its buffer runs dry. That is one
@@ -540,6 +599,11 @@ module lphy_tb;
     corrupt_skp_end($urandom_range(LANES - 1, 1));
     if (model.loss_gaps == gaps) fail("no beats lost although the link went down");
     status_check();
+
+    // DATA WORDS CORRUPTED INTO SKP WORDS
+    corrupt_data_word(2);
+    corrupt_data_word(0);
+    corrupt_data_word($urandom_range(LANES - 1, 3));
 
     // UNDERFLOW
     starve_lanes(6);
@@ -602,9 +666,28 @@ module lphy_tb;
     if (model.received_beats < start + 8) fail($sformatf("the receive link stayed down after %s", what));
   endtask
 
+  // Lanes in the mask show neither alignment nor reading, and counters as in an
+  // earlier status packet.
+  task automatic check_lanes_off(logic [1023:0] earlier, logic [15:0] lanes, string when);
+    logic [1023:0] now_fields;
+    now_fields = model.last_fields[EV_STATUS_REPLY];
+    for (int l = 0; l < LANES; l++) begin
+      logic [31:0] old_status;
+      logic [31:0] new_status;
+      old_status = earlier[128 + 32*l +: 32];
+      new_status = now_fields[128 + 32*l +: 32];
+      if (lanes[l] && (new_status[25:24] !== 2'b00 || new_status[23:0] !== old_status[23:0])) begin
+        fail($sformatf("lane %0d %s: aligned %b, reading %b, counts %0d/%0d/%0d, earlier %0d/%0d/%0d", l, when,
+                       new_status[24], new_status[25], new_status[7:0], new_status[15:8], new_status[23:16],
+                       old_status[7:0], old_status[15:8], old_status[23:16]));
+      end
+    end
+  endtask
+
   task automatic test_reset_rx();
     longint seen;
     longint eieos_before;
+    logic [1023:0] off_fields;
     bring_up();
     write_register(REG_EIEOS_INTERVAL, 32'd1);
     send(O_CFG, config_beat(8'h42));
@@ -642,9 +725,25 @@ module lphy_tb;
     send(O_CFG, config_beat(OP_WIDTH, MAX_CODE));
     wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
     wait_lanes_off();
+
+    // VALID WORDS ON LANES IN P1
+    // A lane in P1 takes no word, even one that the PHY marks valid. A stream of
+    // EIEOS gains those lanes no alignment and counts nothing.
+    status_check();
+    off_fields = model.last_fields[EV_STATUS_REPLY];
+    link.words_when_off(1);
+    wait_cycles(300);
+    status_check();
+    check_lanes_off(off_fields, 16'hFFFE, "with an EIEOS stream in P1");
+
+    // The receive reset leaves EIEOS_0 words on the lanes in P1, and EIEOS_1 words
+    // follow until each lane's own words return after the power-up. A lane that
+    // had kept a word from P1 would lock on that pair.
+    link.words_when_off(2, EIEOS_0_WORD);
     pulse_rx_reset();
     model.gains_expect[0] = 19;
     wait_link_up("a receive reset at x1");
+    link.words_when_off(2, EIEOS_1_WORD);
 
     // POWER-UP WITH A LATE LANE
     // Lane 8 misses the first EIEOS after the power-up, so LANES_READY must wait for
@@ -654,6 +753,13 @@ module lphy_tb;
     wait_quiet_window();
     seen = model.packets[EV_LANES_READY];
     send(O_CFG, config_beat(OP_POWER_UP, 0));
+
+    // The returning lanes must still be unaligned ahead of their EIEOS.
+    wait_cycles(40);
+    status_check();
+    if (model.eieos_sets != eieos_before) fail("the power-up EIEOS was sent before the returning lanes were checked");
+    check_lanes_off(off_fields, 16'hFFFE, "after the power-up, ahead of the EIEOS");
+    link.words_when_off(0);
     while (model.eieos_sets == eieos_before && model.packets[EV_LANES_READY] == seen) @(posedge clk_core);
     wait_cycles(80);
     link.muted[8] = 0;
