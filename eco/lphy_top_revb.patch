@@ -10,17 +10,17 @@
    } os_kind_t;
  
    // Beats are held lane-major: byte j of lane l is beat byte l + 16j.
-@@ -88,6 +89,9 @@
-   logic                  os_last;
-   logic                  skp_end;
+@@ -90,6 +91,9 @@
+   (* keep *) logic       os_last;
+   (* keep *) logic       skp_end;
    logic                  marker_end;
 +  logic                  defer_end;
 +  logic [5:0]            skp_lead;
 +  logic                  skp_soon;
    logic                  due;
-   logic                  eieos_due;
+   (* keep *) logic       eieos_due;
    os_kind_t              scheduled_kind;
-@@ -104,12 +108,30 @@
+@@ -106,12 +110,30 @@
    assign single_word    = width_q == 3'd0;
    assign last_word      = continue_q && word_q == word_last;
    assign os_last        = os_q && os_word_q == 2'd3;
@@ -52,7 +52,7 @@
    // Next slot without a beat start
    logic idle_second;
    logic idle_boundary;
-@@ -146,6 +168,12 @@
+@@ -151,6 +173,12 @@
        os_kind_next   = idle_os_step ? os_kind_q : (idle_eieos_end ? OS_SKP : scheduled_kind);
        os_word_next   = idle_os_step ? os_word_q + 2'd1 : 2'd0;
        scheduled_next = idle_boundary && due;
@@ -65,7 +65,7 @@
      end else if (tx_beat_valid && !tx_beat_cfg) begin
        ready_next     = single_word && (!second_q || !due);
        second_next    = single_word ? !second_q : second_q;
-@@ -161,7 +189,7 @@
+@@ -166,7 +194,7 @@
        continue_next  = 1'b0;
        word_next      = '0;
        os_next        = 1'b1;
@@ -74,7 +74,7 @@
        os_word_next   = 2'd1;
        scheduled_next = 1'b0;
      end
-@@ -374,7 +402,7 @@
+@@ -379,7 +407,7 @@
        data_1_q    <= slot_start_q ? slot_taken_q : slot_continue_q;
        word_1_q    <= slot_start_q ? '0 : slot_word_q;
        os_1_q      <= slot_start_q ? !slot_taken_q : slot_os_q;

@@ -82,14 +82,16 @@ module tx_gearbox
   (* keep *) logic [GROUPS-1:0] taken_copy_q;
 
   // Slot timing
+  // The kept nets are where a metal-only change of the planner connects, so
+  // synthesis must leave each of them as one net.
   logic [INDEX_BITS-1:0] word_last;
   logic                  single_word;
   logic                  last_word;
-  logic                  os_last;
-  logic                  skp_end;
+  (* keep *) logic       os_last;
+  (* keep *) logic       skp_end;
   logic                  marker_end;
   logic                  due;
-  logic                  eieos_due;
+  (* keep *) logic       eieos_due;
   os_kind_t              scheduled_kind;
 
   always_comb begin
@@ -125,14 +127,17 @@ module tx_gearbox
   // The port's valid and cfg only pick one of three prepared next states, so
   // the path from the pins to the ready register stays two gates deep.
   logic                  take;
-  logic                  ready_next;
+  (* keep *) logic       ready_next;
   logic                  second_next;
   logic                  continue_next;
   logic [INDEX_BITS-1:0] word_next;
-  logic                  os_next;
-  os_kind_t              os_kind_next;
+  (* keep *) logic       os_next;
+  (* keep *) os_kind_t   os_kind_next;
   logic [1:0]            os_word_next;
-  logic                  scheduled_next;
+  (* keep *) logic       scheduled_next;
+  (* keep *) logic       config_slot;
+
+  assign config_slot = ready_q && !second_q && tx_beat_valid && tx_beat_cfg;
 
   assign take = ready_q && tx_beat_valid && !tx_beat_cfg;
 
@@ -333,7 +338,7 @@ module tx_gearbox
     end else begin
       slot_start_q    <= ready_q;
       slot_taken_q    <= take;
-      slot_config_q   <= ready_q && !second_q && tx_beat_valid && tx_beat_cfg;
+      slot_config_q   <= config_slot;
       slot_continue_q <= continue_q;
       slot_word_q     <= word_q;
       slot_os_q       <= os_q;

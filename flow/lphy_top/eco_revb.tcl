@@ -20,13 +20,17 @@ proc report {line} {
 }
 
 # NETLIST ANCHORS
-# Every net of the patch is found from a named register, and each step checks
-# the cell it passes, so a database with other logic stops the script here.
+# The patch connects to the planner nets that the RTL keeps by name and to
+# register outputs. Each step checks what it finds, so a database with other
+# logic stops the script here.
+proc plain_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
 proc register {name} {
     set found {}
     foreach inst [$::block getInsts] {
-        set plain [string map {\\ {}} [$inst getName]]
-        if {[string first "$name\$" $plain] == 0 && [[$inst getMaster] isSequential]} {
+        if {[string first "$name\$" [plain_name $inst]] == 0 && [[$inst getMaster] isSequential]} {
             lappend found $inst
         }
     }
@@ -34,6 +38,15 @@ proc register {name} {
         error "expected one register $name, found [llength $found]"
     }
     return [lindex $found 0]
+}
+
+proc kept_net {name} {
+    foreach net [$::block getNets] {
+        if {[plain_name $net] eq $name} {
+            return $net
+        }
+    }
+    error "no net $name: synthesis did not keep it"
 }
 
 proc pin_net {inst pin} {
@@ -53,135 +66,74 @@ proc driver_of {net} {
     error "net [$net getName] has no driving cell"
 }
 
-proc expect {net pattern} {
-    set master [[driver_of $net] getMaster]
-    if {![string match $pattern [$master getName]]} {
-        error "net [$net getName] is driven by [$master getName], not $pattern"
-    }
-    return [driver_of $net]
-}
-
-# Back from a register input through the buffers, hold cells and inverter
-# pairs that repair added.
-proc logic_source {net} {
-    while 1 {
-        set cell [[[driver_of $net] getMaster] getName]
-        if {[regexp {^(BUF|HB)} $cell]} {
-            set net [pin_net [driver_of $net] A]
-        } elseif {[regexp {^INV} $cell] && [regexp {^INV} [[[driver_of [pin_net [driver_of $net] A]] getMaster] getName]]} {
-            set net [pin_net [driver_of [pin_net [driver_of $net] A]] A]
-        } else {
-            return $net
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst] [[$iterm getMTerm] getName]
         }
     }
+    if {[llength $loads] == 0} {
+        error "net [$net getName] has no load"
+    }
+    return $loads
 }
 
-# The register's value: its QN through an inverter that synthesis placed.
+# Back from a register input through the buffers and hold cells that repair
+# added.
+proc logic_source {net} {
+    while {[regexp {^(BUF|HB)} [[[driver_of $net] getMaster] getName]]} {
+        set net [pin_net [driver_of $net] A]
+    }
+    return $net
+}
+
+# The register's true value: an inverter on its QN where synthesis placed
+# one, else a spare inverter.
 proc true_net {inst} {
     set inverted [pin_net $inst QN]
     foreach iterm [$inverted getITerms] {
         set load [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]
+                && ![string match spare_* [$load getName]]} {
             return [pin_net $load Y]
         }
     }
-    error "no inverter on the QN of [$inst getName]"
+    return ""
 }
 
-set ready_reg [register u_tx_gearbox.ready_q]
 set kind0_reg [register {u_tx_gearbox.os_kind_q[0]}]
 set kind1_reg [register {u_tx_gearbox.os_kind_q[1]}]
-set os_reg [register u_tx_gearbox.os_q]
 set skid_kind_reg [register {u_tx_gearbox.os_kind_1_q[0]}]
 set slot_start_reg [register u_tx_gearbox.slot_start_q]
-set slot_config_reg [register u_tx_gearbox.slot_config_q]
-set eieos_sent_reg [register u_tx_gearbox.eieos_sent]
-set timer_top_reg [register {u_tx_gearbox.skp_timer[9]}]
 set marker_reg [register u_l0p_ctrl.marker]
+set timer_top_reg [register {u_tx_gearbox.skp_timer[9]}]
+set width_regs [lmap bit {0 1 2} {register "u_tx_gearbox.width_q\[$bit\]"}]
 
-# Register outputs
-set kind0 [true_net $kind0_reg]
-set kind1 [true_net $kind1_reg]
-set not_kind0 [pin_net $kind0_reg QN]
-set not_slot_start [pin_net $slot_start_reg QN]
-set marker [true_net $marker_reg]
-foreach bit {2 3 4 5 6 7 8 9} {
+# Kept planner nets
+set os_last [kept_net u_tx_gearbox.os_last]
+set skp_end [kept_net u_tx_gearbox.skp_end]
+set eieos_due [kept_net u_tx_gearbox.eieos_due]
+set ready_next [kept_net u_tx_gearbox.ready_next]
+set os_next [kept_net u_tx_gearbox.os_next]
+set kind0_next [kept_net {u_tx_gearbox.os_kind_next[0]}]
+set kind1_next [kept_net {u_tx_gearbox.os_kind_next[1]}]
+set scheduled_next [kept_net u_tx_gearbox.scheduled_next]
+set config_slot [kept_net u_tx_gearbox.config_slot]
+
+# Inverted register outputs
+foreach bit {2 3 4 5 6 7 8} {
     set not_timer($bit) [pin_net [register u_tx_gearbox.skp_timer\[$bit\]] QN]
 }
-set timer_top [true_net $timer_top_reg]
-set width0 [true_net [register u_tx_gearbox.width_q\[0\]]]
-set width1 [true_net [register u_tx_gearbox.width_q\[1\]]]
-set not_width1 [pin_net [register u_tx_gearbox.width_q\[1\]] QN]
-set not_width2 [pin_net [register u_tx_gearbox.width_q\[2\]] QN]
+set not_width1 [pin_net [lindex $width_regs 1] QN]
+set not_width2 [pin_net [lindex $width_regs 2] QN]
 
-# Planner terms
-set ready_next [logic_source [pin_net $ready_reg D]]
-set ready_gate [expect $ready_next AO32*]
-set ready_hold [pin_net $ready_gate B1]
-set ready_hold_gate [expect $ready_hold AND2*]
-if {[[$ready_hold_gate findITerm A] getNet] ne [pin_net $ready_reg QN]} {
-    error "the idle term of ready_next does not take ready_q"
+# The source of the skid register's kind bit, ahead of its hold cells. It
+# must feed that register alone, because all its loads move.
+set skid_kind [logic_source [pin_net $skid_kind_reg D]]
+if {[llength [loads_of $skid_kind]] != 2} {
+    error "net [$skid_kind getName] feeds more than the skid kind register"
 }
-set ready_idle [pin_net $ready_gate B2]
-expect $ready_idle AO32*
-
-set timer_gate [expect [pin_net $timer_top_reg D] OA211*]
-set due [pin_net $timer_gate B]
-set not_due [pin_net [expect $due INV*] A]
-set skp_end [pin_net [expect $not_due AO21*] B]
-set skp_end_gate [expect $skp_end AND2*]
-set os_last [pin_net $skp_end_gate A]
-expect $os_last INV*
-set skp_kind [pin_net $skp_end_gate B]
-expect $skp_kind AO32*
-
-set os_gate [expect [pin_net $os_reg D] AO32*]
-set os_terms_gate [expect [pin_net $os_gate A1] OR5*]
-
-set sent_gate [expect [pin_net $eieos_sent_reg D] AND3*]
-set eieos_due [pin_net $sent_gate B]
-expect $eieos_due NAND2*
-set scheduled_inverter [expect [pin_net [expect [pin_net $sent_gate C] INV*] A] INV*]
-set scheduled_gate [expect [pin_net $scheduled_inverter A] AO32*]
-
-# The boundary with a SKP due (idle_boundary && due) is one net that feeds
-# both os_next and scheduled_next, and the end of a deferred set joins it.
-set boundary_due [pin_net $scheduled_gate B2]
-set boundary_gate [expect $boundary_due AND2*]
-if {[pin_net $scheduled_gate B1] ne [pin_net $ready_reg QN]} {
-    error "the idle term of scheduled_next does not take ready_q"
-}
-set boundary_loads {}
-foreach iterm [$boundary_due getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend boundary_loads [$iterm getInst] [[$iterm getMTerm] getName]
-    }
-}
-if {[lsort [lmap {inst pin} $boundary_loads {$inst getName}]] ne [lsort [list [$scheduled_gate getName] [$os_terms_gate getName]]]} {
-    error "net [$boundary_due getName] feeds more than os_next and scheduled_next"
-}
-
-# The buffered copy of the idle term, which carries the core reset.
-set ready_hold_copy ""
-foreach iterm [$ready_hold getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set ready_hold_copy [pin_net [$iterm getInst] Y]
-    }
-}
-if {$ready_hold_copy eq ""} {
-    error "no buffer on [$ready_hold getName]"
-}
-set not_ready [pin_net $ready_reg QN]
-
-set kind0_next [pin_net $kind0_reg D]
-expect $kind0_next AO21*
-set kind1_next [pin_net $kind1_reg D]
-expect $kind1_next AO21*
-set config_slot [logic_source [pin_net $slot_config_reg D]]
-expect $config_slot AND4*
-set skid_inverter [expect [pin_net $skid_kind_reg D] INV*]
-set skid_kind [pin_net $skid_inverter A]
-expect $skid_kind AO32*
 
 # SPARES
 # Free spares are those whose output is open and whose inputs all sit on
@@ -303,19 +255,31 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 # NEW LOGIC
+# Register outputs that the patch needs in true form. Where synthesis left
+# no inverter on a QN, a spare inverter makes one.
+set true_sources [list kind0 $kind0_reg kind1 $kind1_reg marker $marker_reg timer_top $timer_top_reg \
+    width0 [lindex $width_regs 0] width1 [lindex $width_regs 1] slot_start $slot_start_reg]
+set plan {}
+foreach {name reg} $true_sources {
+    set true($name) [true_net $reg]
+    if {$true($name) eq ""} {
+        lappend plan true_$name INVx1 $reg
+    }
+}
+
 # Spares are given out in order of criticality before any gate is wired, so
 # the beat-accept terms get the nearest ones. Each entry names the gate, its
 # spare type and the cell it should sit beside.
-set plan [list \
-    kind0_next AO21x1 $kind0_reg  defer_slot NOR2x1 $kind0_reg  not_defer_slot NAND2x1 $kind0_reg \
-    skid_kind OA21x2 $skid_inverter  kind1_next INVx1 $kind1_reg  kind1_hold NOR2x1 $kind1_reg \
-    skp_kind NAND2x1 $skp_end_gate  not_skp_kind INVx1 $skp_end_gate \
-    ready_idle OA21x2 $ready_gate  boundary AO21x1 $boundary_gate \
-    not_kind_3 NAND2x1 $boundary_gate  not_marker_last NAND2x1 $boundary_gate  defer_end NOR2x1 $boundary_gate \
-    not_defer_idle NAND2x1 $kind0_reg  not_defer_hold NAND2x1 $kind1_reg  defer_hold INVx1 $kind1_reg \
-    skp_soon OA21x2 $kind0_reg  lead_met NOR2x1 $kind0_reg  not_lead OA21x2 $kind0_reg  timer_8_5 NAND2x1 $kind0_reg \
-    timer_8_7 NOR2x1 $kind0_reg  timer_6_5 NOR2x1 $kind0_reg  timer_3_2 NAND2x1 $kind0_reg \
-    timer_3 NAND2x1 $kind0_reg  timer_2 NAND2x1 $kind0_reg  width_11 NAND2x1 $kind0_reg]
+lappend plan \
+    not_kind_3 NAND2x1 $kind0_reg  not_marker_last NAND2x1 $kind0_reg  defer_end NOR2x1 $kind0_reg \
+    ready_next OA21x2 $kind0_reg  kind0_next AO21x1 $kind0_reg  not_defer_end OA21x2 $kind0_reg \
+    kind1_next AO21x1 $kind1_reg  os_next AO21x1 $kind1_reg  not_defer_slot NAND2x1 $kind0_reg \
+    defer_slot NOR2x1 $kind0_reg  kind_3 NOR2x1 $kind1_reg  skp_end AO21x1 $kind1_reg \
+    scheduled_next AO21x1 $kind1_reg  skid_kind AO21x1 $skid_kind_reg \
+    skp_soon OA21x2 $kind0_reg  lead_met NOR2x1 $kind0_reg  not_lead OA21x2 $kind0_reg \
+    timer_8_5 NAND2x1 $kind0_reg  timer_8_7 NOR2x1 $kind0_reg  timer_6_5 NOR2x1 $kind0_reg \
+    timer_3_2 NAND2x1 $kind0_reg  timer_3 NAND2x1 $kind0_reg  timer_2 NAND2x1 $kind0_reg \
+    width_11 NAND2x1 $kind0_reg
 foreach {name type target} $plan {
     set spare($name) [free_spare $type [location $target]]
     set target_of($name) $target
@@ -352,69 +316,74 @@ proc place_gate {name connections} {
     return $output
 }
 
+foreach {name reg} $true_sources {
+    if {$true($name) eq ""} {
+        set true($name) [place_gate true_$name [list A [pin_net $reg QN]]]
+    }
+}
+
+# The end of an OS_DEFER set (kind 3) with a marker accepted: the marker set
+# follows at once, and the SKP just sent counts as scheduled.
+set not_kind_3 [place_gate not_kind_3 [list A $true(kind0) B $true(kind1)]]
+set not_marker_last [place_gate not_marker_last [list A $os_last B $true(marker)]]
+set defer_end [place_gate defer_end [list A $not_kind_3 B $not_marker_last]]
+set not_defer_end [place_gate not_defer_end [list A1 $not_kind_3 A2 $not_marker_last B HIGH]]
+
 # A configuration slot becomes OS_DEFER when the scheduled SKP is at most the
-# longer of a flit and 4 words away, and no EIEOS is due. The timer compare
-# is T9 | T8..T5 & !(w2 | T4 & (T3 | w1 & w0) & (T2 | w1)) inverted.
+# longer of a flit and 4 words away, and no EIEOS is due. With T the timer
+# and w the width code, soon is T9 | T8..T5 & (w2 | T4 & (T3 | w1 & w0) & (T2 | w1)).
 set timer_8_7 [place_gate timer_8_7 [list A $not_timer(8) B $not_timer(7)]]
 set timer_6_5 [place_gate timer_6_5 [list A $not_timer(6) B $not_timer(5)]]
-set width_11 [place_gate width_11 [list A $width1 B $width0]]
+set width_11 [place_gate width_11 [list A $true(width1) B $true(width0)]]
 set timer_3 [place_gate timer_3 [list A $not_timer(3) B $width_11]]
 set timer_2 [place_gate timer_2 [list A $not_timer(2) B $not_width1]]
 set timer_3_2 [place_gate timer_3_2 [list A $timer_3 B $timer_2]]
 set not_lead [place_gate not_lead [list A1 $not_timer(4) A2 $timer_3_2 B $not_width2]]
 set timer_8_5 [place_gate timer_8_5 [list A $timer_8_7 B $timer_6_5]]
 set lead_met [place_gate lead_met [list A $not_lead B $timer_8_5]]
-set soon [place_gate skp_soon [list A1 $timer_top A2 $lead_met B HIGH]]
+set soon [place_gate skp_soon [list A1 $true(timer_top) A2 $lead_met B HIGH]]
 set not_defer_slot [place_gate not_defer_slot [list A $config_slot B $soon]]
 set defer_slot [place_gate defer_slot [list A $eieos_due B $not_defer_slot]]
 
-# The end of an OS_DEFER set with a marker: the marker set follows at once,
-# and the SKP just sent counts as scheduled and restarts the timer.
-set not_kind_3 [place_gate not_kind_3 [list A $kind0 B $kind1]]
-set not_marker_last [place_gate not_marker_last [list A $os_last B $marker]]
-set defer_end [place_gate defer_end [list A $not_kind_3 B $not_marker_last]]
+# Planner next state. At the end of a deferred set ready stays low, an
+# ordered set follows, its kind is OS_CONFIG (2) and the set counts as
+# scheduled. A deferred configuration slot takes kind 3.
+set ready_new [place_gate ready_next [list A1 $not_kind_3 A2 $not_marker_last B $ready_next]]
+set os_new [place_gate os_next [list A1 $defer_end A2 $defer_end B $os_next]]
+set kind1_new [place_gate kind1_next [list A1 $defer_end A2 $defer_end B $kind1_next]]
+set kind0_new [place_gate kind0_next [list A1 $kind0_next A2 $not_defer_end B $defer_slot]]
+set scheduled_new [place_gate scheduled_next [list A1 $defer_end A2 $defer_end B $scheduled_next]]
 
-# os_kind_q[0] falls to OS_CONFIG there and rises for a deferred slot. Reset
-# needs no term, because the slot term already carries it.
-set not_defer_idle [place_gate not_defer_idle [list A $not_ready B $defer_end]]
-set kind0_new [place_gate kind0_next [list A1 $kind0_next A2 $not_defer_idle B $defer_slot]]
+# A deferred set ends in a SKP_END like a plain one.
+set kind_3 [place_gate kind_3 [list A $not_kind_3 B $not_kind_3]]
+set skp_end_new [place_gate skp_end [list A1 $os_last A2 $kind_3 B $skp_end]]
 
-# os_kind_q[1] rises there, so its term must carry the reset.
-set not_defer_hold [place_gate not_defer_hold [list A $ready_hold_copy B $defer_end]]
-set defer_hold [place_gate defer_hold [list A $not_defer_hold]]
-set kind1_hold [place_gate kind1_hold [list A $kind1_next B $defer_hold]]
-set kind1_new [place_gate kind1_next [list A $kind1_hold]]
-
-set ready_idle_new [place_gate ready_idle [list A1 $not_kind_3 A2 $not_marker_last B $ready_idle]]
-set boundary_new [place_gate boundary [list A1 $defer_end A2 $defer_end B $boundary_due]]
-set not_skp_kind [place_gate not_skp_kind [list A $skp_kind]]
-set skp_kind_new [place_gate skp_kind [list A $not_skp_kind B $not_kind_3]]
-set skid_kind_new [place_gate skid_kind [list A1 $not_slot_start A2 $not_kind0 B $skid_kind]]
+# The skid register keeps kind 3 for a deferred configuration slot.
+set skid_kind_new [place_gate skid_kind [list A1 $true(slot_start) A2 $true(kind0) B $skid_kind]]
 
 # REWIRING
-proc move_loads {old new loads} {
-    foreach {inst pin} $loads {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne $old} {
-            error "[$inst getName]/$pin is not on [$old getName]"
+# Every load of a changed net moves to its patched copy, except the patch's
+# own gates, which read the old value.
+proc move_all_loads {old new} {
+    set moved 0
+    foreach {inst pin} [loads_of $old] {
+        if {[string match spare_* [$inst getName]]} {
+            continue
         }
+        set iterm [$inst findITerm $pin]
         $iterm disconnect
         $iterm connect $new
         report [format "MOVE %s/%s from %s to %s" [$inst getName] $pin [$old getName] [$new getName]]
+        incr moved
+    }
+    if {$moved == 0} {
+        error "net [$old getName] had no load to move"
     }
 }
 
-move_loads $kind0_next $kind0_new [list $kind0_reg D]
-move_loads $kind1_next $kind1_new [list $kind1_reg D]
-move_loads $ready_idle $ready_idle_new [list $ready_gate B2]
-move_loads $boundary_due $boundary_new $boundary_loads
-move_loads $skp_kind $skp_kind_new [list $skp_end_gate B]
-move_loads $skid_kind $skid_kind_new [list $skid_inverter A]
-
-foreach net [list $kind0_next $kind1_next $ready_idle $boundary_due $skp_kind $skid_kind] {
-    if {[llength [$net getITerms]] < 2} {
-        error "net [$net getName] was left without a load"
-    }
+foreach {old new} [list $ready_next $ready_new $os_next $os_new $kind1_next $kind1_new $kind0_next $kind0_new \
+        $scheduled_next $scheduled_new $skp_end $skp_end_new $skid_kind $skid_kind_new] {
+    move_all_loads $old $new
 }
 
 report "GATES $gates of at most $change_limit"
