@@ -34,7 +34,9 @@ module l0p_ctrl
   input  logic [NUM_LANES-1:0]     rx_empty,
   input  logic [NUM_LANES-1:0]     lane_deskewed,
   input  logic                     link_up,
-  input  logic [32*NUM_LANES-1:0]  lane_status,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [32*NUM_LANES-1:0]  lane_status,      // bits 31:27 of each lane are 0
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [NUM_LANES-1:0]     rx_lanes,         // receive width, and lanes the transmit side powers
   output logic [NUM_LANES-1:0]     lane_on,
 
@@ -293,7 +295,11 @@ module l0p_ctrl
     status_packet[48]      = link_up;
     status_packet[79:64]   = protocol_errors;
     status_packet[87:80]   = refused_opcode_q;
-    status_packet[STATUS_BITS-1:128] = lane_status;
+    // Bits 31:27 of a lane's status are 0. The partitions tie them low, and
+    // they are left unread here so that no wire crosses the die for them.
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      status_packet[128 + 32*lane +: 27] = lane_status[32*lane +: 27];
+    end
   end
 
 endmodule

@@ -105,12 +105,6 @@ from = ["u_l0p_ctrl.lane_on"]
 to = ["u_pair*.lane_on"]
 reason = "each lane enable enters clk_rx inside its partition through a two-flop synchronizer, which the partition's own sign-off checks"
 
-[[crossing]]
-scheme = "static"
-from = ["u_pair*.lane_status"]
-to = ["u_rx_destripe.g_beat[*].g_byte[*].g_lane[*].beat_q"]
-reason = "the top five bits of each lane's 32-bit status word are tied low inside the partition, so their pins have no timing arc"
-
 # POWER
 # Bumps as the integration notes give them: 28 for each rail with 16 um pads,
 # each rail on its own 50 um grid and the two alternating 25 um apart along

@@ -27,11 +27,20 @@ check_overflow $first_report
 estimate_parasitics -global_routing
 report_stage 12_global_route_before_repair
 global_route -start_incremental
-repair_design
+
+# Slews grow from the global-route estimate to the extracted wires, by up to
+# 9% on the long nets from the partitions to the north strip, so repair keeps
+# a margin in hand.
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+
+# Timing repair rebuffers without looking at slew limits: one of its
+# inverters was left at the end of a 135 um wire, so the slew repair runs
+# again behind it.
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $final_report

@@ -99,6 +99,8 @@ set clock_skew_goal 30                   ;# ps from the mean, at port registers
 set partition_clocks {clk_core clk_rx}
 
 # TIMING REPAIR
+set route_slew_margin 15                 ;# percent, global route to extraction
+set extracted_slew_margin 3              ;# percent, extraction to sign-off
 set setup_margin 10
 # Flat timing reads hold at the top's input port registers about 4 ps worse
 # than the top alone, so the top keeps twice the usual hold margin.
