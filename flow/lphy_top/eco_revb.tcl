@@ -102,6 +102,7 @@ proc true_net {inst} {
     return ""
 }
 
+set ready_reg [register u_tx_gearbox.ready_q]
 set kind0_reg [register {u_tx_gearbox.os_kind_q[0]}]
 set kind1_reg [register {u_tx_gearbox.os_kind_q[1]}]
 set skid_kind_reg [register {u_tx_gearbox.os_kind_1_q[0]}]
@@ -125,6 +126,7 @@ set config_slot [kept_net u_tx_gearbox.config_slot]
 foreach bit {2 3 4 5 6 7 8} {
     set not_timer($bit) [pin_net [register u_tx_gearbox.skp_timer\[$bit\]] QN]
 }
+set not_ready [pin_net $ready_reg QN]
 set not_width1 [pin_net [lindex $width_regs 1] QN]
 set not_width2 [pin_net [lindex $width_regs 2] QN]
 
@@ -272,7 +274,8 @@ foreach {name reg} $true_sources {
 # spare type and the cell it should sit beside.
 lappend plan \
     not_kind_3 NAND2x1 $kind0_reg  not_marker_last NAND2x1 $kind0_reg  defer_end NOR2x1 $kind0_reg \
-    ready_next OA21x2 $kind0_reg  kind0_next AO21x1 $kind0_reg  not_defer_end OA21x2 $kind0_reg \
+    not_defer_idle NAND2x1 $kind0_reg  defer_idle INVx1 $kind0_reg \
+    ready_next OA21x2 $kind0_reg  kind0_next AO21x1 $kind0_reg \
     kind1_next AO21x1 $kind1_reg  os_next AO21x1 $kind1_reg  not_defer_slot NAND2x1 $kind0_reg \
     defer_slot NOR2x1 $kind0_reg  kind_3 NOR2x1 $kind1_reg  skp_end AO21x1 $kind1_reg \
     scheduled_next AO21x1 $kind1_reg  skid_kind AO21x1 $skid_kind_reg \
@@ -323,11 +326,14 @@ foreach {name reg} $true_sources {
 }
 
 # The end of an OS_DEFER set (kind 3) with a marker accepted: the marker set
-# follows at once, and the SKP just sent counts as scheduled.
+# follows at once, and the SKP just sent counts as scheduled. Like the RTL,
+# the planner terms take it only in a slot without a beat start (ready low),
+# so that the patched next state equals the patched RTL's in every state.
 set not_kind_3 [place_gate not_kind_3 [list A $true(kind0) B $true(kind1)]]
 set not_marker_last [place_gate not_marker_last [list A $os_last B $true(marker)]]
 set defer_end [place_gate defer_end [list A $not_kind_3 B $not_marker_last]]
-set not_defer_end [place_gate not_defer_end [list A1 $not_kind_3 A2 $not_marker_last B HIGH]]
+set not_defer_idle [place_gate not_defer_idle [list A $not_ready B $defer_end]]
+set defer_idle [place_gate defer_idle [list A $not_defer_idle]]
 
 # A configuration slot becomes OS_DEFER when the scheduled SKP is at most the
 # longer of a flit and 4 words away, and no EIEOS is due. With T the timer
@@ -348,11 +354,11 @@ set defer_slot [place_gate defer_slot [list A $eieos_due B $not_defer_slot]]
 # Planner next state. At the end of a deferred set ready stays low, an
 # ordered set follows, its kind is OS_CONFIG (2) and the set counts as
 # scheduled. A deferred configuration slot takes kind 3.
-set ready_new [place_gate ready_next [list A1 $not_kind_3 A2 $not_marker_last B $ready_next]]
-set os_new [place_gate os_next [list A1 $defer_end A2 $defer_end B $os_next]]
-set kind1_new [place_gate kind1_next [list A1 $defer_end A2 $defer_end B $kind1_next]]
-set kind0_new [place_gate kind0_next [list A1 $kind0_next A2 $not_defer_end B $defer_slot]]
-set scheduled_new [place_gate scheduled_next [list A1 $defer_end A2 $defer_end B $scheduled_next]]
+set ready_new [place_gate ready_next [list A1 $not_defer_idle A2 $not_defer_idle B $ready_next]]
+set os_new [place_gate os_next [list A1 $defer_idle A2 $defer_idle B $os_next]]
+set kind1_new [place_gate kind1_next [list A1 $defer_idle A2 $defer_idle B $kind1_next]]
+set kind0_new [place_gate kind0_next [list A1 $kind0_next A2 $not_defer_idle B $defer_slot]]
+set scheduled_new [place_gate scheduled_next [list A1 $defer_idle A2 $defer_idle B $scheduled_next]]
 
 # A deferred set ends in a SKP_END like a plain one.
 set kind_3 [place_gate kind_3 [list A $not_kind_3 B $not_kind_3]]
