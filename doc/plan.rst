@@ -405,7 +405,9 @@ cell area, so we size the core as
 
 With about 2,300 um² of cells, 46 um² of spares, 46 um² of taps and 468 um² of
 SRAM this gives 6,164 um², and we take 48 x 130 um (6,240 um²) as the first
-cut. The partitions stand in one row on the south edge, in lane order from west
+cut. The layouts since have shown 24% of growth from the scan netlist
+(1,425 um²) to the final cells (1,761 um²), so the flow sizes the core with a
+factor of 1.20 in place of 1.15, which gives a die of 47.952 x 97.2 um. The partitions stand in one row on the south edge, in lane order from west
 to east, all in R0. ``u_pair0`` to ``u_pair3`` lie west of the notch and
 ``u_pair4`` to ``u_pair7`` east of it.
 

@@ -8,10 +8,11 @@ set site asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
 
 # FLOORPLAN
-# The core is sized for 52% at the final layout, with 15% of growth from the
-# tree, repair and legalization on top of the scan netlist.
+# The core is sized for 52% at the final layout, with 20% of growth from the
+# tree, repair and legalization on top of the scan netlist. The cells grew by
+# 24% in the layout of 2026-12-20, which left 53.1% with the 15% first planned.
 set target_utilization 0.52
-set growth_factor 1.15
+set growth_factor 1.20
 set spare_share 0.02
 set die_width_first 48.0
 set core_margin 1.08                     ;# 4 rows, 20 sites
