@@ -68,6 +68,7 @@ signoff:
 	$(MAKE) signoff-lphy_top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-final-utilization || status=1; \
 	exit $$status
 
 .PHONY: all

@@ -17,7 +17,7 @@ run_check = { $(check_env) $(3) openroad -exit -no_splash -threads $(CHECK_THREA
 	>$(CHECK_DIR)/$(2).log 2>&1; code=$$?; echo "== $(2)"; grep -Ev '^\[(INFO|WARNING)' $(CHECK_DIR)/$(2).log; \
 	[ $$code -eq 0 ] || status=1; }
 
-.PHONY: check-floorplan check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-selftest check-final-utilization
 check-floorplan: $(LANE_PAIR_DIR)/.10_detail_place
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
@@ -31,6 +31,13 @@ check-floorplan: $(LANE_PAIR_DIR)/.10_detail_place
 	else \
 		echo "== lphy_top: no placed DEF in $(LPHY_TOP_DIR), not checked"; \
 	fi; \
+	exit $$status
+
+# The partition's utilization in its final layout, against the 52% target.
+check-final-utilization: $(LANE_PAIR_DIR)/.15_final
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call run_check,floorplan,lane_pair.final,CHECK_LEVEL=lane_pair CHECK_DEF=$(LANE_PAIR_DIR)/final.def CHECK_STAGE=final); \
 	exit $$status
 
 check-floorplan-selftest: $(LANE_PAIR_DIR)/.10_detail_place
