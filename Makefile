@@ -53,8 +53,9 @@ early: stitch-lane_pair synth-lphy_top
 ci: function stitch-lane_pair equiv-lane_pair early check-floorplan check-floorplan-selftest
 
 # WHOLE SIGN-OFF
-# Every level from RTL to GDS, the sign-off command on each, then the
-# project's own scripts. A failing level does not stop the others.
+# Every level from RTL to GDS, both revisions, the sign-off command on each,
+# the GDS XOR of each ECO, then the project's own scripts. A failing level
+# does not stop the others.
 .PHONY: signoff signoff-lane_pair signoff-lphy_top
 signoff-lane_pair: final-lane_pair views-lane_pair
 	$(SIGNOFF) run signoff/lane_pair.toml -j $(SIGNOFF_JOBS)
@@ -66,6 +67,10 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-lane_pair || status=1; \
 	$(MAKE) signoff-lphy_top || status=1; \
+	$(MAKE) signoff-lane_pair-revb || status=1; \
+	$(MAKE) xor-lane_pair-revb || status=1; \
+	$(MAKE) signoff-lphy_top-revb || status=1; \
+	$(MAKE) xor-lphy_top-revb || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final-utilization || status=1; \

@@ -81,7 +81,9 @@ synth-lphy_top-revb: $(REVB_TOP_DIR)/synth/.stamp
 revb_top_eco_env = $(lphy_top_late_env) RUN_DIR='$(REVB_TOP_DIR)' ECO_BASE='$(LPHY_TOP_DIR)/final.odb' \
 	ECO_BASE_DIR='$(LPHY_TOP_DIR)'
 
-$(REVB_TOP_DIR)/.eco_revb: FORCE
+# Revision A's top is brought up to date first, so the ECO never starts from
+# a stale database.
+$(REVB_TOP_DIR)/.eco_revb: $(LPHY_TOP_DIR)/.gds FORCE
 	@test -f $(LPHY_TOP_DIR)/final.odb || { echo "no $(LPHY_TOP_DIR)/final.odb: revision A is not built"; exit 1; }
 	@mkdir -p $(@D)
 	$(call stamped,$@,$(LPHY_TOP_FLOW)/eco_revb.tcl $(LPHY_TOP_COMMON) $(LPHY_TOP_FAST_LIBS) $(LANE_PAIR_FAST_LIB) \

@@ -96,14 +96,14 @@ mutants change power only.
 Scores
 ------
 
-=================  ==========  ==========
-level              before      after
-=================  ==========  ==========
-top, all           29/30       30/30
-top, control       17/20       18/20
-lane_pair, all     28/30       28/30
-lane_pair, control 15/20       16/20
-=================  ==========  ==========
+==================  ==========  ==========
+level               before      after
+==================  ==========  ==========
+top, all            29/30       30/30
+top, control        17/20       18/20
+lane_pair, all      28/30       28/30
+lane_pair, control  15/20       16/20
+==================  ==========  ==========
 
 Report lines of the last runs::
 

@@ -26,3 +26,8 @@ lphy_top_route_01,2026-12-20,lphy_top,signoff,0.0121,0.0,0.0066,0,0,5719,slack a
 lphy_top_revb_01,2026-12-20,lphy_top,signoff,0.0119,0.0,0.0066,0,0,5719,frozen passes; ir fails at 4.27%/8.17% with partition power counted; levels open
 lphy_top_signoff_02,2026-12-20,lphy_top,signoff,0.0121,0.0,0.0066,0,0,5719,reset inputs from the clock source; ir 4.27% VDD 8.17% VSS with partitions counted
 lane_pair_signoff_03,2026-12-20,lane_pair,signoff,0.0963,0.0,0.0136,0,0,2238,SIGNOFF PASS
+lane_pair_route_03,2026-12-20,lane_pair,final,0.0720,0.0,0.0125,0,0,1761,width code in SKP_END and the SKP drop rule; final utilization 53.1%
+lane_pair_signoff_04,2026-12-20,lane_pair,signoff,0.0667,0.0,0.0163,0,0,1764,core for 24% growth: 47.952 x 97.2 um and 52.0%; SIGNOFF PASS
+lane_pair_revb_02,2026-12-20,lane_pair,signoff,0.0667,0.0,0.0163,0,0,1764,four AO21 spares on the new revision A; SIGNOFF PASS
+lphy_top_route_02,2026-12-20,lphy_top,final,0.0872,0.0,0.0149,0,0,6180,PIPE receive flops; new grid; slew repair on extracted wires; flat timing passes
+lphy_top_revb_02,2026-12-20,lphy_top,eco,0.1149,0.0,0.0149,0,0,6180,25 spare gates on kept planner nets; equivalence passes

@@ -1,38 +1,38 @@
 name,figure,value
-lane_pair,bench_cycles,19131
+lane_pair,bench_cycles,19133
 lane_pair,bench_rx_beats_per_kcycle,992
 lane_pair,bench_tx_beats_per_kcycle,992
 lane_pair,bench_tx_latency_cycles,5
-lane_pair,cell_area_um2,1740.01
-lane_pair,core_area_um2,4253.16
-lane_pair,die_area_um2,4557.36
+lane_pair,cell_area_um2,1764.06
+lane_pair,core_area_um2,4352.07
+lane_pair,die_area_um2,4660.93
 lane_pair,excepted_endpoints,1998
 lane_pair,exceptions,22
-lane_pair,hold_slack_ns,0.013564
+lane_pair,hold_slack_ns,0.016306
 lane_pair,max_delays_ns,1.8
 lane_pair,period_ns,1
-lane_pair,power_mw,22.1944
-lane_pair,setup_slack_ns,0.09628
-lane_pair,synth_cells,9208
+lane_pair,power_mw,22.2078
+lane_pair,setup_slack_ns,0.066737
+lane_pair,synth_cells,9273
 lane_pair,timed_endpoints,7530
-lane_pair,wire_length_um,74325.6
-lane_pair_revb,bench_cycles,19135
+lane_pair,wire_length_um,77372.4
+lane_pair_revb,bench_cycles,19137
 lane_pair_revb,bench_rx_beats_per_kcycle,992
 lane_pair_revb,bench_tx_beats_per_kcycle,992
 lane_pair_revb,bench_tx_latency_cycles,5
-lane_pair_revb,cell_area_um2,1740.01
-lane_pair_revb,core_area_um2,4253.16
-lane_pair_revb,die_area_um2,4557.36
+lane_pair_revb,cell_area_um2,1764.06
+lane_pair_revb,core_area_um2,4352.07
+lane_pair_revb,die_area_um2,4660.93
 lane_pair_revb,excepted_endpoints,1998
 lane_pair_revb,exceptions,22
-lane_pair_revb,hold_slack_ns,0.013564
+lane_pair_revb,hold_slack_ns,0.016306
 lane_pair_revb,max_delays_ns,1.8
 lane_pair_revb,period_ns,1
-lane_pair_revb,power_mw,22.1969
-lane_pair_revb,setup_slack_ns,0.096111
-lane_pair_revb,synth_cells,9151
+lane_pair_revb,power_mw,22.21
+lane_pair_revb,setup_slack_ns,0.066738
+lane_pair_revb,synth_cells,9265
 lane_pair_revb,timed_endpoints,7530
-lane_pair_revb,wire_length_um,74378.7
+lane_pair_revb,wire_length_um,77376.9
 lphy_top,bench_cycles,19131
 lphy_top,bench_rx_beats_per_kcycle,992
 lphy_top,bench_tx_beats_per_kcycle,992
