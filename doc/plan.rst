@@ -726,9 +726,11 @@ table.
 RTL freeze
 ----------
 
-The RTL of revision A is frozen at commit ``a7055cd``. Routing, the whole
-sign-off runs of both levels, coverage (99.2% of lines, 98.5% of branches)
-and the mutant check (both levels above their bars) called for no later
-change. Any later change needs a reason from a report, a review or a failing
-test, written in its commit. Revision B changes the RTL only through the
+The RTL of revision A was first frozen at commit ``a7055cd``. It changed
+after that for the cases of Douala-LPHY design review, rows 15 to 20: the
+receive recovery (width code in SKP_END, LINK_UP, the class check while the
+link is up, the SKP drop rule), the PIPE receive flops of the top, and the
+planner nets that are kept by name for revision B. Each change is in a
+commit that gives its failing test or report, and both levels were laid out
+and signed off again after them. Revision B changes the RTL only through the
 patches in ``eco/``, which are applied to a copy.

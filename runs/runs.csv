@@ -31,3 +31,5 @@ lane_pair_signoff_04,2026-12-20,lane_pair,signoff,0.0667,0.0,0.0163,0,0,1764,cor
 lane_pair_revb_02,2026-12-20,lane_pair,signoff,0.0667,0.0,0.0163,0,0,1764,four AO21 spares on the new revision A; SIGNOFF PASS
 lphy_top_route_02,2026-12-20,lphy_top,final,0.0872,0.0,0.0149,0,0,6180,PIPE receive flops; new grid; slew repair on extracted wires; flat timing passes
 lphy_top_revb_02,2026-12-20,lphy_top,eco,0.1149,0.0,0.0149,0,0,6180,25 spare gates on kept planner nets; equivalence passes
+lphy_top_signoff_03,2026-12-20,lphy_top,signoff,0.0928,0.0,0.0126,0,0,6180,all checks pass but record (power recorded without partitions); ir 1.85%/2.26%
+lphy_top_revb_02,2026-12-20,lphy_top,signoff,0.0372,0.0,0.0126,0,0,6180,all checks pass but record; frozen and equivalence pass; XOR clean below M1
