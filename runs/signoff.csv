@@ -33,37 +33,37 @@ lane_pair_revb,setup_slack_ns,0.066738
 lane_pair_revb,synth_cells,9265
 lane_pair_revb,timed_endpoints,7530
 lane_pair_revb,wire_length_um,77376.9
-lphy_top,bench_cycles,19131
+lphy_top,bench_cycles,19133
 lphy_top,bench_rx_beats_per_kcycle,992
 lphy_top,bench_tx_beats_per_kcycle,992
 lphy_top,bench_tx_latency_cycles,5
-lphy_top,cell_area_um2,5718.76
-lphy_top,core_area_um2,69250.6
-lphy_top,die_area_um2,70661.4
-lphy_top,excepted_endpoints,3198
+lphy_top,cell_area_um2,5921.89
+lphy_top,core_area_um2,70367.5
+lphy_top,die_area_um2,71783.1
+lphy_top,excepted_endpoints,3206
 lphy_top,exceptions,8
-lphy_top,hold_slack_ns,0.006639
+lphy_top,hold_slack_ns,0.012617
 lphy_top,max_delays_ns,1
 lphy_top,period_ns,1
-lphy_top,power_mw,207.548
-lphy_top,setup_slack_ns,0.012113
-lphy_top,synth_cells,18242
-lphy_top,timed_endpoints,36921
-lphy_top,wire_length_um,645998
-lphy_top_revb,bench_cycles,19135
+lphy_top,power_mw,209.313
+lphy_top,setup_slack_ns,0.09275
+lphy_top,synth_cells,20327
+lphy_top,timed_endpoints,41093
+lphy_top,wire_length_um,622647
+lphy_top_revb,bench_cycles,19137
 lphy_top_revb,bench_rx_beats_per_kcycle,992
 lphy_top_revb,bench_tx_beats_per_kcycle,992
 lphy_top_revb,bench_tx_latency_cycles,5
-lphy_top_revb,cell_area_um2,5718.76
-lphy_top_revb,core_area_um2,69250.6
-lphy_top_revb,die_area_um2,70661.4
-lphy_top_revb,excepted_endpoints,3198
+lphy_top_revb,cell_area_um2,5921.89
+lphy_top_revb,core_area_um2,70367.5
+lphy_top_revb,die_area_um2,71783.1
+lphy_top_revb,excepted_endpoints,3206
 lphy_top_revb,exceptions,8
-lphy_top_revb,hold_slack_ns,0.006639
+lphy_top_revb,hold_slack_ns,0.012617
 lphy_top_revb,max_delays_ns,1
 lphy_top_revb,period_ns,1
-lphy_top_revb,power_mw,207.572
-lphy_top_revb,setup_slack_ns,0.011898
-lphy_top_revb,synth_cells,18240
-lphy_top_revb,timed_endpoints,36921
-lphy_top_revb,wire_length_um,647178
+lphy_top_revb,power_mw,209.331
+lphy_top_revb,setup_slack_ns,0.037162
+lphy_top_revb,synth_cells,20346
+lphy_top_revb,timed_endpoints,41093
+lphy_top_revb,wire_length_um,623409
