@@ -10,6 +10,17 @@ synthesize = FLOW_THREADS=$(FLOW_THREADS) $(SYNTH) --run-record $(4)/$(1).run.js
 	$(SYNTH_SCRIPT) -top $(1) -files $(2) -sdc $(3) -out $(4) -sdc_dir $(SDC_HELPER_DIR) \
 	$(foreach box,$(5),-blackbox $(box)) >$(6) 2>&1
 
+# $(call synthesize_units,TOP,FILE_LIST,SDC,OUT_DIR,BLACK_BOXES,LOG): the same
+# synthesis with each RTL unit kept as a group of its cells. It runs without the
+# run record, because the SDC's synchronizer pins lie inside a kept unit there
+# and the max-delay line that names them is dropped with a warning (SDC-002).
+# The table script then checks that the cells are those of the flow's netlist.
+SYNTH_UNITS_SCRIPT ?= tools/synth_units.tcl
+
+synthesize_units = FLOW_THREADS=$(FLOW_THREADS) $(SYNTH) \
+	$(SYNTH_UNITS_SCRIPT) -top $(1) -files $(2) -sdc $(3) -out $(4) -sdc_dir $(SDC_HELPER_DIR) \
+	$(foreach box,$(5),-blackbox $(box)) >$(6) 2>&1
+
 # PLACE AND ROUTE
 PNR       ?= laypnr
 PNR_FLAGS ?= -exit -no_splash -threads $(FLOW_THREADS)
