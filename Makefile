@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
+include scripts/cell_table.mk
 include model/model.mk
 include eco/lane_pair_revb.mk
 include eco/lphy_top_revb.mk
@@ -36,9 +37,12 @@ sim: build/sim/rtl.f
 	done; exit $$failed
 
 # FUNCTION SIGN-OFF (the CI's share)
-.PHONY: function
+.PHONY: function function-lane_pair
 function:
 	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+function-lane_pair:
+	$(SIGNOFF) run signoff/lane_pair.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function-lane_pair
 
 # EARLY CONSTRAINT CHECKS
 .PHONY: early
@@ -47,10 +51,11 @@ early: stitch-lane_pair synth-lphy_top
 	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) --early $(LPHY_TOP_NET) --out build/signoff/early-lphy_top
 
 # CONTINUOUS INTEGRATION
-# The lane_pair flow through global placement and scan stitching, its
-# equivalence proof, both levels' constraints and the floorplan targets.
+# The function checks of both levels, the lane_pair flow through detailed
+# placement, the equivalence proof of its stitched netlist, both levels'
+# constraints and the floorplan targets.
 .PHONY: ci
-ci: function stitch-lane_pair equiv-lane_pair early check-floorplan check-floorplan-selftest
+ci: function function-lane_pair stitch-lane_pair equiv-lane_pair early check-floorplan check-floorplan-selftest
 
 # WHOLE SIGN-OFF
 # Every level from RTL to GDS, both revisions, the sign-off command on each,

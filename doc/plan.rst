@@ -56,6 +56,69 @@ L0p width is ``MIN_WIDTH`` in ``lphy_pkg`` (x1 is planned, x4 to x1 are
 accepted). It is set once after the first synthesis to bring the top nearest
 its size estimate.
 
+Cells at synthesis
+~~~~~~~~~~~~~~~~~~
+
+The tables count the cells of each unit at synthesis with ``MIN_WIDTH`` at 1.
+The flow's netlists are flat and keep unit names on registers only, so
+``make cell-table`` synthesizes each level a second time with the same script
+and settings and every unit kept as a group. Logic is still optimized across
+the unit borders, and the grouped netlist holds the same cells, type by type,
+as the flow's netlist, which the table script checks.
+
+A cell of the level that lies outside every group is counted with the unit
+that alone feeds it, which is mostly the inverter behind an output flop, and
+the column *at its outputs* gives that share. Cells fed by several units are
+listed as *between units*. The SRAMs are counted in ``eb_ram``. The grouped
+run drops the 800 ps bound on the write-pointer synchronizers, whose pins lie
+inside a kept unit there, and its cells still match.
+
+.. table:: Cells of ``lane_pair`` at synthesis (``make cell-table``, commit ``3033416``)
+
+   ====================  =========  =====  ===============  =========
+   unit                  instances  cells  at its outputs   registers
+   ====================  =========  =====  ===============  =========
+   ``lane_rx``           2          3,752  541              950
+   ``lane_tx``           2          2,992  134              326
+   ``lane_rd``           2          1,619  308              278
+   ``lane_status``       2          252    54               58
+   ``eb_ram``            2          24     0                0
+   ``clock_gate``        4          19     0                0
+   ``reset_sync``        4          15     0                8
+   ``sync_bit``          2          6      0                4
+   ``lane_pair`` itself             29                      5
+   between units                    567                     0
+   total                            9,275                   1,629
+   ====================  =========  =====  ===============  =========
+
+Of the cells between units, 551 are fed by ``lane_rx`` and ``lane_rd`` of one
+lane, where the tag flops of ``lane_rx`` are read at the address of ``lane_rd``.
+The other 16 are fed by the reset synchronizers together with the
+partition's own ports or registers.
+
+.. table:: Cells of ``lphy_top`` at synthesis, partitions aside (``make cell-table``, commit ``3033416``)
+
+   ====================  =========  ======  ===============  =========
+   unit                  instances  cells   at its outputs   registers
+   ====================  =========  ======  ===============  =========
+   ``tx_gearbox``        1          10,527  1,140            4,499
+   ``rx_destripe``       1          6,341   1,050            2,187
+   ``deskew_ctrl``       1          814     38               110
+   ``l0p_ctrl``          1          478     65               130
+   ``reset_sync``        1          3       0                2
+   ``lphy_top`` itself              2,130                    1,040
+   between units                    34                       0
+   total                            20,327                   7,968
+   ====================  =========  ======  ===============  =========
+
+The top's own registers are the 1,040 PIPE receive flops on ``clk_rx``.
+
+The partition comes to 9,275 cells, its two SRAMs included, against the first
+cut of about 20,000 with no unit left out, because synthesis maps most of its logic into cells of three
+or more inputs (4,155 of the 7,625 cells that are not registers, clock gates,
+tie cells or SRAMs), and counted as two-input gates (a cell's inputs less one,
+for each output) the same netlist holds 18,383.
+
 Clocks and modes
 ----------------
 

@@ -244,24 +244,29 @@ $(LPHY_TOP_DIR)/.gds: $(LPHY_TOP_DIR)/.15_final FORCE
 		klayout -zz -r $(LPHY_TOP_FLOW)/stream.py >$(LPHY_TOP_DIR)/stream.log 2>&1)
 
 # LAYOUT PICTURE
+# The picture is drawn by the GUI offscreen, which takes the display controls
+# and the highlight of the spares. The spares' yellow is then grown by about
+# 1 um, or it would vanish when the picture is scaled down.
 LPHY_TOP_IMAGE ?= doc/img/lphy_top_placed.png
+
+lphy_top_image = $(KIT_ENV) PARTITION_LEFS='$(LANE_PAIR_LEF)' IMAGE_DEF=$(1) IMAGE_FILE=$(2) QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash -threads $(FLOW_THREADS) $(LPHY_TOP_FLOW)/image.tcl >$(3) 2>&1 && \
+	magick $(2) \( +clone -fuzz 25% -fill none +opaque yellow -fill yellow -opaque yellow -morphology Dilate Disk:8 \) \
+	-composite -resize $(strip $(4))x -colors 32 $(5)
 
 image-lphy_top: $(LPHY_TOP_DIR)/.10_detail_place
 	@mkdir -p $(dir $(LPHY_TOP_IMAGE))
-	$(KIT_ENV) PARTITION_LEFS='$(LANE_PAIR_LEF)' IMAGE_DEF=$(LPHY_TOP_DIR)/10_detail_place.def IMAGE_FILE=$(LPHY_TOP_DIR)/placed_full.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS) $(LPHY_TOP_FLOW)/image.tcl \
-		>$(LPHY_TOP_DIR)/image.log 2>&1
-	magick $(LPHY_TOP_DIR)/placed_full.png -resize 1400x -colors 64 $(LPHY_TOP_IMAGE)
+	$(call lphy_top_image,$(LPHY_TOP_DIR)/10_detail_place.def,$(LPHY_TOP_DIR)/placed_full.png,$(LPHY_TOP_DIR)/image.log,\
+		1400,$(LPHY_TOP_IMAGE))
 	@test $$(stat -c %s $(LPHY_TOP_IMAGE)) -lt 204800 || { echo "$(LPHY_TOP_IMAGE) is over 200 kB"; exit 1; }
 
+# The README's picture
 LPHY_TOP_ROUTED_IMAGE ?= doc/img/lphy_top_routed.png
 
 image-lphy_top-routed: $(LPHY_TOP_DIR)/.15_final
 	@mkdir -p $(dir $(LPHY_TOP_ROUTED_IMAGE))
-	$(KIT_ENV) PARTITION_LEFS='$(LANE_PAIR_LEF)' IMAGE_DEF=$(LPHY_TOP_DIR)/final.def IMAGE_FILE=$(LPHY_TOP_DIR)/routed_full.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS) $(LPHY_TOP_FLOW)/image.tcl \
-		>$(LPHY_TOP_DIR)/image_routed.log 2>&1
-	magick $(LPHY_TOP_DIR)/routed_full.png -resize 1400x -colors 64 $(LPHY_TOP_ROUTED_IMAGE)
+	$(call lphy_top_image,$(LPHY_TOP_DIR)/final.def,$(LPHY_TOP_DIR)/routed_full.png,$(LPHY_TOP_DIR)/image_routed.log,\
+		480,$(LPHY_TOP_ROUTED_IMAGE))
 	@test $$(stat -c %s $(LPHY_TOP_ROUTED_IMAGE)) -lt 204800 || { echo "$(LPHY_TOP_ROUTED_IMAGE) is over 200 kB"; exit 1; }
 
 .PHONY: synth-lphy_top views-lane_pair floorplan-lphy_top place-lphy_top dplace-lphy_top image-lphy_top image-lphy_top-routed
