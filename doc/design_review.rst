@@ -283,3 +283,17 @@ were reviewed against the plan in the same way.
        under a positive add/drop decision the corrupted word was dropped and
        the lane slipped one word with no class disagreement.
      - bench ``test=skp_corrupt +ppm=5600`` (corrupted data words)
+   * - 21
+     - Below x16, a data word corrupted into a SKP word failed in two ways. At
+       x1 no second lane disagreed on its class, so the word cut a beat in
+       two and misassembled beats were delivered with the link up. At x8 to
+       x2 and +5,600 ppm, the deskew round after the drop added about four
+       words to every buffer, which the saturated drops could not remove, and
+       a lane overflowed some 300 cycles after LINK_UP and lost a beat.
+     - medium
+     - A run of SKP words on lane 0 that follows a data word or a SKP_END and
+       ends in a data word takes the link down. After every link drop the
+       lanes skip data words in lockstep, through the unused ``skp_adjust``
+       code ``3'b100``, until the lowest fill report is back in the band. That
+       code adds no SKP word.
+     - bench ``test=skp_corrupt +ppm=5600`` (narrow widths)

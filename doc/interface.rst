@@ -235,6 +235,12 @@ Deskew. The receive lanes are deskewed at a SKP ordered set:
   arrived corrupted into an ordered-set word, say) takes the link down and sets
   deskew mode, with no deskew failure counted. The beat of that cycle is lost,
   and LINK_UP follows when the lanes are deskewed at the next SKP ordered set.
+- A run of SKP words on lane 0 that follows a data word or a SKP_END and ends
+  in a data word is a lone ordered-set word, a corrupted data word or a
+  corrupted SKP_END. It takes the link down in the same way at every width,
+  x1 included, where no second lane can disagree. A run after an EIEOS is not
+  checked, because a SKP_END lost there leaves the lanes in step. No partial
+  beat around a lone word is delivered.
 
 Joining lanes. The reading lanes that are already deskewed are the data lanes.
 A lane that reads but is not yet deskewed with them is joining, for example a
@@ -266,6 +272,18 @@ already sent the width marker that removes them. Before any lane is deskewed
 every reading lane takes part. This keeps every lane in lockstep and covers
 plus and minus 5,600 ppm between ``clk_rx`` and ``clk_core``.
 
+Re-centring. At +5,600 ppm the drops only just keep up with the drift, so the
+words that each deskew hold adds to every buffer stay there, and an ordered
+set thinned to one SKP word lets the fill rise further. Each time the receive
+link goes down, the reading lanes therefore skip data words, one extra word in
+each cycle and all lanes at once, until the lowest report of the deciding
+lanes is inside the band or the link is up again. SKP ordered sets are never
+skipped, and the lanes stay in step, so the next SKP ordered set deskews them
+as usual. Skipped words belong to beats that are lost with the link anyway.
+No elastic-buffer error is counted. Every elastic-buffer error still restarts
+its lane, which takes the link down, so a word lost in a buffer is always
+followed by LINK_UP.
+
 Beat assembly. After every ordered set the next data word starts a beat. At
 width ``W`` a beat is complete after ``16 / W`` data cycles.
 
@@ -295,11 +313,36 @@ the target width then switches as for narrowing. A WIDTH packet that names a
 width whose lanes are not ready is refused with a REFUSED status packet and
 changes nothing.
 
+A WIDTH that is accepted while a power-up is under way ends the power-up. No
+LANES_READY follows it (one already raised is still sent), and its EIEOS is
+not sent unless a scheduled SKP ordered set took it ahead of the WIDTH's slot.
+The returning lanes above the new width leave with the marker, and they may
+reach P1 before their marker words are out, because the receive side never
+took them in.
+
 Revision A switches at the handshake's own slot. Revision B does the same
 unless a scheduled SKP ordered set is due within the next flit or the
 marker's four words, whichever is longer, in which case the slot carries the
-SKP ordered set and the marker follows at the next flit boundary. An EIEOS
-that is due at that slot keeps revision A's order.
+SKP ordered set and the marker follows at the next flit boundary. The look-ahead
+is therefore 4 cycles at x16 and x8, 8 at x4, 16 at x2 and 32 at x1, counted
+from the end of the last SKP ordered set to the start of the slot (at x16 a
+slot that starts 508 cycles after it carries the SKP). A deferred SKP
+ordered set counts as scheduled.
+
+An EIEOS that is due at the slot (a periodic one, or a power-up request that is
+up in that cycle) keeps revision A's order in revision B: the marker goes
+first, and the EIEOS and SKP follow at the next flit boundary. The deferred
+set cannot carry an EIEOS. The SKP then follows the marker, as it always does
+in revision A, and no EIEOS is lost or delayed.
+
+An EIEOS cannot fall due during a deferred set. A periodic EIEOS is decided
+at the slot and nothing changes the count before the set ends, because every
+configuration slot but a marker restarts the SKP schedule, so a new
+``EIEOS_INTERVAL`` is in force long before the next scheduled set. A power-up
+request that rises in the cycle after the slot of an accepted WIDTH is
+withdrawn with the power-up, as above, in both revisions. After any other
+configuration packet the deferred set is a fill SKP ordered set, and the
+request goes out with the next scheduled SKP ordered set.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +456,9 @@ switch                                          the next boundary; revision B se
                                                 first and the marker after it
 counter cleared in the cycle it counts          the clear wins; the counter reads 0
 two status events of one kind pending           one packet
-WIDTH before LANES_READY                        refused, no change
+WIDTH before LANES_READY                        refused, no change, unless it names a width no
+                                                wider than the transmit width: then accepted,
+                                                and it ends the power-up
 LINK_UP pending with other events               LINK_UP is sent first
 configuration packet while the receive link     answered as usual; the status packet leaves
 is down                                         in the next cycle without a data beat

@@ -1,6 +1,6 @@
 --- a/rtl/lane_rd.sv
 +++ b/rtl/lane_rd.sv
-@@ -209,7 +209,9 @@
+@@ -227,7 +227,9 @@
  
    // BAND REPORT
    localparam logic signed [7:0] MID  = 8'(EB_MID);

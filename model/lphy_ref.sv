@@ -288,7 +288,9 @@ package lphy_ref;
     int          max_latency;
     int          lane_delay;              // port sample to the lane sample that shows the word
     bit          revision_b;              // a switch yields to a SKP due within its flit
+    bit          far_end;                 // the receive lanes carry the far end's flits, not ours
     int          collisions;              // switches that met a due SKP
+    int          deferred_marks;          // revision B markers sent behind a SKP ordered set
     int          eieos_sets;
     int          fill_sets;
     int          marker_sets;
@@ -400,7 +402,9 @@ package lphy_ref;
       released_at = 0;
       lane_delay = TX_LATENCY + 1;
       revision_b = 0;
+      far_end = 0;
       collisions = 0;
+      deferred_marks = 0;
       eieos_sets = 0;
       fill_sets = 0;
       marker_sets = 0;
@@ -589,6 +593,11 @@ package lphy_ref;
             r.code = code;
             port_code = code;
             ready_code = code;
+
+            // An accepted WIDTH ends a power-up in progress. A LANES_READY that was
+            // raised before it may still arrive.
+            powerup_target = code;
+            for (int i = 0; i < optional[EV_LANES_READY].size(); i++) optional[EV_LANES_READY][i] = 1;
             history_tx_code.set(cycle, code);
             request(EV_SWITCHED, cycle);
           end else begin
@@ -805,20 +814,26 @@ package lphy_ref;
       beats_since_disturbance = 0;
     endfunction
 
-    // Whether a scheduled SKP ordered set starts with an EIEOS. Near the power-up deadline
-    // either answer is taken, and the lanes decide it.
-    function bit scheduled_eieos(longint cycle, logic [1023:0] raw);
-      bit must;
-      bit may;
+    // Whether an EIEOS is due at the next scheduled SKP ordered set. Near the power-up
+    // deadline either answer is taken, and the lanes decide it.
+    function void eieos_window(longint cycle, output bit must, output bit may);
       must = (eieos_interval != 0) && ((scheduled_count + 1) % eieos_interval == 0);
       may = must;
       if (powerup_eieos_wait) begin
         if (cycle >= powerup_eieos_due + EIEOS_SLACK) must = 1;
         if (cycle >= powerup_eieos_due - EIEOS_SLACK) may = 1;
       end
-      if (!must && may) begin
-        must = (classify(precode[0] ? undo_precode(raw[63:0], previous_bit[0]) : raw[63:0]) == K_EIEOS_0);
-      end
+    endfunction
+
+    function kind_t lane_zero_kind(logic [1023:0] raw);
+      return classify(precode[0] ? undo_precode(raw[63:0], previous_bit[0]) : raw[63:0]);
+    endfunction
+
+    function bit scheduled_eieos(longint cycle, logic [1023:0] raw);
+      bit must;
+      bit may;
+      eieos_window(cycle, must, may);
+      if (!must && may) must = (lane_zero_kind(raw) == K_EIEOS_0);
       if (must) powerup_eieos_wait = 0;
       return must;
     endfunction
@@ -846,6 +861,7 @@ package lphy_ref;
 
     function void push_beat(longint cycle);
       beat_t b;
+      if (far_end) return;
       b.seq = sent_seq++;
       b.cycle = cycle;
       b.data = beat;
@@ -853,6 +869,17 @@ package lphy_ref;
       b.code = lane_code;
       expected.push_back(b);
       lane_beats++;
+    endfunction
+
+    // A beat that the far end put on the receive lanes.
+    function void far_beat(longint cycle, logic [1023:0] data, bit second_half);
+      beat_t b;
+      b.seq = sent_seq++;
+      b.cycle = cycle;
+      b.data = data;
+      b.second_half = second_half;
+      b.code = 0;
+      expected.push_back(b);
     endfunction
 
     // One sample of the PIPE transmit lanes.
@@ -959,15 +986,35 @@ package lphy_ref;
               if (flit_mid) lone_half[sent_seq - 1] = 1;
               mark_code = r.code;
               // Revision B looks ahead over the longer of the next flit and the
-              // marker's four words.
+              // marker's four words. With an EIEOS due the marker goes first, as in
+              // revision A, and the EIEOS and SKP follow it.
               if (revision_b && since_skp + ((2 << lane_code) > 4 ? (2 << lane_code) : 4) >= SKP_INTERVAL) begin
-                start_os(scheduled_eieos(cycle, raw), 1);
-                collisions++;
+                bit must;
+                bit may;
+                eieos_window(cycle, must, may);
+                if (!must && (!may || lane_zero_kind(raw) == K_SKP)) begin
+                  start_os(0, 1);
+                  collisions++;
+                  deferred_marks++;
+                end
               end
+              powerup_eieos_wait = 0;
               for (int k = 0; k < 4; k++) os_queue.push_back(K_WMARK);
               marker_sets++;
               flit_mid = 0;
               kind = os_queue.pop_front();
+
+              // Returning lanes above the new width leave with the marker, and may
+              // reach P1 before their marker words are out.
+              for (int l = LANES >> mark_code; l < LANES; l++) begin
+                if (role[l] == R_RETURNING) begin
+                  role[l] = R_LEAVING;
+                  role_deadline[l] = cycle + os_queue.size() + 1 + IDLE_SLACK;
+                  scrambler_known[l] = 0;
+                  gains_expect[l] = -1;
+                  deskew_expect[l] = -1;
+                end
+              end
             end
             default: begin
               if (flit_mid) lone_half[sent_seq - 1] = 1;

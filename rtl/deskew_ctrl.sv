@@ -97,13 +97,20 @@ module deskew_ctrl
   // that was corrupted into an ordered-set word, drops the link, because the
   // beat of that cycle is lost and the flit layer must see LINK_UP again.
   logic [NUM_LANES-1:0] same_class;
+  logic                 run_open_q;          // lane 0 read a data word or a SKP_END
+  logic                 skp_run_q;           // lane 0 is in a SKP run that followed one
+  logic                 lone;
   logic                 split;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_same
     assign same_class[lane] = rx_type[3*lane +: 3] == rx_type[2:0];
   end
 
-  assign split = link_up && (width_lanes & member & ~same_class) != '0;
+  // A run of SKP words that ends in a data word on lane 0 is such a word too. At
+  // x1 it is the only sign, because no other lane can disagree. Runs after an
+  // EIEOS are left out, because a SKP_END lost there keeps the link up.
+  assign lone  = skp_run_q && word_t'(rx_type[2:0]) == W_DATA;
+  assign split = link_up && ((width_lanes & member & ~same_class) != '0 || lone);
   assign started  = (member & ~member_q) != '0 || (awaited & ~awaited_q) != '0;
 
   always_comb begin
@@ -123,6 +130,8 @@ module deskew_ctrl
       skew_q         <= '0;
       stopped_q      <= '0;
       end_seen_q     <= '0;
+      run_open_q     <= 1'b0;
+      skp_run_q      <= 1'b0;
       member_q       <= '0;
       awaited_q      <= '0;
       released_q     <= '0;
@@ -130,6 +139,8 @@ module deskew_ctrl
       deskew_fail    <= '0;
     end else begin
       end_seen_q     <= is_end;
+      run_open_q     <= word_t'(rx_type[2:0]) == W_DATA || word_t'(rx_type[2:0]) == W_SKP_END;
+      skp_run_q      <= word_t'(rx_type[2:0]) == W_SKP && (run_open_q || skp_run_q);
       member_q       <= member;
       awaited_q      <= awaited;
       released_q     <= {released_q[1:0], release_now};
@@ -163,9 +174,11 @@ module deskew_ctrl
   // of the receive width is aligned, reading and deskewed, from a release on.
   logic [NUM_LANES-1:0] deskewed_next;
   logic                 lanes_good;
+  logic                 link_next;
 
   assign deskewed_next = (lane_deskewed | (release_now ? stopped : '0)) & member & ~failing;
   assign lanes_good    = (width_lanes & ~(rx_reading & lane_aligned & deskewed_next)) == '0;
+  assign link_next     = lanes_good && (release_now || (link_up && !mismatch && !split));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,7 +186,7 @@ module deskew_ctrl
       link_up       <= 1'b0;
     end else begin
       lane_deskewed <= deskewed_next;
-      link_up       <= lanes_good && (release_now || (link_up && !mismatch && !split));
+      link_up       <= link_next;
     end
   end
 
@@ -199,9 +212,28 @@ module deskew_ctrl
     end
   end
 
+  // RE-CENTRING
+  // Deskew holds add to every buffer, and at a large positive offset the drops
+  // can barely keep up. After the link drops, the lanes therefore skip data
+  // words in lockstep until the lowest report is back in the band or the link
+  // is up again.
+  logic recentring_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recentring_q <= 1'b0;
+    end else if (link_up && !link_next) begin
+      recentring_q <= 1'b1;
+    end else if (link_next || below[3] || deciding == '0) begin
+      recentring_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skp_adjust <= 3'd0;
+    end else if (recentring_q && !link_next && !below[3] && deciding != '0) begin
+      skp_adjust <= 3'b100;
     end else if (below[0]) begin
       skp_adjust <= 3'b101;
     end else if (below[1]) begin

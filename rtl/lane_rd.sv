@@ -94,6 +94,7 @@ module lane_rd
   logic       active;
   logic       first_skp;
   logic       drop_request;
+  logic       recentre;
   logic       add_request;
   logic [2:0] add_count;
   logic [2:0] drop;
@@ -110,7 +111,7 @@ module lane_rd
   assign active       = reading && !hold && on_q;
   assign first_skp    = ahead[0] == W_SKP && !in_skp_set;
   assign drop_request = first_skp && !skp_adjust[2] && skp_adjust[1:0] != 2'd0;
-  assign add_request  = first_skp && skp_adjust[2];
+  assign add_request  = first_skp && skp_adjust[2] && skp_adjust[1:0] != 2'd0;
   assign add_count    = 3'd0 - skp_adjust;
 
   // A SKP word is dropped only where the word read in its place still belongs
@@ -128,7 +129,12 @@ module lane_rd
   assign drop[0] = drop_request && visible[1] && in_set[1];
   assign drop[1] = drop[0] && skp_adjust[1] && ahead[1] == W_SKP && visible[2] && in_set[2];
   assign drop[2] = drop[1] && skp_adjust[0] && ahead[2] == W_SKP && visible[3] && in_set[3];
-  assign skip    = 2'(drop[0]) + 2'(drop[1]) + 2'(drop[2]);
+  assign skip    = 2'(drop[0]) + 2'(drop[1]) + 2'(drop[2]) + 2'(recentre);
+
+  // Code 3'b100, which add and drop never send, skips one data word. The control
+  // block sends it after the link has dropped, until the buffers are back in the
+  // band. Every lane skips the same words, so the lanes stay deskewed.
+  assign recentre = skp_adjust == 3'b100 && ahead[0] == W_DATA && visible[1];
 
   assign stall      = add_request || (add_left != 3'd0 && ahead[0] == W_SKP);
   assign take       = active && visible[0];

@@ -163,17 +163,18 @@ Open points
 -----------
 
 * With an EIEOS due at the configuration slot, revision B keeps revision A's
-  order (marker, then EIEOS and SKP). The reference model would send the
-  EIEOS and the SKP first. Carrying the EIEOS in the deferred set needs a
-  third set kind and more than the 30 gates. No bench run reaches this case,
-  so the model and the RTL were not compared there.
-* An EIEOS request that rises in the 3 cycles of a deferred set is taken as
-  sent at ``defer_end``, and that EIEOS is lost. No bench run reaches it.
-* The reference model reads the lead at x16 as the 2-cycle flit, not as the
-  marker's 4 words, so for a WIDTH slot 508 cycles after the last SKP it
-  expects the marker first. The RTL follows the model's findings and sends
-  the SKP first. The bench never offers a WIDTH there, so it passes either
-  way, and the model should be brought in line.
+  order (marker, then EIEOS and SKP). Carrying the EIEOS in the deferred set
+  needs a third set kind and more than the 30 gates. The interface and the
+  reference model now give this order, and the cfg_gaps run reaches it
+  (Bench cases for revision B's open corners, saturated status and narrow
+  corruption).
+* An EIEOS request cannot rise and stay up during a deferred set with a
+  marker: the accepted WIDTH withdraws it with the power-up one cycle later,
+  in both revisions, so no EIEOS is taken as sent at ``defer_end``. The
+  cfg_gaps run reaches the case.
+* The reference model reads the lead at x16 as the marker's 4 words, as the
+  RTL does, and the cfg_gaps run now offers a WIDTH 508 cycles after the
+  last SKP.
 * The XOR is not run on a layout with a moved cell at this level. The script
   is the partition's, whose own check fails a moved cell.
 

@@ -58,6 +58,20 @@ package link_model_pkg;
     // WIDTH MARKERS
     longint      marker_words;            // WMARK words on lane 0 passed to the receiver
 
+    // FAR END
+    // Once armed, the receive lanes take full-rate x16 flits of the far end's own
+    // from the next SKP ordered set on our lanes on, in place of our transmit lanes.
+    bit          far_armed;
+    bit          far_on;
+    int          far_since_skp;
+    int          far_os_word;             // word of the far end's SKP ordered set, -1 in data
+    bit          far_second;
+    logic [22:0] far_scrambler[LANES];
+    bit          far_beat_new;            // a far-end beat entered the link in this cycle
+    logic [1023:0] far_beat_data;
+    bit          far_beat_second;
+    logic [63:0] previous_lane_zero;
+
     function new();
       target_fill = 16;
       primed = 0;
@@ -82,7 +96,15 @@ package link_model_pkg;
       off_mode = 0;
       off_word = '0;
       off_phase = 0;
+      far_armed = 0;
+      far_on = 0;
+      far_since_skp = 0;
+      far_os_word = -1;
+      far_second = 0;
+      far_beat_new = 0;
+      previous_lane_zero = '0;
       for (int l = 0; l < LANES; l++) begin
+        far_scrambler[l] = seed_of(l) ^ 23'h2A5A5A;
         muted[l] = 0;
         powered_down[l] = 0;
         off_words_on[l] = 0;
@@ -173,8 +195,42 @@ package link_model_pkg;
         powered_down[l] = (powerdown[2*l +: 2] === PD_P1);
         previous_bit[l] = word[63];
       end
+      if (far_armed && v.on[0] && v.data[63:0] === SKP_WORD && previous_lane_zero !== SKP_WORD) begin
+        far_armed = 0;
+        far_on = 1;
+        far_os_word = 0;
+      end
+      previous_lane_zero = v.on[0] ? v.data[63:0] : '0;
+      far_beat_new = 0;
+      if (far_on) v = far_vector();
       fifo.push_back(v);
       if (fifo.size() > max_fill) max_fill = fifo.size();
+    endfunction
+
+    // One cycle of the far end: a SKP ordered set once SKP_INTERVAL cycles have
+    // passed at a flit boundary, else a data beat.
+    function vector_t far_vector();
+      vector_t v;
+      v.on = '1;
+      if (far_os_word < 0 && far_since_skp >= SKP_INTERVAL && !far_second) far_os_word = 0;
+      if (far_os_word >= 0) begin
+        for (int l = 0; l < LANES; l++) begin
+          v.data[64*l +: 64] = (far_os_word == 3) ? skp_end_word(far_scrambler[l], 0) : SKP_WORD;
+        end
+        far_os_word = (far_os_word == 3) ? -1 : far_os_word + 1;
+        if (far_os_word < 0) far_since_skp = 0;
+        return v;
+      end
+      for (int i = 0; i < 32; i++) far_beat_data[32*i +: 32] = $urandom;
+      for (int l = 0; l < LANES; l++) begin
+        v.data[64*l +: 64] = stripe_word(far_beat_data, 0, l, 0) ^ scramble_key(far_scrambler[l]);
+        far_scrambler[l] = scramble_next(far_scrambler[l]);
+      end
+      far_beat_new = 1;
+      far_beat_second = far_second;
+      far_second = !far_second;
+      far_since_skp++;
+      return v;
     endfunction
 
     function bit is_skp(vector_t v);

@@ -122,8 +122,10 @@ module lphy_tb;
     return b;
   endfunction
 
-  // A late configuration beat takes the last flit slot before a scheduled SKP falls due.
+  // A late configuration beat takes the last flit slot before a scheduled SKP falls due,
+  // or the slot that late_since names.
   localparam int LATE_SINCE = SKP_INTERVAL - 2 - (TX_LATENCY + 1);
+  int late_since = LATE_SINCE;
 
   function automatic void next_offer();
     if (requests.size() > 0) begin
@@ -131,7 +133,7 @@ module lphy_tb;
       bit ready_now;
       mid_only = (requests[0].kind == O_GAP || requests[0].kind == O_CFG_MID);
       ready_now = (mid_only == model.port_mid_flit);
-      if (requests[0].kind == O_CFG_LATE) ready_now = ready_now && model.since_skp == LATE_SINCE;
+      if (requests[0].kind == O_CFG_LATE) ready_now = ready_now && model.since_skp == late_since;
       if (ready_now) begin
         request_t r;
         r = requests.pop_front();
@@ -192,6 +194,8 @@ module lphy_tb;
       model.check_requests(cycle);
     end
     link.push_core(pipe_tx_data, pipe_tx_elecidle, pipe_tx_powerdown, model.precode_applied);
+    if (link.far_on) model.far_end = 1;
+    if (link.far_beat_new) model.far_beat(cycle, link.far_beat_data, link.far_beat_second);
 
     // NEXT OFFER
     consumed = !reset_now && tx_beat_ready === 1'b1 &&
@@ -391,6 +395,99 @@ module lphy_tb;
     finish_run();
   endtask
 
+  // WIDTH SLOTS NEAR A SCHEDULED SKP
+  // The slot of a WIDTH starts the given number of cycles after the end of the last
+  // SKP ordered set. Revision B defers the marker there unless an EIEOS is due. The
+  // offer is made one beat ahead of its slot, which is 16 / width cycles.
+  task automatic width_at(int code, int timer, bit accepted, bit defer);
+    longint seen;
+    int     event_code;
+    int     deferred;
+    event_code = accepted ? EV_SWITCHED : EV_REFUSED;
+    seen = model.packets[event_code];
+    deferred = model.deferred_marks;
+    late_since = timer - TX_LATENCY - (1 << model.lane_code);
+    send(O_CFG_LATE, config_beat(OP_WIDTH, code));
+    late_since = LATE_SINCE;
+    wait_packet(event_code, seen, 1500, accepted ? "SWITCHED" : "REFUSED");
+    if (accepted) wait_lanes_off();
+    if (model.deferred_marks != deferred + int'(defer && revision == "B")) begin
+      fail($sformatf("WIDTH x%0d at %0d cycles after a SKP: %0d markers deferred, expected %0d", LANES >> code,
+                     timer, model.deferred_marks - deferred, defer && revision == "B"));
+    end
+  endtask
+
+  task automatic power_up(int code, int powerup_time);
+    write_register(REG_POWERUP_TIME, 32'(powerup_time));
+    wait_quiet_window();
+    send(O_CFG, config_beat(OP_POWER_UP, code));
+  endtask
+
+  task automatic switch_width(int code);
+    longint seen;
+    wait_quiet_window();
+    seen = model.packets[EV_SWITCHED];
+    send(O_CFG, config_beat(OP_WIDTH, code));
+    wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+    wait_lanes_off();
+  endtask
+
+  // The power-up's EIEOS is requested POWERUP_TIME + 3 cycles after the POWER_UP
+  // slot, and its fill SKP restarts the schedule, so a WIDTH slot that starts d
+  // cycles after that set is d + 4 cycles after the POWER_UP slot. A POWERUP_TIME
+  // of d + 3 then raises the request two cycles after the WIDTH slot.
+  task automatic width_slots_near_skp();
+    longint seen;
+    int     eieos;
+    write_register(REG_EIEOS_INTERVAL, 32'd0);
+
+    // LEAD OF FOUR WORDS AT X16 AND X8
+    width_at(1, SKP_INTERVAL - 4, 1, 1);
+    seen = model.packets[EV_LANES_READY];
+    power_up(0, 40);
+    wait_packet(EV_LANES_READY, seen, READY_TIMEOUT, "LANES_READY");
+    width_at(0, SKP_INTERVAL - 8, 1, 0);
+
+    // EIEOS DUE AT THE SLOT
+    write_register(REG_EIEOS_INTERVAL, 32'd1);
+    eieos = model.eieos_sets;
+    width_at(1, SKP_INTERVAL - 4, 1, 0);
+    if (model.eieos_sets == eieos) fail("no EIEOS behind the marker with one due at its slot");
+    write_register(REG_EIEOS_INTERVAL, 32'd0);
+
+    // EIEOS REQUESTED IN THE DEFERRED SET OF A REFUSED WIDTH
+    // The request rises two cycles after the slot and must go out with the next
+    // scheduled SKP ordered set.
+    eieos = model.eieos_sets;
+    seen = model.packets[EV_LANES_READY];
+    power_up(0, 511);
+    width_at(0, SKP_INTERVAL - 4, 0, 0);
+    wait_packet(EV_LANES_READY, seen, READY_TIMEOUT, "LANES_READY");
+    if (model.eieos_sets == eieos) fail("the power-up EIEOS requested in a deferred set never went out");
+    switch_width(0);
+
+    // ACCEPTED WIDTH WHERE THE POWER-UP EIEOS FALLS DUE
+    // The request rises in the cycle after the slot and is withdrawn with the
+    // power-up, so no EIEOS and no LANES_READY may follow.
+    switch_width(1);
+    eieos = model.eieos_sets;
+    seen = model.packets[EV_LANES_READY];
+    power_up(0, 510);
+    width_at(2, SKP_INTERVAL - 4, 1, 1);
+
+    // The same at x4 with the request up at the slot, so that no marker is deferred.
+    power_up(0, 505);
+    width_at(3, SKP_INTERVAL - 8, 1, 0);
+    wait_cycles(SKP_INTERVAL + 100);
+    if (model.eieos_sets != eieos) fail("an EIEOS went out for a power-up that a WIDTH had ended");
+    if (model.packets[EV_LANES_READY] != seen) fail("LANES_READY for a power-up that a WIDTH had ended");
+
+    seen = model.packets[EV_LANES_READY];
+    power_up(0, 40);
+    wait_packet(EV_LANES_READY, seen, READY_TIMEOUT, "LANES_READY");
+    switch_width(0);
+  endtask
+
   task automatic test_cfg_gaps();
     bring_up();
     wait_cycles(100);
@@ -436,6 +533,11 @@ module lphy_tb;
       // The PHY holds pipe_rx_valid low for a few cycles on every lane, and no word is lost.
       if (i % 4 == 1) link.pause($urandom_range(4, 1));
     end
+    status_check();
+
+    // WIDTH SLOTS NEAR A SCHEDULED SKP
+    width_slots_near_skp();
+    write_register(REG_EIEOS_INTERVAL, 32'd3);
     status_check();
 
     // EIEOS EVERY THIRD SCHEDULED SKP, THEN NEVER
@@ -608,6 +710,12 @@ module lphy_tb;
     // UNDERFLOW
     starve_lanes(6);
     status_check();
+
+    // DATA WORDS CORRUPTED AT EACH NARROWER WIDTH
+    for (int code = 1; code <= MAX_CODE; code++) begin
+      switch_width(code);
+      corrupt_data_word($urandom_range((LANES >> code) - 1, 0));
+    end
     finish_run();
   endtask
 
@@ -827,6 +935,9 @@ module lphy_tb;
     starve_lanes(5);
     starve_lanes(4);
     status_check();
+
+    // ANSWERS UNDER THE FAR END'S FULL-RATE FLITS
+    answers_far_end();
     finish_run();
   endtask
 
@@ -1106,6 +1217,57 @@ module lphy_tb;
     status_check();
   endtask
 
+  // The far end sends full-rate x16 flits of its own, so only its SKP ordered sets
+  // free a receive cycle. Every flit slot on our side carries a configuration
+  // beat, with one answer outstanding at a time.
+  bit filling = 1'b0;
+
+  task automatic fill_config_slots();
+    int n;
+    n = 0;
+    while (filling) begin
+      if (requests.size() == 0) begin
+        request_t r;
+        r.kind = O_CFG;
+        r.data = (n % 2 == 0) ? config_beat(OP_CLEAR) : config_beat(OP_WRITE, 0, REG_POWERUP_TIME, 32'd100);
+        requests.push_back(r);
+        n++;
+        requests_made++;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic answers_far_end();
+    int took;
+    int longest;
+    int waited;
+    link.far_armed = 1;
+    waited = 0;
+    while (!model.far_end && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!model.far_end) fail("the far end never took over the receive lanes");
+    wait_cycles(200);
+    longest = 0;
+    filling = 1'b1;
+    fork
+      fill_config_slots();
+    join_none
+    for (int i = 0; i < 10; i++) begin
+      case (i % 3)
+        0: ask(EV_STATUS_REPLY, config_beat(OP_STATUS), ANSWER_LIMIT, "STATUS_REPLY from the far end's traffic", took);
+        1: ask(EV_REFUSED, config_beat(8'h9E), ANSWER_LIMIT, "REFUSED from the far end's traffic", took);
+        default: ask(EV_REFUSED, config_beat(OP_WIDTH, 7), ANSWER_LIMIT, "REFUSED from the far end's traffic", took);
+      endcase
+      if (took > longest) longest = took;
+    end
+    filling = 1'b0;
+    $display("cycle %0d: longest answer against the far end's flits %0d cycles", cycle, longest);
+    if (longest < SKP_INTERVAL / 2) fail($sformatf("answers took at most %0d cycles, so the receive side was not saturated", longest));
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -1131,7 +1293,10 @@ module lphy_tb;
       "workload":  cycle_limit = 24000;
       "width":     cycle_limit = 16000;
       "reset_rx", "reset_rx_slow": cycle_limit = 40000;
-      "skp_corrupt": link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
+      "skp_corrupt": begin
+        cycle_limit = 40000;
+        link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
+      end
       "status_saturated": begin
         cycle_limit = 40000;
         link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
