@@ -44,3 +44,15 @@ check-floorplan-selftest: $(LANE_PAIR_DIR)/.10_detail_place
 	@mkdir -p $(CHECK_DIR)/cases
 	$(check_env) LANE_PAIR_DIR=$(LANE_PAIR_DIR) LPHY_TOP_DEF='$(LPHY_TOP_DEF)' CASE_DIR=$(CHECK_DIR)/cases \
 		bash tests/cases/run_cases.sh tests/cases/cases.txt
+
+# HOLD CELLS
+# Delay cells of the top by the paths they pad, from a DEF of the top.
+HOLD_DEF ?= $(LPHY_TOP_DIR)/final.def
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(CHECK_DIR)
+	$(check_env) HOLD_DEF=$(HOLD_DEF) HOLD_REPORT=$(CHECK_DIR)/hold_cells.rpt \
+		openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/hold_cells.tcl >$(CHECK_DIR)/hold_cells.log 2>&1 || \
+		{ tail -20 $(CHECK_DIR)/hold_cells.log; exit 1; }
+	@cat $(CHECK_DIR)/hold_cells.rpt

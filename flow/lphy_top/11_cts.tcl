@@ -12,6 +12,17 @@ file mkdir $report_dir
 # flops level with the partitions' receive registers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
+# PARTITION CLOCK DELAY
+# The tree reaches the partitions' clk_core registers about 28 ps (SS) and
+# 14 ps (FF) ahead of the top's own, most of which sit behind clock gates.
+# One buffer at each partition's clk_core pin brings them level, so that
+# partition outputs need no hold cells and the mean arrival that the port
+# budgets count from is the same in flat timing as at the top.
+foreach k {0 1 2 3 4 5 6 7} {
+    insert_buffer -buffer_cell $partition_clock_delay -load_pins [get_pins u_pair$k/clk_core] \
+        -buffer_name partition_clock_delay_$k -net_name partition_clock_delay_$k
+}
+
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_constraints

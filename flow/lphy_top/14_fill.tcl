@@ -5,10 +5,10 @@ load_stage 13_detail_route
 
 # REPAIR ON EXTRACTED WIRES
 # Some long nets behind timing repair's rebuffers read up to 22% more slew
-# once extracted than the global-route estimate gave. Slew is repaired once
-# more on the extracted wires, as an ECO on the routed database: every net
-# whose pins change or move loses its wires and is routed again on top of
-# the rest.
+# once extracted than the global-route estimate gave, and hold was left to
+# this stage where the estimate was met. Slew and hold are repaired on the
+# extracted wires, as an ECO on the routed database: every net whose pins
+# change or move loses its wires and is routed again on top of the rest.
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $route_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -42,6 +42,11 @@ set before [net_pins]
 
 global_route -start_incremental
 repair_design -slew_margin $extracted_slew_margin
+unset_dont_use $hold_cells
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $extracted_hold_margin}] [all_clocks]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

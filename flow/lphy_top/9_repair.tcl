@@ -8,6 +8,20 @@ load_stage 8_scan_stitch
 estimate_parasitics -placement
 buffer_ports
 
+# The data inputs need 30 to 55 ps of hold against their minimum input delay
+# of 0, most at SS. Their port buffers become the kit's largest delay cell,
+# which covers most of that in the cell that the port needs anyway.
+set hold_master [[ord::get_db] findMaster $port_hold_cell]
+foreach port [get_ports $port_hold_inputs] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster $hold_master
+        }
+    }
+}
+
 # ELECTRICAL REPAIR
 # The fan-out bound also gives the scan enable its buffer tree.
 set_max_fanout $max_fanout [current_design]

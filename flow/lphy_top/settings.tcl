@@ -82,6 +82,8 @@ set setup_goal -50                       ;# ps, 5% of the period
 
 # REPAIR
 set max_fanout 32
+set port_hold_cell HB4xp67_ASAP7_75t_L
+set port_hold_inputs {pipe_rx_data* pipe_rx_valid* tx_beat_data*}
 
 # HARD PATHS
 # Named groups of paths that are reported on their own after each placement.
@@ -97,15 +99,24 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30                    ;# ps, tree and routing reserve
 set clock_skew_goal 30                   ;# ps from the mean, at port registers
 set partition_clocks {clk_core clk_rx}
+set partition_clock_delay BUFx12_ASAP7_75t_L   ;# clk_core pins, about 30 ps at SS
 
 # TIMING REPAIR
 set route_slew_margin 15                 ;# percent, global route to extraction
 set extracted_slew_margin 3              ;# percent, extraction to sign-off
 set setup_margin 10
-# Flat timing reads hold at the top's input port registers about 4 ps worse
-# than the top alone, so the top keeps twice the usual hold margin.
-set hold_margin 20
-set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
+# The estimates before extraction read hold on the port inputs up to 40 ps
+# worse than the extracted wires, so they mend only what they see missed,
+# and the margin is kept on the extracted wires of the routed database.
+# Repair pads endpoints that meet hold narrowly with a guard band of its own
+# unless the margin is just below zero, so every repair runs at that margin,
+# and the last one takes its margin as hold uncertainty instead.
+set hold_margin -0.01
+set hold_uncertainty 8                   ;# ps, as in the SDC
+set extracted_hold_margin 5
+# The port inputs need 35 to 55 ps of hold at SS. The two larger delay cells
+# do that in one or two cells where the smallest took four.
+set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
 # GLOBAL ROUTE
