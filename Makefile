@@ -60,25 +60,32 @@ ci: function function-lane_pair stitch-lane_pair equiv-lane_pair early check-flo
 # WHOLE SIGN-OFF
 # Every level from RTL to GDS, both revisions, the sign-off command on each,
 # the GDS XOR of each ECO, then the project's own scripts. A failing level
-# does not stop the others.
-.PHONY: signoff signoff-lane_pair signoff-lphy_top
+# does not stop the others. The two revisions of a level are judged side by
+# side, the partitions first, because the top's sign-off reads theirs. The
+# whole run records its figures.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-builds signoff-lane_pair signoff-lphy_top
 signoff-lane_pair: final-lane_pair views-lane_pair
-	$(SIGNOFF) run signoff/lane_pair.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lane_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-lphy_top: final-lphy_top
-	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-builds: final-lane_pair views-lane_pair final-lphy_top final-lane_pair-revb views-lane_pair-revb \
+	synth-lane_pair-revb final-lphy_top-revb synth-lphy_top-revb
 
 signoff:
 	@status=0; \
-	$(MAKE) signoff-lane_pair || status=1; \
-	$(MAKE) signoff-lphy_top || status=1; \
-	$(MAKE) signoff-lane_pair-revb || status=1; \
+	$(MAKE) signoff-builds || status=1; \
+	$(MAKE) -k -j 2 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record signoff-lane_pair signoff-lane_pair-revb || status=1; \
+	$(MAKE) -k -j 2 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record signoff-lphy_top signoff-lphy_top-revb || status=1; \
 	$(MAKE) xor-lane_pair-revb || status=1; \
-	$(MAKE) signoff-lphy_top-revb || status=1; \
 	$(MAKE) xor-lphy_top-revb || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final-utilization || status=1; \
+	$(MAKE) hold-cells || status=1; \
 	exit $$status
 
 .PHONY: all

@@ -134,4 +134,4 @@ final-lane_pair-revb: $(REVB_LANE_PAIR_DIR)/.gds
 views-lane_pair-revb: $(REVB_LANE_PAIR_VIEWS)/.stamp
 
 signoff-lane_pair-revb: final-lane_pair-revb views-lane_pair-revb synth-lane_pair-revb $(REVB_DESIGN)
-	$(SIGNOFF) run signoff/lane_pair_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/lane_pair_revb
+	$(SIGNOFF) run signoff/lane_pair_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/lane_pair_revb $(SIGNOFF_FLAGS)

@@ -138,7 +138,7 @@ xor-lphy_top-revb: $(REVB_TOP_DIR)/.gds
 # SIGN-OFF
 # The design file with the patched sources, the ECO database and the views.
 signoff-lphy_top-revb: $(REVB_TOP_DIR)/.gds $(REVB_TOP_DIR)/synth/.stamp $(REVB_TOP_DESIGN)
-	$(SIGNOFF) run signoff/lphy_top_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/lphy_top_revb
+	$(SIGNOFF) run signoff/lphy_top_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/lphy_top_revb $(SIGNOFF_FLAGS)
 
 .PHONY: eco-lphy_top-revb final-lphy_top-revb equiv-lphy_top-revb equiv-lphy_top-revb-selftest
 .PHONY: xor-lphy_top-revb signoff-lphy_top-revb
