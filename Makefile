@@ -7,6 +7,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/cell_table.mk
+include scripts/proofs.mk
 include model/model.mk
 include eco/lane_pair_revb.mk
 include eco/lphy_top_revb.mk
@@ -31,9 +32,9 @@ sim: build/sim/rtl.f
 	@set -o pipefail; failed=0; \
 	for run in $(BENCH_RUNS); do \
 		log=build/sim/$$run.log; \
-		$(call simulate,build/sim/rtl.f,lphy_tb,1,$$(echo $$run | tr ',' ' ') +period_ns=1,$$log) ; \
-		last=$$(tail -1 $$log); echo "$$run: $$last"; \
-		[ "$$last" = "BENCH PASS" ] || failed=1; \
+		$(call simulate,build/sim/rtl.f,lphy_tb,1,$$(echo $$run | tr ',' ' ') +period_ns=1,$$log); code=$$?; \
+		last=$$(tail -1 $$log); echo "$$run: $$last (exit $$code)"; \
+		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
 # FUNCTION SIGN-OFF (the CI's share)

@@ -44,9 +44,9 @@ sim-lphy_top-revb: $(REVB_TOP_BENCH_F)
 	failed=0; for run in $$runs; do \
 		case $$run in *+revision=B*) ;; *) echo "$$run: no +revision=B"; failed=1; continue;; esac; \
 		log=$(REVB_TOP_SIM_DIR)/$$run.log; \
-		$(call simulate,$(REVB_TOP_BENCH_F),lphy_tb,1,$$(echo $$run | tr ',' ' ') +period_ns=1,$$log) ; \
-		last=$$(tail -n 1 $$log); echo "$$run: $$last"; \
-		[ "$$last" = "BENCH PASS" ] || failed=1; \
+		$(call simulate,$(REVB_TOP_BENCH_F),lphy_tb,1,$$(echo $$run | tr ',' ' ') +period_ns=1,$$log); code=$$?; \
+		last=$$(tail -n 1 $$log); echo "$$run: $$last (exit $$code)"; \
+		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
 # Revision A's RTL must fail the width run of revision B.

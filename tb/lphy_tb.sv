@@ -796,6 +796,10 @@ module lphy_tb;
     longint seen;
     longint eieos_before;
     logic [1023:0] off_fields;
+
+    // Lane 0 has the longest delay, so its buffer runs dry first while the others
+    // still deliver words.
+    link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
     bring_up();
     write_register(REG_EIEOS_INTERVAL, 32'd1);
     send(O_CFG, config_beat(8'h42));
@@ -881,7 +885,66 @@ module lphy_tb;
     model.deskew_expect[0] = 0;
     model.gains_expect[0] = 19;
     status_check();
+    underflow_phases();
     finish_run();
+  endtask
+
+  // UNDERFLOW AT EACH WRITE-POINTER PHASE
+  // The PHY stops every lane until lane 0 runs dry. Between two stops each lane
+  // takes a number of words that is 1 modulo 4, so over four stops lane 0's write
+  // pointer rests once on each value modulo 4. A read side that takes the pointer
+  // as one word further at one of them reads an unwritten word into a beat that
+  // the other lanes complete. The stops outlast the idle detection, so no
+  // elastic-buffer error is counted.
+  //
+  // The words of a stop are discarded from the retimer, one for each receive
+  // cycle, because a backlog of four stops would take the retimer far longer to
+  // work off through SKP drops than the run lasts.
+  localparam int STOP_CYCLES = 56;
+
+  longint rx_edges = 0;
+
+  always @(posedge clk_rx) rx_edges++;
+
+  task automatic underflow_phases();
+    longint stop_edge;
+    longint words;
+    int     gaps;
+    int     waited;
+    stop_edge = 0;
+
+    // Lane 0 can miss the first SKP ordered set after a stop, depending on the
+    // clock offset, and count a deskew failure.
+    for (int l = 0; l < LANES; l++) model.deskew_expect[l] = -1;
+    for (int i = 0; i < 4; i++) begin
+      wait_quiet_window();
+      while (model.since_skp < 120) @(posedge clk_core);
+
+      // Stops are placed at falling edges, after every process of the rising edge.
+      @(negedge clk_rx);
+      if (i > 0) begin
+        while ((rx_edges - stop_edge - STOP_CYCLES) % 4 != 1) @(negedge clk_rx);
+        words = rx_edges - stop_edge - STOP_CYCLES;
+        $display("cycle %0d: stop %0d, %0d words on each lane since the last", cycle, i, words);
+      end
+      stop_edge = rx_edges;
+      gaps = model.loss_gaps;
+      model.allow_loss(cycle, 2 * SKP_INTERVAL + 600);
+      link.pause(STOP_CYCLES);
+      repeat (STOP_CYCLES) begin
+        @(negedge clk_rx);
+        if (link.fifo.size() > 0) void'(link.fifo.pop_front());
+      end
+      waited = 0;
+      while (model.loss_gaps == gaps && waited < 2 * SKP_INTERVAL + 600) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (model.loss_gaps == gaps) fail($sformatf("stop %0d of the lanes lost no beats", i));
+      wait_link_up($sformatf("stop %0d of the lanes", i));
+    end
+    wait_cycles(1300);
+    status_check();
   endtask
 
   task automatic test_status_saturated();
