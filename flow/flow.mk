@@ -235,7 +235,7 @@ LPHY_TOP_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFOR
 # The SRAMs inside the partition have no layout in the kit.
 LPHY_TOP_GDS_EMPTY := fakeregfile_64x64
 
-$(LPHY_TOP_DIR)/.gds: $(LPHY_TOP_DIR)/.15_final FORCE
+$(LPHY_TOP_DIR)/.gds: $(LPHY_TOP_DIR)/.15_final $(LANE_PAIR_DIR)/.gds FORCE
 	$(call stamped,$@,$(LPHY_TOP_FLOW)/stream.py $(LPHY_TOP_DIR)/final.def $(LPHY_TOP_GDS_FILES) $(LANE_PAIR_GDS) \
 		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_PAIR_LEF),\
 		$(KIT_ENV) PARTITION_LEFS='$(LANE_PAIR_LEF)' GDS_FILES='$(LPHY_TOP_GDS_FILES)' PARTITION_GDS='$(LANE_PAIR_GDS)' \

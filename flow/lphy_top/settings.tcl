@@ -12,7 +12,7 @@ set partition_master lane_pair
 set channel 8.0                          ;# limit 12
 set edge_gap 5.75                        ;# die edge to the outer partitions
 set south_strip 6.0
-set north_strip 30.0
+set north_strip 28.4
 set north_margin 4.0
 set notch_width_share 0.125
 set notch_height_share 0.4
