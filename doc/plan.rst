@@ -457,55 +457,83 @@ reset alone         effect
   data beat, which starts a flit. The flit layer drops a first half that it
   still holds, so its flit framing restarts with the link.
 
-Floorplan, first cut
---------------------
+Floorplan
+---------
 
 The partition's core is sized for 52% utilization in the final layout. On this
-kit the clock tree, repair and legalization add 8 to 24% to the synthesized
-cell area, so we size the core as
+kit the clock tree, repair and legalization add to the synthesized cell
+area, so we size the core as
 
-  core = (1.15 x synthesized cell area + spares + taps + SRAMs) / 0.52
+  core = (g x scan cell area + spares + taps + SRAMs) / 0.52
 
-With about 2,300 um² of cells, 46 um² of spares, 46 um² of taps and 468 um² of
-SRAM this gives 6,164 um², and we take 48 x 130 um (6,240 um²) as the first
-cut. The layouts since have shown 24% of growth from the scan netlist
-(1,425 um²) to the final cells (1,761 um²), so the flow sizes the core with a
-factor of 1.20 in place of 1.15, which gives a die of 47.952 x 97.2 um. The partitions stand in one row on the south edge, in lane order from west
-to east, all in R0. ``u_pair0`` to ``u_pair3`` lie west of the notch and
-``u_pair4`` to ``u_pair7`` east of it.
+The first cut took g = 1.15 and gave 48 x 130 um. The layouts since have
+shown 24% of growth from the scan netlist (1,425 um²) to the final cells
+(1,761 um²), so the flow takes g = 1.20, which gives a partition of
+47.952 x 97.2 um.
 
-======================  ============  ===============================================
-item                    first cut     derivation
-======================  ============  ===============================================
-partition               48 x 130 um   sizing rule above
-channel                 8 um          limit 12 um
-south strip             6 um          PHY port buffers and the PIPE receive flops
-north strip             30 um         skid, beat and lane registers, receive beat register
-die width               520 um        8 x 48 + 6 x 8 (channels) + 65 (notch) + 4 x 5.75
-                                      (gaps at the die edges and beside the notch)
-die height              170 um        6 + 130 + 30 + 4 (north margin)
-notch                   65 x 68 um    520 / 8 = 65, 0.4 x 170 = 68
-======================  ============  ===============================================
+The partitions stand in one row on the south edge, in lane order from west to
+east, all in R0. ``u_pair0`` to ``u_pair3`` lie west of the notch and
+``u_pair4`` to ``u_pair7`` east of it. The die and the notch follow from the
+partition's size, the channel and the strips, snapped to 0.864 um in x and
+2.16 um in y.
+
+======================  =====================  =======================================================
+item                    built                  derivation
+======================  =====================  =======================================================
+partition               47.952 x 97.2 um       sizing rule above
+channel                 8.208 um               8 um snapped to the partition pitch, limit 12 um
+south strip             6.48 um                PHY port buffers and the PIPE receive flops
+north strip             32.4 um                horizontal tracks, derived below
+die width               519.264 um             (8 x 47.952 + 6 x 8 + 4 x 5.75) / (7/8)
+die height              136.08 um              6.48 + 97.2 + 32.4
+notch                   64.8 x 54.0 um         519.264 / 8 and 0.4 x 136.08, snapped
+======================  =====================  =======================================================
+
+The first cut was a 48 x 130 um partition, a 30 um north strip with a 4 um
+margin above it, and a 520 x 170 um die.
+
+North strip
+~~~~~~~~~~~
+
+The north strip holds the top's logic and carries the fold and unfold
+crossbars from end to end. Its height is set by the horizontal tracks that
+those wires take, not by its cells. We count the wires that cross a vertical
+line of the strip, every 3 um along it, in the routed top. M2 also carries the
+cells' pins and the rails, so we count half of its tracks as usable, and
+three quarters of M4 and M6, which leaves room for the straps and for detours
+around congestion:
+
+  usable tracks per um = 0.5 / 0.036 + 0.75 / 0.048 + 0.75 / 0.064 = 41.2
+
+In the routed top with the 34.56 um strip, built from commit ``dd267fc``
+before the strip changed, the most wires crossed at x = 214 um,
+at the west edge of the notch: 464 on M2, 422 on M4 and 386 on M6, 1,272 in
+all, which need 1,272 / 41.2 = 30.9 um. The strip held 28,309 cells of
+4,159 um² over 17,946 um², a utilization of 23%, so its cells do not bind.
+The strip was therefore one row step (2.16 um) taller than the wires need,
+and the flow now builds it 32.4 um high (``north_strip`` 28.4 um of rows and
+4 um of margin under the north pins). The next step down, 30.24 um, would
+lie under the need. In the routed top of ``lphy_top_hold_01`` the most wires
+cross at x = 211 um, 1,228 in all (486 on M2, 386 on M4 and 356 on M6),
+which need 29.8 um of the 32.4 um, and its 26,806 cells fill 24% of the
+strip.
 
 ================  ==========================
 partition         lower-left corner (um)
 ================  ==========================
-``u_pair0``       (5.75, 6)
-``u_pair1``       (61.75, 6)
-``u_pair2``       (117.75, 6)
-``u_pair3``       (173.75, 6)
-``u_pair4``       (298.25, 6)
-``u_pair5``       (354.25, 6)
-``u_pair6``       (410.25, 6)
-``u_pair7``       (466.25, 6)
+``u_pair0``       (5.616, 6.48)
+``u_pair1``       (61.776, 6.48)
+``u_pair2``       (117.936, 6.48)
+``u_pair3``       (174.096, 6.48)
+``u_pair4``       (297.216, 6.48)
+``u_pair5``       (353.376, 6.48)
+``u_pair6``       (409.536, 6.48)
+``u_pair7``       (465.696, 6.48)
 ================  ==========================
 
-The floorplan snaps these positions to the placement grid.
-
-- The notch spans x 227.5 to 292.5 um and holds nothing on any layer. If the
-  layout flow takes a rectilinear die we use one, otherwise it is a blockage on
-  all layers in a rectangular die.
-- The area above the notch (65 x 102 um) holds the beat-accept control,
+- The notch spans x 227.232 to 292.032 um and holds nothing on any layer.
+  The die is a rectilinear outline with the notch cut out of it.
+- The area above the notch (64.8 x 82.08 um) holds the beat-accept control,
   ``deskew_ctrl``, ``l0p_ctrl`` and the clock roots.
 - Each lane group's skid, beat and lane registers sit in the north strip
   directly above its partition, with the receive lane and beat registers beside
