@@ -73,51 +73,52 @@ listed as *between units*. The SRAMs are counted in ``eb_ram``. The grouped
 run drops the 800 ps bound on the write-pointer synchronizers, whose pins lie
 inside a kept unit there, and its cells still match.
 
-.. table:: Cells of ``lane_pair`` at synthesis (``make cell-table``, commit ``3033416``)
+.. table:: Cells of ``lane_pair`` at synthesis (``make cell-table``, commit ``122c9e4``)
 
    ====================  =========  =====  ===============  =========
    unit                  instances  cells  at its outputs   registers
    ====================  =========  =====  ===============  =========
-   ``lane_rx``           2          3,752  541              950
-   ``lane_tx``           2          2,992  134              326
-   ``lane_rd``           2          1,619  308              278
-   ``lane_status``       2          252    54               58
-   ``eb_ram``            2          24     0                0
-   ``clock_gate``        4          19     0                0
+   ``lane_rx``           2          3,682  445              950
+   ``lane_tx``           2          2,999  134              326
+   ``lane_rd``           2          1,612  294              278
+   ``lane_status``       2          251    54               58
+   ``eb_ram``            2          21     0                0
+   ``clock_gate``        4          20     0                0
    ``reset_sync``        4          15     0                8
    ``sync_bit``          2          6      0                4
    ``lane_pair`` itself             29                      5
-   between units                    567                     0
-   total                            9,275                   1,629
+   between units                    430                     0
+   total                            9,065                   1,629
    ====================  =========  =====  ===============  =========
 
-Of the cells between units, 551 are fed by ``lane_rx`` and ``lane_rd`` of one
+Of the cells between units, 411 are fed by ``lane_rx`` and ``lane_rd`` of one
 lane, where the tag flops of ``lane_rx`` are read at the address of ``lane_rd``.
-The other 16 are fed by the reset synchronizers together with the
-partition's own ports or registers.
+The other 19 are fed by the reset synchronizers or ``lane_rd`` together with
+the partition's own ports or registers.
 
-.. table:: Cells of ``lphy_top`` at synthesis, partitions aside (``make cell-table``, commit ``3033416``)
+.. table:: Cells of ``lphy_top`` at synthesis, partitions aside (``make cell-table``, commit ``122c9e4``)
 
    ====================  =========  ======  ===============  =========
    unit                  instances  cells   at its outputs   registers
    ====================  =========  ======  ===============  =========
-   ``tx_gearbox``        1          10,527  1,140            4,499
-   ``rx_destripe``       1          6,341   1,050            2,187
-   ``deskew_ctrl``       1          814     38               110
-   ``l0p_ctrl``          1          478     65               130
+   ``tx_gearbox``        1          10,545  1,144            4,499
+   ``rx_destripe``       1          6,339   1,051            2,187
+   ``deskew_ctrl``       1          820     38               113
+   ``l0p_ctrl``          1          484     67               130
    ``reset_sync``        1          3       0                2
-   ``lphy_top`` itself              2,130                    1,040
-   between units                    34                       0
-   total                            20,327                   7,968
+   ``lphy_top`` itself              2,131                    1,040
+   between units                    33                       0
+   total                            20,355                   7,971
    ====================  =========  ======  ===============  =========
 
 The top's own registers are the 1,040 PIPE receive flops on ``clk_rx``.
 
-The partition comes to 9,275 cells, its two SRAMs included, against the first
-cut of about 20,000 with no unit left out, because synthesis maps most of its logic into cells of three
-or more inputs (4,155 of the 7,625 cells that are not registers, clock gates,
-tie cells or SRAMs), and counted as two-input gates (a cell's inputs less one,
-for each output) the same netlist holds 18,383.
+The partition comes to 9,065 cells, its two SRAMs included, against the
+first cut's estimate of about 20,000, with no unit left out, because
+synthesis maps most of its logic into cells of three or more inputs (4,050 of
+the 7,415 cells that are not registers, clock gates, tie cells or SRAMs).
+Counted as two-input gates (a cell's inputs less one, for each output), the
+same netlist holds 17,646.
 
 Clocks and modes
 ----------------
