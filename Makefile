@@ -8,6 +8,7 @@ include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/cell_table.mk
 include scripts/proofs.mk
+include scripts/gating.mk
 include model/model.mk
 include eco/lane_pair_revb.mk
 include eco/lphy_top_revb.mk

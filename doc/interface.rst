@@ -527,3 +527,52 @@ port                          dir  clock     meaning
 ``scan_in[2:0]``              in             chains 0 and 1 on ``clk_core``, 2 on ``clk_rx``
 ``scan_out[2:0]``             out            scan chain outputs
 ============================  ===  ========  =====================================================
+
+Lane clock gating
+-----------------
+
+Each lane of ``lane_pair`` has two clock gates. The core gate clocks the
+lane's transmit side, the read side of its elastic buffer and the SRAM's read
+port. The receive gate clocks the write side and the SRAM's write port. With
+``test_mode`` high both are open. A rule below speaks of the gate cell's enable
+pin at a clock edge. The cell latches its enable while the clock is low, so an
+edge at which the enable is low is an edge that the gated clock does not give,
+and every register behind the gate holds.
+
+=======  ============================================================  ====================
+gate     rule                                                          assertion
+=======  ============================================================  ====================
+core     closed at every ``clk_core`` edge at which ``lane_on`` has    ``core_gate_closed``
+         been low for two edges, P1 shows, the buffer is empty and
+         not reading, ``rx_type`` is NONE, no reset is in progress
+         and the write side's enable flag has been low for six edges
+core     open at every ``clk_core`` edge at which ``lane_on`` is high  ``core_gate_open``
+core     open at the third ``clk_core`` edge after an edge at which    ``core_gate_drain``
+         the write side's enable flag is high
+receive  closed at every ``clk_rx`` edge at which ``lane_on`` has      ``rx_gate_closed``
+         been low for five edges and no reset is in progress
+receive  open at every ``clk_rx`` edge at which ``lane_on`` has been   ``rx_gate_open``
+         high for the last 4 edges
+=======  ============================================================  ====================
+
+The write side's enable flag follows ``lane_on`` on ``clk_rx`` one cycle after
+its synchronizer. The read side keeps the core gate open until the flag has
+been low at its own synchronizer's output for three cycles, so the last write
+pointer has arrived before the clock stops. After ``lane_on`` falls, the
+receive gate closes by the fourth ``clk_rx`` edge and the core gate by about
+the eleventh ``clk_core`` edge, once the transmit output shows P1 and the
+buffer is empty and not reading. Each window is one edge wider than the
+synchronizers need, because an edge that lands on a change of ``lane_on`` or
+of the flag may see it one cycle early or late.
+
+Lane 0 is never powered down, because every width uses it, so the gates of
+``u_pair0``'s local lane 0 stay open.
+
+The rules are concurrent assertions in the checker ``lane_gating_rules``
+(``tb/lane_gating_rules.sv``), which the testbench binds into every
+``lane_pair``. It reads the gates' enable pins and the write side's enable
+flag by their names in the lane loop (``g_lane[0]``, ``g_lane[1]``). Every
+bench run in the simulator checks the rules on the RTL, and ``make
+gating-selftest`` runs copies of the RTL with one enable term broken each,
+every one of which must fail its rule. The sign-off bench does not carry the
+checker, and netlists do not carry the rules.
