@@ -13,6 +13,7 @@ include model/model.mk
 include eco/lane_pair_revb.mk
 include eco/lphy_top_revb.mk
 include flow/handoff/handoff.mk
+include flow/handoff/readback.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

@@ -178,3 +178,75 @@ against at FF. In shift mode every port is taken with the same driver and 5 fF.
 - The flit layer keeps ``tx_beat_valid`` high in L0 and sends configuration
   beats only at flit boundaries. There is no receive ready, so the flit layer
   must accept a beat in every cycle in which ``rx_beat_valid`` is high.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both revisions into ``build/handoff``,
+one folder a revision and one below it for each level. Each revision folder
+ends with ``SHA256SUMS``, which the read-back checks first. Every file is
+taken from the current build, so the run records give the figures of one
+build only. The views in ``handoff_views_01`` come from revision A as built
+for ``lane_pair_signoff_04`` and ``lphy_top_route_02``, and from revision B
+rebuilt from them.
+
+The kit has one set of extraction rules, so each level has one extraction,
+at the kit's nominal RC. It is handed off once, as
+``final_rc_nominal.spef``, and every Liberty corner below was written with
+it. A kit with more RC corners stops the hand-off until each has its own
+extraction.
+
+===========================  =========  ==========  =================================================
+file                         revision   corner      made by
+===========================  =========  ==========  =================================================
+``final.gds``                A, B       none        ``stream.py`` of the level, after ``15_final``
+                                                    (A) or the ECO (B)
+``final.v``                  A, B       none        ``15_final`` (A), ``eco_revb.tcl`` (B)
+``final_rc_nominal.spef``    A, B       nominal RC  the extraction in ``15_final`` (A) or the ECO (B)
+``lane_pair.lef``            A, B       none        ``partition_views.tcl``, SS session
+``lane_pair_SS.lib``         A, B       SS          ``partition_views.tcl``, one session a corner
+``lane_pair_TT.lib``         A, B       TT          as above
+``lane_pair_FF.lib``         A, B       FF          as above
+``lphy_top.lef``             A, B       none        ``top_views.tcl``, SS session
+``lphy_top_SS.lib``          A, B       SS          ``top_views.tcl``, one session a corner
+``lphy_top_TT.lib``          A, B       TT          as above
+``lphy_top_FF.lib``          A, B       FF          as above
+``*.func.sdc``,              A, B       all         committed sign-off constraints
+``*.shift.sdc``
+``eco/*.patch``              B          none        committed RTL patches
+``eco/*_eco_revb.tcl``       B          none        committed ECO scripts of each level
+``eco/*_xor.rpt``            B          none        ``make xor-lane_pair-revb``,
+                                                    ``make xor-lphy_top-revb``
+``eco/*_frozen.txt``         B          none        the frozen check of the revision B sign-off run,
+                                                    whose folder it names
+===========================  =========  ==========  =================================================
+
+Both Liberty levels are written from the sign-off constraints without the
+driving cells and without clock uncertainty. Their check arcs include the
+5% derates, and their delay arcs do not, so the chip must time them with
+the same derates. The netlists name the partition ``lane_pair``, the SRAM
+``fakeregfile_64x64`` and the kit's cells.
+
+The frozen result is taken only while the DEFs that its run read are
+unchanged. After a new layout the check must be run again before
+``make handoff`` passes.
+
+``make handoff-readback`` reads the views back from this folder and fails on
+a difference beyond its tolerance:
+
+- the LEF of each level against its GDS in KLayout: outline, pin shapes
+  within 0.002 um, and every pin's name on its own shape,
+- the top's SS Liberty against flat timing of the top's and the
+  partitions' netlists with their extractions: every port's setup and hold
+  requirement and earliest and latest output arrival, within 5 ps (the
+  resets are listed only),
+- both netlists in every run of the revision's bench, from X in four
+  states, with the kit's cells modelled from Liberty.
+
+The timing part fails on the layouts of ``handoff_views_01``. The top's
+Liberty agrees with hierarchical timing within 0.6 ps on every input and on
+every output of the top's own registers, but gives the PIPE transmit
+outputs 10 to 40 ps early, so the chip should allow 40 ps more on those arcs
+until the views are mended. Flat timing also misses the top's wire on nets
+that cross a partition edge, which makes the scan outputs up to 147 ps
+early there.

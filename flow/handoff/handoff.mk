@@ -1,36 +1,75 @@
 # HAND-OFF
 # Both revisions of both levels in one folder each: GDS, LEF, Liberty at SS,
-# TT and FF, netlist, SPEF and the sign-off SDCs.
+# TT and FF, netlist, the extraction and the sign-off SDCs. Revision B also
+# holds the ECO scripts and patches, the GDS XOR reports and the frozen check.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
+PYTHON ?= python3
 
 handoff_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
+
+# EXTRACTION
+# The kit has one set of extraction rules, so each level has one SPEF. The
+# final stages write it as final_SS.spef and final_FF.spef, and it is handed
+# off once under the name of its RC corner. Every Liberty corner is timed
+# with it.
+HANDOFF_RC_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_RC_CORNER := nominal
+
+# $(call one_extraction,RUN_DIR)
+one_extraction = models=$$(grep -c '^DensityModel' $(HANDOFF_RC_RULES)); \
+	[ "$$models" = 1 ] || { echo "$(HANDOFF_RC_RULES) holds $$models RC models, so each needs its own extraction"; exit 1; }; \
+	cmp -s $(1)/final_SS.spef $(1)/final_FF.spef || { echo "$(1): final_SS.spef and final_FF.spef differ"; exit 1; }
 
 # $(call top_view,RUN_DIR,VIEW_DIR,PARTITION_VIEWS,CORNER)
 top_view = FLOW_THREADS=$(FLOW_THREADS) SDC='flow/sdc/lphy_top.func.sdc' RUN_DIR='$(1)' VIEW_DIR='$(2)' \
 	$(KIT_ENV) PARTITION_LEF='$(3)/lane_pair.lef' PARTITION_LIB='$(3)/lane_pair_$(4).lib' VIEW_CORNER=$(4) \
-	TIMING_LIBS='$(call handoff_libs,$(4))' $(call place_and_route,flow/handoff/top_views.tcl,$(2)/views_$(4).log)
+	VIEW_SPEF='$(1)/final_SS.spef' TIMING_LIBS='$(call handoff_libs,$(4))' \
+	$(call place_and_route,flow/handoff/top_views.tcl,$(2)/views_$(4).log)
 
 # $(call collect,LEVEL,RUN_DIR,VIEWS,OUT)
-collect = mkdir -p $(4) && cp $(2)/final.gds $(2)/final.v $(4)/ && \
-	for corner in SS TT FF; do cp $(2)/final_$$corner.spef $(4)/ 2>/dev/null || cp $(2)/final_SS.spef $(4)/final_$$corner.spef; \
-		cp $(3)/$(1)_$$corner.lib $(4)/; done && \
+collect = $(call one_extraction,$(2)) && rm -rf $(4) && mkdir -p $(4) && \
+	cp $(2)/final.gds $(2)/final.v $(4)/ && cp $(2)/final_SS.spef $(4)/final_rc_$(HANDOFF_RC_CORNER).spef && \
+	for corner in $(HANDOFF_CORNERS); do cp $(3)/$(1)_$$corner.lib $(4)/ || exit 1; done && \
 	cp $(3)/$(1).lef flow/sdc/$(1).func.sdc flow/sdc/$(1).shift.sdc $(4)/
+
+# $(call checksums,DIR)
+checksums = (cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS)
 
 .PHONY: handoff handoff-revA handoff-revB
 handoff-revA: final-lane_pair views-lane_pair final-lphy_top
-	@for corner in $(HANDOFF_CORNERS); do \
-		$(call top_view,$(LPHY_TOP_DIR),$(LPHY_TOP_DIR)/views,$(LANE_PAIR_VIEWS),$$corner) || exit 1; done
+	@mkdir -p $(LPHY_TOP_DIR)/views
+	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(LPHY_TOP_DIR),$(LPHY_TOP_DIR)/views,$(LANE_PAIR_VIEWS),$(corner)) &&) true
 	$(call collect,lane_pair,$(LANE_PAIR_DIR),$(LANE_PAIR_VIEWS),$(HANDOFF_DIR)/revA/lane_pair)
 	$(call collect,lphy_top,$(LPHY_TOP_DIR),$(LPHY_TOP_DIR)/views,$(HANDOFF_DIR)/revA/lphy_top)
+	$(call checksums,$(HANDOFF_DIR)/revA)
 	@ls -R $(HANDOFF_DIR)/revA
 
-handoff-revB: handoff-revA
-	@for corner in $(HANDOFF_CORNERS); do \
-		$(call top_view,$(REVB_TOP_DIR),$(REVB_TOP_DIR)/views,$(REVB_LANE_PAIR_VIEWS),$$corner) || exit 1; done
+# ECO RECORD
+# The frozen check is taken from revision B's sign-off runs. A missing
+# report, a report without the check, a failed check or one whose DEFs have
+# changed since stops the hand-off.
+REVB_FROZEN_RUNS ?= build/signoff/lane_pair_revb build/signoff/lphy_top_revb
+
+handoff-revB: handoff-revA xor-lane_pair-revb xor-lphy_top-revb views-lane_pair-revb
+	@mkdir -p $(REVB_TOP_DIR)/views
+	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(REVB_TOP_DIR),$(REVB_TOP_DIR)/views,$(REVB_LANE_PAIR_VIEWS),$(corner)) &&) true
 	$(call collect,lane_pair,$(REVB_LANE_PAIR_DIR),$(REVB_LANE_PAIR_VIEWS),$(HANDOFF_DIR)/revB/lane_pair)
 	$(call collect,lphy_top,$(REVB_TOP_DIR),$(REVB_TOP_DIR)/views,$(HANDOFF_DIR)/revB/lphy_top)
-	mkdir -p $(HANDOFF_DIR)/revB/eco && cp eco/*.patch flow/lane_pair/eco_revb.tcl flow/lphy_top/eco_revb.tcl $(HANDOFF_DIR)/revB/eco/
+	rm -rf $(HANDOFF_DIR)/revB/eco && mkdir -p $(HANDOFF_DIR)/revB/eco && cp eco/*.patch $(HANDOFF_DIR)/revB/eco/
+	cp flow/lane_pair/eco_revb.tcl $(HANDOFF_DIR)/revB/eco/lane_pair_eco_revb.tcl
+	cp flow/lphy_top/eco_revb.tcl $(HANDOFF_DIR)/revB/eco/lphy_top_eco_revb.tcl
+	cp $(REVB_LANE_PAIR_DIR)/xor.rpt $(HANDOFF_DIR)/revB/eco/lane_pair_xor.rpt
+	cp $(REVB_TOP_DIR)/xor.rpt $(HANDOFF_DIR)/revB/eco/lphy_top_xor.rpt
+	@for run in $(REVB_FROZEN_RUNS); do \
+		level=$$(basename $$run | sed 's/_revb.*//'); \
+		$(PYTHON) scripts/frozen_result.py $$run/report.json $(HANDOFF_DIR)/revB/eco/$${level}_frozen.txt >/dev/null || exit 1; \
+		echo "frozen check of $$level from $$run"; \
+	done
+	@for level in lane_pair lphy_top; do \
+		test -f $(HANDOFF_DIR)/revB/eco/$${level}_frozen.txt || { echo "no frozen check of $$level among $(REVB_FROZEN_RUNS)"; exit 1; }; \
+	done
+	$(call checksums,$(HANDOFF_DIR)/revB)
 	@ls -R $(HANDOFF_DIR)/revB
 
 handoff: handoff-revB

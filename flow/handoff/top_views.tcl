@@ -11,7 +11,10 @@ foreach lib [concat $::env(TIMING_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_LIB)
     read_liberty $lib
 }
 read_db $run_dir/final.odb
-read_spef $run_dir/final_$corner.spef
+
+# The kit has one set of extraction rules, so every corner reads the one
+# extraction.
+read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
 # The integrator drives these pins with cells of its own, so the driving

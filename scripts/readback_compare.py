@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+
+def read_table(path):
+    ports = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0] != "port":
+                continue
+            # A bus bit comes braced from Tcl's list quoting.
+            name = words[1].strip("{}")
+            clock, first_kind, first, second_kind, second = words[2:7]
+            for kind, value in ((first_kind, first), (second_kind, second)):
+                ports[(name, kind)] = (clock, None if value == "none" else float(value))
+    return ports
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Port timing of a Liberty model against flat timing.")
+    parser.add_argument("--flat", required=True)
+    parser.add_argument("--model", required=True)
+    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--exempt", nargs="*", default=[], help="ports whose figures are listed but not judged")
+    parser.add_argument("--ports", nargs="*", help="judge these ports alone")
+    parser.add_argument("--label", default="")
+    args = parser.parse_args()
+
+    flat = read_table(args.flat)
+    model = read_table(args.model)
+    label = f"{args.label}: " if args.label else ""
+    faults = []
+    rows = []
+    for key in sorted(set(flat) | set(model)):
+        name, kind = key
+        if args.ports is not None and name not in args.ports:
+            continue
+        if key not in model or key not in flat:
+            faults.append(f"{name} {kind}: only in the {'flat' if key in flat else 'model'} table")
+            continue
+        flat_clock, flat_value = flat[key]
+        model_clock, model_value = model[key]
+        if flat_clock != model_clock:
+            faults.append(f"{name} {kind}: clock {flat_clock} flat, {model_clock} in the model")
+            continue
+        if flat_value is None and model_value is None:
+            continue
+        exempt = name in args.exempt
+        if (flat_value is None) != (model_value is None):
+            if exempt:
+                print(f"readback_compare: {label}  {name} {kind}: flat {flat_value}, model {model_value} (not judged)")
+            else:
+                faults.append(f"{name} {kind}: {flat_value} flat, {model_value} in the model")
+            continue
+        difference = model_value - flat_value
+        rows.append((abs(difference), name, kind, flat_value, model_value, difference, exempt))
+        if abs(difference) > args.tolerance_ps and not exempt:
+            faults.append(f"{name} {kind}: {flat_value:.1f} ps flat, {model_value:.1f} ps in the model, "
+                          f"{difference:+.1f} ps")
+
+    judged = [row for row in rows if not row[6]]
+    for kind in sorted({row[2] for row in judged}):
+        values = [row[5] for row in judged if row[2] == kind]
+        within = sum(1 for value in values if abs(value) <= args.tolerance_ps)
+        print(f"readback_compare: {label}{kind}: {len(values)} ports, {within} within {args.tolerance_ps:g} ps, "
+              f"model minus flat from {min(values):+.1f} to {max(values):+.1f} ps")
+    for row in sorted(rows, reverse=True)[:10]:
+        _, name, kind, flat_value, model_value, difference, exempt = row
+        note = " (not judged)" if exempt else ""
+        print(f"readback_compare: {label}  {name} {kind}: flat {flat_value:.1f}, model {model_value:.1f}, "
+              f"{difference:+.1f} ps{note}")
+    for fault in faults[:30]:
+        print(f"readback_compare: {label}{fault}")
+    if not judged:
+        faults.append("no port was compared")
+    if faults:
+        print(f"readback_compare: {label}{len(faults)} differences beyond {args.tolerance_ps:g} ps FAIL")
+        sys.exit(1)
+    print(f"readback_compare: {label}PASS")
+
+
+if __name__ == "__main__":
+    main()
