@@ -33,9 +33,6 @@ global_route -start_incremental
 # a margin in hand.
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
 
 # Timing repair rebuffers without looking at slew limits: one of its
 # inverters was left at the end of a 135 um wire, so the slew repair runs

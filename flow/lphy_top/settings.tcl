@@ -106,8 +106,9 @@ set route_slew_margin 15                 ;# percent, global route to extraction
 set extracted_slew_margin 3              ;# percent, extraction to sign-off
 set setup_margin 10
 # The estimates before extraction read hold on the port inputs up to 40 ps
-# worse than the extracted wires, so they mend only what they see missed,
-# and the margin is kept on the extracted wires of the routed database.
+# worse than the extracted wires. Hold is mended to zero after the tree, and
+# its margin is kept on the extracted wires of the routed database, not at
+# global route, where repair took six cells for every endpoint it mended.
 # Repair pads endpoints that meet hold narrowly with a guard band of its own
 # unless the margin is just below zero, so every repair runs at that margin,
 # and the last one takes its margin as hold uncertainty instead.
