@@ -65,7 +65,11 @@ up to 40 ps worse than the extracted wires: one PIPE input read +84 ps at SS
 and +40 ps at FF at sign-off with three cells where one was needed. Hold is
 now repaired to zero on the estimates, after the tree and at global route,
 and to a 5 ps margin, taken as hold uncertainty, on the extracted wires of
-the routed database, as an ECO in the fill stage.
+the routed database, as an ECO in the fill stage. Hold repair at global route
+then still took about six cells for every endpoint it mended (1,013 cells
+for 169 endpoints in run G), so it was left out, and the repair on the
+extracted wires mends those endpoints too (1,009 cells for 571 endpoints in
+run H, 2,049 nets routed again with no router marker).
 
 Runs
 ----
@@ -81,45 +85,50 @@ B      margin 10, HB3 and HB4 only, partition clock buffer,   6,314        2,007
 C      B with global route at margin 0, ECO at 5 ps           6,828        2,007
 D      every margin just below zero, ECO at 5 ps              5,598        2,008
 E      D with the ECO's margin as hold uncertainty            4,419        2,006
-F      E with 15 ps more on the PIPE inputs and the 32.4 um   4,085   2,005
-       north strip (this layout)
+F      E with 15 ps more on the PIPE inputs and the 32.4 um   4,085        2,005
+       north strip
+G      F with the pin stub of the partition abstract moved    4,901        2,012
+       into its pin
+H      G without hold repair at global route (this layout)    3,991        2,010
 =====  =====================================================  ===========  =============
 
-Runs B to D were built on the RTL of ``lphy_top_route_02``, runs E and F on
-the RTL with the receive changes of Douala-LPHY design review, row 21.
+Runs B to D were built on the RTL of ``lphy_top_route_02``, runs E to H on
+the RTL with the receive changes of Douala-LPHY design review, row 21. Runs F
+and G differ only in one pin shape of the partition's abstract, which moved
+the layout enough to change the count by 816 cells, so counts a few hundred
+cells apart are within the noise of the placer and the router.
 
 By group (``make hold-cells``):
 
 ======================================  =========  ===========
-group                                   run A      run F
+group                                   run A      run H
 ======================================  =========  ===========
-PIPE receive inputs                     2,480      1,924
-flit transmit inputs                    2,144      1,138
-partition outputs to top registers      3,476      47
-partition outputs to ports              662        2,005OUT
-receive beat outputs                    1,175      305
-scan shift into SI pins                 4,778      602
-top logic, ``u_tx_gearbox``             2,434      42
-top logic, ``u_rx_destripe``            386        27
-other                                   2          0
-all hold cells                          17,537     4,085
-delay cells as port buffers             1,398      2,005
+PIPE receive inputs                     2,480      1,955
+flit transmit inputs                    2,144      1,026
+partition outputs to top registers      3,476      0
+partition outputs to ports              662        0
+receive beat outputs                    1,175      2
+scan shift into SI pins                 4,778      574
+top logic, ``u_tx_gearbox``             2,434      428
+top logic, ``u_rx_destripe``            386        4
+other                                   2          2
+all hold cells                          17,537     3,991
+delay cells as port buffers             1,398      2,010
 ======================================  =========  ===========
 
 The PIPE receive inputs keep about two cells a bit: the HB4 port buffer and
-one or two more, because they are the inputs that flat timing reads worst.
-The 15 ps asked there in the last repair took 470 cells on 260 endpoints. The
-scan shift paths between neighbouring flops (602) and the receive beat
-outputs (305) are the next groups. Their cells mend misses of a few ps that
-the extracted wires show, one cell each. The total of hold cells is a
-quarter of run A's, 23% counting the delay cells at the ports too
-(6,090 against 18,935).
+one more, because they are the inputs that flat timing reads worst and the
+15 ps asked there falls on top of their need. The flit inputs keep one cell
+a bit beyond the HB4 port buffer. The scan shift paths between neighbouring
+flops (574) and the gearbox's own paths (428) mend misses of a few ps that
+the extracted wires show, one cell each. The hold cells are 23% of run A's,
+and 32% counting the delay cells at the ports too (6,001 against 18,935).
 
 Flat timing
 -----------
 
 ``make flat-timing`` on run F, both netlists with their extracted
-parasitics at each corner:
+parasitics at each corner (run H is in ``lphy_top_signoff_04``):
 
 ==========  ===================  ===================
 mode        run A (ps)           run F (ps)
@@ -145,4 +154,6 @@ Not checked
   sign-off's, which read hold 2.3 ps apart in ``lphy_top_signoff_03``.
 - The partitions' clk_rx views were not changed. The 18 ps between their
   model and flat timing is covered by the extra margin on the PIPE receive
-  inputs, not removed.
+  inputs, not removed. Flat timing leaves wires unannotated where nets cross
+  into a partition (``handoff_views_01``), clock nets among them, so part of
+  that difference may be flat timing's own.
