@@ -127,24 +127,23 @@ and 32% counting the delay cells at the ports too (6,001 against 18,935).
 Flat timing
 -----------
 
-``make flat-timing`` on run F, both netlists with their extracted
-parasitics at each corner (run H is in ``lphy_top_signoff_04``):
+``make flat-timing`` on run H, both netlists with their extracted
+parasitics at each corner:
 
 ==========  ===================  ===================
-mode        run A (ps)           run F (ps)
+mode        run A (ps)           run H (ps)
             setup / hold         setup / hold
 ==========  ===================  ===================
-func SS     +80.9 / +29.3        +80.5 / +21.0
-func FF     +282.3 / +7.1        +284.1 / +5.5
-shift SS    +103.7 / +33.4       +80.5 / +26.7
-shift FF    +332.4 / +14.9       +340.4 / +6.8
+func SS     +80.9 / +29.3        +75.9 / +18.1
+func FF     +282.3 / +7.1        +284.4 / +5.4
+shift SS    +103.7 / +33.4       +75.9 / +25.7
+shift FF    +332.4 / +14.9       +338.9 / +8.0
 ==========  ===================  ===================
 
 Run E, without the extra margin on the PIPE inputs, read func FF hold at
 -4.6 ps and shift FF at -1.9 ps flat, both on ``pipe_rx_data`` inputs, where
-the top alone read +8.1 ps. The flow's final report of run F reads setup
-+71.3 ps (on ``scan_en``, which only the flow SDC leaves free at the
-functional rate) and hold +6.5 ps.
+the top alone read +8.1 ps. The flow's final report of run H reads setup
++75.9 ps and hold +6.1 ps.
 
 Not checked
 -----------

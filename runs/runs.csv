@@ -33,3 +33,6 @@ lphy_top_route_02,2026-12-20,lphy_top,final,0.0872,0.0,0.0149,0,0,6180,PIPE rece
 lphy_top_revb_02,2026-12-20,lphy_top,eco,0.1149,0.0,0.0149,0,0,6180,25 spare gates on kept planner nets; equivalence passes
 lphy_top_signoff_03,2026-12-20,lphy_top,signoff,0.0928,0.0,0.0126,0,0,6180,all checks pass but record (power recorded without partitions); ir 1.85%/2.26%
 lphy_top_revb_02,2026-12-20,lphy_top,signoff,0.0372,0.0,0.0126,0,0,6180,all checks pass but record; frozen and equivalence pass; XOR clean below M1
+lphy_top_hold_01,2026-12-20,lphy_top,final,0.0759,0.0,0.0061,0,0,,run H: hold cells 3991 (17537 before) and 2010 delay cells as port buffers; flat timing passes
+lphy_top_hold_01,2026-12-20,lphy_top,signoff_routing,,,,0,16,,run F: 16 Lef58EolKeepOut markers where the abstract wrote a via enclosure over a pin as an obstruction
+lphy_top_hold_01,2026-12-20,lphy_top,signoff_routing,,,,0,0,,run G: routing passes with the enclosure moved into the pin
