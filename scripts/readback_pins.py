@@ -12,6 +12,7 @@ platform = os.environ["PLATFORM_DIR"]
 # The pin purpose and the label purpose of the kit's stream map.
 PIN_DATATYPE = 251
 LABEL_DATATYPE = 2
+DRAWING_DATATYPE = 0
 DIE_LAYER = (235, 0)
 
 
@@ -95,11 +96,23 @@ for lef_value, gds_value in zip((abstract_die.left, abstract_die.bottom, abstrac
 pin_keys = sorted({key for key in abstract_layers if key[1] == PIN_DATATYPE} |
                   {key for key in gds_layers if key[1] == PIN_DATATYPE})
 gds_pin_shapes = {}
+gds_metal = {}
 for key in pin_keys:
     lef_region = merged(abstract_cell, abstract_layers[key]) if key in abstract_layers else pya.Region()
     gds_region = merged(top, gds_layers[key]) if key in gds_layers else pya.Region()
     gds_pin_shapes[key] = gds_region
-    difference = (lef_region ^ gds_region).sized(-tolerance).sized(tolerance)
+
+    # A LEF pin may also hold metal of its layer that touches the GDS pin
+    # shape, because the views move a via's enclosure that touches a pin into
+    # that pin.
+    drawing_key = (key[0], DRAWING_DATATYPE)
+    touching = pya.Region()
+    if drawing_key in gds_layers and not gds_region.is_empty():
+        touching = pya.Region(top.begin_shapes_rec(gds_layers[drawing_key])).merged().interacting(gds_region)
+    gds_metal[key] = touching
+    lef_only = lef_region - (gds_region + touching)
+    gds_only = gds_region - lef_region
+    difference = (lef_only + gds_only).sized(-tolerance).sized(tolerance)
     if lef_region.is_empty() and gds_region.is_empty():
         continue
     lines.append(f"layer {key[0]}/{key[1]}: LEF {lef_region.count()} shapes, GDS {gds_region.count()} shapes, "
@@ -132,7 +145,9 @@ for name, (key, point) in sorted(lef_names.items()):
     boxes = [box for pin_key, box in gds_nets.get(name, []) if pin_key[0] == key[0]]
     if not boxes:
         faults.append(f"pin {name}: no GDS pin shape of that net on layer {key[0]}")
-    elif not any(box.enlarged(tolerance, tolerance).contains(point) for box in boxes):
+    elif not any(box.enlarged(tolerance, tolerance).contains(point) for box in boxes) and \
+            (gds_metal.get((key[0], PIN_DATATYPE), pya.Region()).interacting(pya.Region(boxes))
+             & pya.Region(pya.Box(point, point).enlarged(tolerance, tolerance))).is_empty():
         faults.append(f"pin {name}: LEF label at {point.to_dtype(layout.dbu)} lies on no GDS shape of its net")
 for name in sorted(set(gds_nets) - set(lef_names)):
     faults.append(f"pin {name}: in the GDS, not in the LEF")
