@@ -186,9 +186,8 @@ Hand-off views
 one folder a revision and one below it for each level. Each revision folder
 ends with ``SHA256SUMS``, which the read-back checks first. Every file is
 taken from the current build, so the run records give the figures of one
-build only. The views in ``handoff_views_01`` come from revision A as built
-for ``lane_pair_signoff_04`` and ``lphy_top_route_02``, and from revision B
-rebuilt from them.
+build only. The views of release 1.0 come from the build of
+``release_1_0`` and are read back in ``handoff_views_02``.
 
 The kit has one set of extraction rules, so each level has one extraction,
 at the kit's nominal RC. It is handed off once, as
@@ -243,10 +242,10 @@ a difference beyond its tolerance:
 - both netlists in every run of the revision's bench, from X in four
   states, with the kit's cells modelled from Liberty.
 
-The timing part fails on the layouts of ``handoff_views_01``. The top's
-Liberty agrees with hierarchical timing within 0.6 ps on every input and on
-every output of the top's own registers, but gives the PIPE transmit
-outputs 10 to 40 ps early, so the chip should allow 40 ps more on those arcs
-until the views are mended. Flat timing also misses the top's wire on nets
-that cross a partition edge, which makes the scan outputs up to 147 ps
-early there.
+The timing part fails on the layouts of release 1.0 (``handoff_views_02``),
+as it did on those of ``handoff_views_01``. The top's Liberty gives the PIPE
+transmit outputs 10 to 13 ps early against flat timing (10 to 40 ps on the
+earlier layouts), so the chip should allow 40 ps more on those arcs until
+the views are mended. Flat timing also misses the top's wire on nets that
+cross a partition edge, which makes the scan outputs up to 147 ps early
+there.

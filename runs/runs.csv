@@ -36,3 +36,7 @@ lphy_top_revb_02,2026-12-20,lphy_top,signoff,0.0372,0.0,0.0126,0,0,6180,all chec
 lphy_top_hold_01,2026-12-20,lphy_top,final,0.0759,0.0,0.0061,0,0,,run H: hold cells 3991 (17537 before) and 2010 delay cells as port buffers; flat timing passes
 lphy_top_hold_01,2026-12-20,lphy_top,signoff_routing,,,,0,16,,run F: 16 Lef58EolKeepOut markers where the abstract wrote a via enclosure over a pin as an obstruction
 lphy_top_hold_01,2026-12-20,lphy_top,signoff_routing,,,,0,0,,run G: routing passes with the enclosure moved into the pin
+release_1_0,2026-12-20,lane_pair,signoff,0.0769,0.0,0.0176,0,0,1736,make signoff from a clean checkout of c9d5134; SIGNOFF PASS
+release_1_0,2026-12-20,lane_pair_revb,signoff,0.0769,0.0,0.0176,0,0,1736,four spare gates; frozen and XOR pass; SIGNOFF PASS
+release_1_0,2026-12-20,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5162,hold cells 3991; ir 1.84%/2.27%; die 70661 um2; SIGNOFF PASS
+release_1_0,2026-12-20,lphy_top_revb,signoff,0.0536,0.0,0.0053,0,0,5162,26 spare gates; frozen and XOR pass; SIGNOFF PASS

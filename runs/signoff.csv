@@ -3,67 +3,67 @@ lane_pair,bench_cycles,19133
 lane_pair,bench_rx_beats_per_kcycle,992
 lane_pair,bench_tx_beats_per_kcycle,992
 lane_pair,bench_tx_latency_cycles,5
-lane_pair,cell_area_um2,1764.06
+lane_pair,cell_area_um2,1736.38
 lane_pair,core_area_um2,4352.07
 lane_pair,die_area_um2,4660.93
 lane_pair,excepted_endpoints,1998
 lane_pair,exceptions,22
-lane_pair,hold_slack_ns,0.016306
+lane_pair,hold_slack_ns,0.017647
 lane_pair,max_delays_ns,1.8
 lane_pair,period_ns,1
-lane_pair,power_mw,22.2078
-lane_pair,setup_slack_ns,0.066737
-lane_pair,synth_cells,9273
+lane_pair,power_mw,22.193
+lane_pair,setup_slack_ns,0.076878
+lane_pair,synth_cells,9063
 lane_pair,timed_endpoints,7530
-lane_pair,wire_length_um,77372.4
+lane_pair,wire_length_um,74718.4
 lane_pair_revb,bench_cycles,19137
 lane_pair_revb,bench_rx_beats_per_kcycle,992
 lane_pair_revb,bench_tx_beats_per_kcycle,992
 lane_pair_revb,bench_tx_latency_cycles,5
-lane_pair_revb,cell_area_um2,1764.06
+lane_pair_revb,cell_area_um2,1736.38
 lane_pair_revb,core_area_um2,4352.07
 lane_pair_revb,die_area_um2,4660.93
 lane_pair_revb,excepted_endpoints,1998
 lane_pair_revb,exceptions,22
-lane_pair_revb,hold_slack_ns,0.016306
+lane_pair_revb,hold_slack_ns,0.017642
 lane_pair_revb,max_delays_ns,1.8
 lane_pair_revb,period_ns,1
-lane_pair_revb,power_mw,22.21
-lane_pair_revb,setup_slack_ns,0.066738
-lane_pair_revb,synth_cells,9265
+lane_pair_revb,power_mw,22.1967
+lane_pair_revb,setup_slack_ns,0.076879
+lane_pair_revb,synth_cells,9060
 lane_pair_revb,timed_endpoints,7530
-lane_pair_revb,wire_length_um,77376.9
+lane_pair_revb,wire_length_um,74740.5
 lphy_top,bench_cycles,19133
 lphy_top,bench_rx_beats_per_kcycle,992
 lphy_top,bench_tx_beats_per_kcycle,992
 lphy_top,bench_tx_latency_cycles,5
-lphy_top,cell_area_um2,5921.89
-lphy_top,core_area_um2,70367.5
-lphy_top,die_area_um2,71783.1
-lphy_top,excepted_endpoints,3206
+lphy_top,cell_area_um2,5161.93
+lphy_top,core_area_um2,69250.6
+lphy_top,die_area_um2,70661.4
+lphy_top,excepted_endpoints,3218
 lphy_top,exceptions,8
-lphy_top,hold_slack_ns,0.012617
+lphy_top,hold_slack_ns,0.005298
 lphy_top,max_delays_ns,1
 lphy_top,period_ns,1
-lphy_top,power_mw,209.313
-lphy_top,setup_slack_ns,0.09275
-lphy_top,synth_cells,20327
-lphy_top,timed_endpoints,41093
-lphy_top,wire_length_um,622647
+lphy_top,power_mw,207.74
+lphy_top,setup_slack_ns,0.086415
+lphy_top,synth_cells,20355
+lphy_top,timed_endpoints,41111
+lphy_top,wire_length_um,617785
 lphy_top_revb,bench_cycles,19137
 lphy_top_revb,bench_rx_beats_per_kcycle,992
 lphy_top_revb,bench_tx_beats_per_kcycle,992
 lphy_top_revb,bench_tx_latency_cycles,5
-lphy_top_revb,cell_area_um2,5921.89
-lphy_top_revb,core_area_um2,70367.5
-lphy_top_revb,die_area_um2,71783.1
-lphy_top_revb,excepted_endpoints,3206
+lphy_top_revb,cell_area_um2,5161.93
+lphy_top_revb,core_area_um2,69250.6
+lphy_top_revb,die_area_um2,70661.4
+lphy_top_revb,excepted_endpoints,3218
 lphy_top_revb,exceptions,8
-lphy_top_revb,hold_slack_ns,0.012617
+lphy_top_revb,hold_slack_ns,0.005298
 lphy_top_revb,max_delays_ns,1
 lphy_top_revb,period_ns,1
-lphy_top_revb,power_mw,209.331
-lphy_top_revb,setup_slack_ns,0.037162
-lphy_top_revb,synth_cells,20346
-lphy_top_revb,timed_endpoints,41093
-lphy_top_revb,wire_length_um,623409
+lphy_top_revb,power_mw,207.771
+lphy_top_revb,setup_slack_ns,0.053627
+lphy_top_revb,synth_cells,20347
+lphy_top_revb,timed_endpoints,41111
+lphy_top_revb,wire_length_um,618581
