@@ -514,10 +514,10 @@ all, which need 1,272 / 41.2 = 30.9 um. The strip held 28,309 cells of
 The strip was therefore one row step (2.16 um) taller than the wires need,
 and the flow now builds it 32.4 um high (``north_strip`` 28.4 um of rows and
 4 um of margin under the north pins). The next step down, 30.24 um, would
-lie under the need. In the routed top of ``lphy_top_hold_01`` the most wires
-cross at x = 211 um, 1,228 in all (486 on M2, 386 on M4 and 356 on M6),
-which need 29.8 um of the 32.4 um, and its 26,806 cells fill 24% of the
-strip.
+lie under the need. In the routed top of release 1.0 (``release_1_0``) the
+most wires cross at x = 214 um, 1,220 in all (471 on M2, 405 on M4 and 344
+on M6), which need 29.6 um of the 32.4 um, and its 26,158 cells of 3,966 um²
+fill 24% of the strip.
 
 ================  ==========================
 partition         lower-left corner (um)
