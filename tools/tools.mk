@@ -28,6 +28,9 @@ PNR_FLAGS ?= -exit -no_splash -threads $(FLOW_THREADS)
 # Settings of the router's own, which a flow sources after each database is read.
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 
+# Settings of the router's own for writing timing views.
+VIEW_HOOKS ?= tools/view_hooks.tcl
+
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) $(PNR_FLAGS) $(1) >$(2) 2>&1
 
