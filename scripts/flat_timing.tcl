@@ -2,7 +2,6 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set pairs 8
-set status 0
 
 proc fail {text} {
     puts "flat_timing: $text"
@@ -15,10 +14,6 @@ proc readable {path} {
         fail "cannot read [expr {$path eq "" ? "an unnamed file" : $path}]"
     }
     return $path
-}
-
-proc setting {name} {
-    return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
 }
 
 # NETLISTS
@@ -39,40 +34,111 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 
 # PARASITICS
-set partition_spef [setting FLAT_PARTITION_SPEF]
-set top_spef [setting FLAT_TOP_SPEF]
-if {$partition_spef ne ""} {
-    readable $partition_spef
-    for {set pair 0} {$pair < $pairs} {incr pair} {
-        read_spef -path u_pair$pair $partition_spef
+# One flat extraction, merged from the top's and the partitions' SPEF, so
+# that a net crossing a partition edge carries both halves of its wire.
+read_spef [readable $::env(FLAT_SPEF)]
+puts "flat_timing: $mode $corner, parasitics from $::env(FLAT_SPEF)"
+
+# Every driver with a load must be annotated. A driver whose net reaches no
+# input pin (spare gates, the spares' tie cells, unused carry outputs, tie
+# cells on partition pins that the top leaves open) has no wire to extract.
+set report $::env(FLAT_REPORT_DIR)/${mode}_${corner}.annotation.rpt
+report_parasitic_annotation -report_unannotated > $report
+set channel [open $report]
+set lines [split [read $channel] "\n"]
+close $channel
+set loaded {}
+set unloaded 0
+set partial 0
+set section none
+foreach line $lines {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) unannotated drivers} $name]} {
+        set section unannotated
+        continue
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $name -> count]} {
+        set section partial
+        set partial $count
+        continue
+    } elseif {$name eq ""} {
+        continue
+    }
+    if {$section eq "partial"} {
+        continue
+    }
+    if {$section ne "unannotated"} {
+        fail "unparsed line in $report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        fail "unannotated driver $name is not a pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter direction==input]]} {
+        lappend loaded $name
+    } else {
+        incr unloaded
     }
 }
-if {$top_spef ne ""} {
-    read_spef [readable $top_spef]
+puts "flat_timing: annotation: $unloaded drivers without a load and without parasitics,\
+    [llength $loaded] drivers with a load unannotated, $partial partially annotated"
+foreach name [lrange $loaded 0 9] {
+    puts "flat_timing: unannotated driver with a load: $name"
 }
-puts "flat_timing: $mode $corner, parasitics: top [expr {$top_spef eq "" ? "none" : $top_spef}],\
-    partitions [expr {$partition_spef eq "" ? "none" : $partition_spef}]"
+if {[llength $loaded] || $partial} {
+    fail "[expr {[llength $loaded] + $partial}] drivers with a load lack their extraction"
+}
 
 # CONSTRAINTS
-# Before the top has its tree, every clock stays ideal. A propagated clock
-# would reach the partitions through one unbuffered port net.
-set top_tree [expr {[setting FLAT_TOP_TREE] eq "1"}]
-set ::clock_tree_built $top_tree
+set ::clock_tree_built 1
 read_sdc [readable $::env(FLAT_SDC)]
 
-# The top's constraints carry no crossing exceptions, because no path of the
-# top's own crosses between the clocks. Flat, the partitions' crossings are
-# seen, so they get the partitions' bound: one period, no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
-set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
-if {$top_tree} {
-    set_propagated_clock [all_clocks]
-    puts "flat_timing: clocks propagated from the ports"
-} else {
-    puts "flat_timing: no clock tree at the top, clocks ideal"
+# PARTITION EXCEPTIONS
+# The partitions' own exceptions apply to each instance as in its sign-off.
+# A port of the partition is a pin of the instance here, so an exception
+# from or to a port becomes one through that pin.
+set channel [open [readable $::env(FLAT_PARTITION_SDC)]]
+set text [string map {"\\\n" " "} [read $channel]]
+close $channel
+set applied 0
+foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {![regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\M} $line]} {
+        continue
+    }
+    if {![regexp {get_(ports|pins|cells)} $line]} {
+        eval $line
+        incr applied
+        continue
+    }
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+        set command $line
+        set index 0
+        while {[regexp -indices {(-from|-to|-through)\s+\[get_(ports|pins|cells) ([^\]]*)\]} $command whole option kind pattern]} {
+            set option [string range $command {*}$option]
+            set kind [string range $command {*}$kind]
+            set names {}
+            foreach name [lindex [string range $command {*}$pattern] 0] {
+                lappend names u_pair$pair/$name
+            }
+            set objects [expr {$kind eq "cells" ? [get_cells -quiet $names] : [get_pins -quiet $names]}]
+            if {![llength $objects]} {
+                fail "a partition exception matches nothing in u_pair$pair: $line"
+            }
+            if {$kind eq "ports"} {
+                set option -through
+            }
+            set ::exception_objects($pair,$index) $objects
+            set command [string replace $command {*}$whole "$option \$::exception_objects($pair,$index)"]
+            incr index
+        }
+        eval $command
+        incr applied
+    }
 }
+puts "flat_timing: $applied partition exceptions from $::env(FLAT_PARTITION_SDC)"
+
+set_propagated_clock [all_clocks]
 
 # SLACK
 set setup [worst_slack -max]

@@ -132,31 +132,41 @@ clock-skew-lane_pair clock-skew-lphy_top: clock-skew-%:
 	if [ $$status -eq 0 ]; then echo "clock-skew-$*: PASS"; else echo "clock-skew-$*: FAIL"; exit 1; fi
 
 # FLAT TIMING
-# Both modes at both corners, one timer session each. A top before its
-# tree is timed with ideal clocks at the top and without its parasitics.
+# Both modes at every corner, one timer session each, on the final layouts.
+# The top's and the partition's extractions are merged into one flat SPEF
+# first. FLAT_SKIP leaves instances without their SPEF, for the bad-input
+# case.
 FLAT_DIR               := $(OWN_DIR)/flat_timing
 FLAT_PARTITION_NETLIST ?= $(LANE_PAIR_DIR)/final.v
-FLAT_TOP_LAYOUT        ?= $(LPHY_TOP_LAYOUT)
+FLAT_PARTITION_SPEF    ?= $(LANE_PAIR_DIR)/final_SS.spef
+FLAT_TOP_DIR           ?= $(LPHY_TOP_DIR)
+FLAT_CORNERS           ?= SS TT FF
+FLAT_MODES             ?= func shift
+FLAT_INSTANCES         := u_pair0 u_pair1 u_pair2 u_pair3 u_pair4 u_pair5 u_pair6 u_pair7
+FLAT_SKIP              ?=
+flat_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 
-# $(call own_flat_timing,MODE,CORNER): runs in the background of the recipe's shell.
-own_flat_timing = partition_spef=; top_spef=; tree=0; \
-	case '$(FLAT_PARTITION_NETLIST)' in *final.v) partition_spef=$(dir $(FLAT_PARTITION_NETLIST))final_$(2).spef;; esac; \
-	case "$$layout" in *final.def) top_spef=$${layout%final.def}final_$(2).spef; tree=1;; *cts*|*route*|*fill*) tree=1;; esac; \
-	$(KIT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call skew_libs,$(2))' FLAT_SDC=flow/sdc/lphy_top.$(1).sdc \
-	FLAT_TOP_NETLIST="$$netlist" FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' \
-	FLAT_TOP_SPEF="$$top_spef" FLAT_PARTITION_SPEF="$$partition_spef" FLAT_TOP_TREE=$$tree \
-	sta -no_splash -exit scripts/flat_timing.tcl >$(FLAT_DIR)/$(1)_$(2).log 2>&1 &
+own_flat_spef = $(PYTHON) scripts/flat_spef.py --top $(FLAT_TOP_DIR)/final_SS.spef --partition $(FLAT_PARTITION_SPEF) \
+	--instances $(FLAT_INSTANCES) $(if $(FLAT_SKIP),--skip $(FLAT_SKIP)) --output $(1)
+
+# $(call own_flat_timing,MODE,CORNER,SPEF,LOG): runs in the background of the recipe's shell.
+own_flat_timing = $(KIT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call flat_libs,$(2))' \
+	FLAT_SDC=flow/sdc/lphy_top.$(1).sdc FLAT_PARTITION_SDC=flow/sdc/lane_pair.$(1).sdc \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' \
+	FLAT_SPEF=$(3) FLAT_REPORT_DIR=$(FLAT_DIR) \
+	sta -no_splash -exit scripts/flat_timing.tcl >$(4) 2>&1 &
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@status=0; layout='$(FLAT_TOP_LAYOUT)'; netlist=$${layout%.def}.v; \
-	if [ -z "$$layout" ]; then echo "flat_timing: no top layout in $(LPHY_TOP_DIR)"; status=1; \
-	elif [ ! -f "$$netlist" ]; then netlist=$(FLAT_DIR)/$$(basename $$netlist); \
-		$(call own_write_netlist,$$layout,$$netlist) || status=1; fi; \
+	@status=0; \
+	for file in $(FLAT_TOP_DIR)/final.v $(FLAT_TOP_DIR)/final_SS.spef $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF); do \
+		test -f $$file || { echo "flat_timing: no $$file"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then $(call own_flat_spef,$(FLAT_DIR)/flat.spef) || status=1; fi; \
 	if [ $$status -eq 0 ]; then \
-		$(foreach mode,func shift,$(foreach corner,SS FF,$(call own_flat_timing,$(mode),$(corner)))) wait; \
-		for log in $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).log)); do \
+		$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call own_flat_timing,$(mode),$(corner),$(FLAT_DIR)/flat.spef,$(FLAT_DIR)/$(mode)_$(corner).log))) wait; \
+		for log in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log)); do \
 			grep '^flat_timing' $$log | grep -v ' PASS$$'; \
 			grep -q '^flat_timing: .* PASS$$' $$log || { echo "flat_timing: failed (see $$log)"; status=1; }; \
 		done; \

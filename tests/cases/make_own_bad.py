@@ -127,6 +127,10 @@ def main():
     # MISSING FILES
     elif args.case == "flat_missing":
         print(f"FLAT_PARTITION_NETLIST={case_dir}/missing/final.v")
+    elif args.case == "flat_no_spef":
+        print("FLAT_SKIP=u_pair3")
+        print("FLAT_MODES=func")
+        print("FLAT_CORNERS=SS")
     elif args.case == "skew_missing":
         print(f"LPHY_TOP_SKEW_DEF={case_dir}/missing/final.def")
     else:
