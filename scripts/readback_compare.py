@@ -4,10 +4,15 @@ import sys
 
 
 def read_table(path):
+    """Figures by (port, kind), and the load of each output."""
     ports = {}
+    loads = {}
     with open(path) as handle:
         for line in handle:
             words = line.split()
+            if words and words[0] == "load":
+                loads[words[1].strip("{}")] = float(words[2])
+                continue
             if not words or words[0] != "port":
                 continue
             # A bus bit comes braced from Tcl's list quoting.
@@ -15,7 +20,7 @@ def read_table(path):
             clock, first_kind, first, second_kind, second = words[2:7]
             for kind, value in ((first_kind, first), (second_kind, second)):
                 ports[(name, kind)] = (clock, None if value == "none" else float(value))
-    return ports
+    return ports, loads
 
 
 def main():
@@ -28,11 +33,22 @@ def main():
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
-    flat = read_table(args.flat)
-    model = read_table(args.model)
+    flat, flat_loads = read_table(args.flat)
+    model, model_loads = read_table(args.model)
     label = f"{args.label}: " if args.label else ""
     faults = []
     rows = []
+
+    # Both sides must time each output with one load.
+    for name in sorted(set(flat_loads) | set(model_loads)):
+        if args.ports is not None and name not in args.ports:
+            continue
+        if flat_loads.get(name) != model_loads.get(name):
+            faults.append(f"{name}: load {flat_loads.get(name)} fF flat, {model_loads.get(name)} fF in the model")
+    outputs = {name for name, kind in set(flat) | set(model) if kind in ("late", "early")}
+    for name in sorted(outputs - set(flat_loads) - set(model_loads)):
+        if args.ports is None or name in args.ports:
+            faults.append(f"{name}: an output without a load in either table")
     for key in sorted(set(flat) | set(model)):
         name, kind = key
         if args.ports is not None and name not in args.ports:

@@ -1,9 +1,10 @@
 # INPUTS
+# The sides flat, hierarchical and model time the ports of a netlist or of
+# its Liberty model into a table. The side sdc only reads a handed-off SDC
+# on its level's netlist and extraction, and judges what the timer says.
 set side $::env(READBACK_SIDE)
 set top $::env(READBACK_TOP)
 set table $::env(READBACK_TABLE)
-set slew $::env(READBACK_SLEW_PS)
-set load $::env(READBACK_LOAD_FF)
 
 proc fail {text} {
     puts "readback_timing: $text"
@@ -20,6 +21,44 @@ proc readable {path} {
 
 proc setting {name} {
     return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+# SDC READ-BACK
+# The SDC is read as the integrator will read it, on the routed layout, so
+# the port budgets count from the registers' mean clock arrival. Every
+# message that the timer gives while it reads the file fails: an object that
+# the file names and the netlist lacks (warnings 349, 361, 363, 366 for an
+# instance, net, pin or port, 101 for any other object, 138 for a clock, 471
+# for an exception left without objects), any other warning, and any error.
+proc sdc_readback {sdc} {
+    set name "$::top [file tail $sdc]"
+    set ::clock_tree_built 1
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set said [sta::redirect_string_end]
+    set messages [lsearch -all -inline -regexp [split $said "\n"] {^(Warning|Error)}]
+    set file [open [file rootname $::table].rpt w]
+    puts $file [string trimright $said "\n"]
+    if {$failed} {
+        puts $file "Error: $message"
+    }
+    close $file
+    foreach line $messages {
+        puts "readback_timing: $line"
+    }
+    if {$failed} {
+        fail "$name: read_sdc stopped: $message"
+    }
+    write_sdc -no_timestamp [file rootname $::table].written.sdc
+    if {![llength [all_clocks]]} {
+        fail "$name makes no clock"
+    }
+    if {[llength $messages]} {
+        fail "$name: [llength $messages] messages while reading it"
+    }
+    puts "readback_timing: $name: [llength [all_clocks]] clocks, no message"
+    puts "readback_timing: sdc PASS"
+    exit 0
 }
 
 # The ports of a netlist's module, from its declarations.
@@ -45,20 +84,28 @@ proc module_ports {netlist module} {
     return $ports
 }
 
-# PORT CLOCKS
-# The netlist sides take the clock of every port from the sign-off
-# constraints, as the timer writes them back, and put it into their table.
-# The model side reads the flat table, so that every side times the same
-# ports against the same clocks.
-proc port_clocks {} {
+# PORT CLOCKS AND LOADS
+# The netlist sides take the clock of every port and the load of every
+# output from the sign-off constraints, as the timer writes them back, and
+# put them into their table. The model side reads that table, so that every
+# side times the same ports against the same clocks with the same loads.
+proc port_clocks_and_loads {} {
     set written [file rootname $::table].written.sdc
     write_sdc -no_timestamp $written
     set file [open $written]
     set found {}
+    set loads {}
     foreach line [split [read $file] "\n"] {
         if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line -> - clock names]} {
             foreach name $names {
                 dict lappend found $name $clock
+            }
+        } elseif {[string match set_load* $line]} {
+            if {![regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> value names]} {
+                fail "unparsed load in $written: $line"
+            }
+            foreach name $names {
+                dict set loads $name $value
             }
         }
     }
@@ -69,28 +116,31 @@ proc port_clocks {} {
             dict set result $name [lindex $clocks 0]
         }
     }
-    return $result
+    return [list $result $loads]
 }
 
-proc read_clocks {} {
+proc read_clocks_and_loads {} {
     set result {}
     set clocks {}
+    set loads {}
     set file [open [readable $::env(READBACK_CLOCKS_FROM)]]
     foreach line [split [read $file] "\n"] {
         if {[lindex $line 0] eq "clock"} {
             lappend clocks [lrange $line 1 end]
         } elseif {[lindex $line 0] eq "port"} {
             dict set result [lindex $line 1] [lindex $line 2]
+        } elseif {[lindex $line 0] eq "load"} {
+            dict set loads [lindex $line 1] [lindex $line 2]
         }
     }
     close $file
-    return [list $clocks $result]
+    return [list $clocks $result $loads]
 }
 
 # DESIGN
-# The flat side reads the partitions' netlists and extraction, the
-# hierarchical side their Liberty, and the model side the top's Liberty
-# alone.
+# The flat side reads the partitions' netlists and one extraction of the
+# whole flat design, the hierarchical side the partitions' Liberty and the
+# top's extraction, and the model side the top's Liberty alone.
 if {$side ne "model"} {
     foreach lib [concat $::env(READBACK_LIBS) $::env(MACRO_LIBS)] {
         read_liberty [readable $lib]
@@ -103,19 +153,21 @@ if {$side ne "model"} {
     }
 
     # PARASITICS
-    set partition_spef [setting READBACK_PARTITION_SPEF]
+    # One SPEF file: the flat side's is merged from the top's and one
+    # partition extraction per instance, so that a net that crosses a
+    # partition edge is one net with all of its wire.
     foreach instance [setting READBACK_PARTITIONS] {
         if {[llength [get_cells -quiet $instance]] != 1} {
             fail "$top has no instance $instance"
         }
-        read_spef -path $instance [readable $partition_spef]
     }
     read_spef [readable $::env(READBACK_SPEF)]
+    if {$side eq "sdc"} {
+        sdc_readback [readable $::env(READBACK_SDC)]
+    }
 
     # Spare gates, tie cells of spares and unused carry outputs drive no
-    # load and carry no parasitics. The timer also counts the nets that
-    # cross into a partition, whose two halves come from two SPEF files, so
-    # the rest is listed and counted, not judged.
+    # load and carry no parasitics. Every other driver must be annotated.
     set report [file rootname $table].annotation.rpt
     report_parasitic_annotation -report_unannotated > $report
     set unannotated {}
@@ -137,11 +189,17 @@ if {$side ne "model"} {
     close $file
     puts "readback_timing: $dangling drivers without a load and without parasitics,\
         [llength $unannotated] with a load that the timer finds unannotated"
+    if {[llength $unannotated]} {
+        fail "[llength $unannotated] drivers with a load are unannotated, the first\
+            [lrange $unannotated 0 4] (all in [file rootname $table].unannotated.txt)"
+    }
 
     # CONSTRAINTS
     # The views were written from the sign-off constraints without the
-    # driving cells. Their arcs hold the derates but no clock uncertainty,
-    # so the uncertainty is taken off here.
+    # driving cells and without clock uncertainty, so the uncertainty is
+    # taken off here. The outputs keep the constraints' loads: the timer
+    # keeps a net's reduced parasitics with the load that it first timed
+    # them with, so no load may change after the constraints are read.
     set source [open [readable $::env(READBACK_SDC)]]
     set sdc [file rootname $table].sdc
     set copy [open $sdc w]
@@ -155,17 +213,36 @@ if {$side ne "model"} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    set port_clock [port_clocks]
+    lassign [port_clocks_and_loads] port_clock port_load
     set clocks [lmap clock [all_clocks] {
         list [get_full_name $clock] [get_full_name [get_property $clock sources]] [get_property $clock period]
     }]
     set_clock_uncertainty 0 [all_clocks]
 } else {
     read_liberty [readable $::env(READBACK_MODEL_LIB)]
-    lassign [read_clocks] clocks port_clock
+    lassign [read_clocks_and_loads] clocks port_clock port_load
+    set constant {}
+
+    # Every port of the netlist must be a pin of the model, in the same
+    # direction.
+    set ports [module_ports $::env(READBACK_PORTS_FROM) $top]
+    if {[llength [get_lib_cells -quiet */$top]] != 1} {
+        fail "[file tail $::env(READBACK_MODEL_LIB)] has no cell $top"
+    }
+    foreach port $ports {
+        lassign $port direction range name
+        set pins [get_lib_pins -quiet */$top/$name]
+        if {$pins eq ""} {
+            fail "the model has no pin $name"
+        }
+        foreach pin $pins {
+            if {[get_property $pin direction] ne $direction} {
+                fail "the model's pin [get_name $pin] is [get_property $pin direction], the netlist's port $direction"
+            }
+        }
+    }
 
     # A wrapper holds one instance of the model, port to pin.
-    set ports [module_ports $::env(READBACK_PORTS_FROM) $top]
     set wrapper [file rootname $table].v
     set file [open $wrapper w]
     puts $file "module ${top}_model ([join [lmap port $ports {lindex $port 2}] {, }]);"
@@ -201,17 +278,45 @@ if {$side ne "model"} {
         } elseif {[regexp {^(set_case_analysis|set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\M} $line] &&
                   ![regexp {get_(pins|cells|nets)|\$} $line]} {
             eval $line
+            if {[regexp {^set_case_analysis\s+\S+\s+(.*)$} $line -> objects]} {
+                foreach port [eval list $objects] {
+                    lappend constant [get_full_name $port]
+                }
+            }
         }
     }
     close $source
+
+    # Every port is a clock, a port that the tables time, or one that the
+    # constraints hold constant in this mode, which has no arc in the model.
+    set sources [lmap clock $clocks {lindex $clock 1}]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name ni $sources && ![dict exists $port_clock $name] && $name ni $constant} {
+            fail "the port $name is neither a clock, nor timed, nor held constant by the constraints"
+        }
+    }
+    puts "readback_timing: held constant by the constraints, so without arcs: [lsort $constant]"
 }
 
 # PORT PATHS
+set slew $::env(READBACK_SLEW_PS)
+
 # Each data port is timed alone against its clock edge at the port, with no
 # external delay. An input then gives its setup and hold requirement, an
-# output its latest and earliest arrival.
+# output its latest and earliest arrival, with the load that the
+# constraints give it.
 set_input_transition $slew [all_inputs]
-set_load $load [all_outputs]
+dict for {name clock} $port_clock {
+    if {[get_property [get_ports $name] direction] eq "output" && ![dict exists $port_load $name]} {
+        fail "the constraints give the output $name no load"
+    }
+}
+if {$side eq "model"} {
+    dict for {name value} $port_load {
+        set_load $value [get_ports $name]
+    }
+}
 dict for {name clock} $port_clock {
     set port [get_ports $name]
     if {[get_property $port direction] eq "input"} {
@@ -226,6 +331,9 @@ dict for {name clock} $port_clock {
 set file [open $table w]
 foreach clock $clocks {
     puts $file "clock $clock"
+}
+dict for {name value} $port_load {
+    puts $file [list load $name $value]
 }
 set timed 0
 dict for {name clock} $port_clock {

@@ -22,7 +22,7 @@ one_extraction = models=$$(grep -c '^DensityModel' $(HANDOFF_RC_RULES)); \
 	cmp -s $(1)/final_SS.spef $(1)/final_FF.spef || { echo "$(1): final_SS.spef and final_FF.spef differ"; exit 1; }
 
 # $(call top_view,RUN_DIR,VIEW_DIR,PARTITION_VIEWS,CORNER)
-top_view = FLOW_THREADS=$(FLOW_THREADS) SDC='flow/sdc/lphy_top.func.sdc' RUN_DIR='$(1)' VIEW_DIR='$(2)' \
+top_view = FLOW_THREADS=$(FLOW_THREADS) SDC='flow/sdc/lphy_top.func.sdc' RUN_DIR='$(1)' VIEW_DIR='$(2)' VIEW_HOOKS='$(VIEW_HOOKS)' \
 	$(KIT_ENV) PARTITION_LEF='$(3)/lane_pair.lef' PARTITION_LIB='$(3)/lane_pair_$(4).lib' VIEW_CORNER=$(4) \
 	VIEW_SPEF='$(1)/final_SS.spef' TIMING_LIBS='$(call handoff_libs,$(4))' \
 	$(call place_and_route,flow/handoff/top_views.tcl,$(2)/views_$(4).log)

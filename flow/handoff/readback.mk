@@ -1,8 +1,9 @@
 # HAND-OFF READ-BACK
 # Every revision's views are read back from the hand-off folder, never from
-# the build: the LEF of each level against its GDS's pins, the top's SS
-# Liberty against flat timing of the port paths, and the netlists in the
-# bench. Each part fails on a difference beyond its tolerance.
+# the build: the LEF of each level against its GDS's pins, each level's
+# Liberty of each corner against timing of its netlists at that corner, the
+# SDCs on the netlists, and the netlists in the bench. Each part fails on a
+# difference beyond its tolerance.
 READBACK_DIR       ?= build/readback
 READBACK_REVISIONS ?= revA revB
 PYTHON             ?= python3
@@ -13,9 +14,10 @@ PYTHON             ?= python3
 READBACK_PIN_TOLERANCE_UM   ?= 0.002
 READBACK_TIMING_TOLERANCE_PS ?= 5
 
-# Both sides of the timing read-back see the same port slew and load.
+# Both sides of the timing read-back see the same port slew, and each
+# output the load that the sign-off constraints give it.
 READBACK_SLEW_PS ?= 20
-READBACK_LOAD_FF ?= 5
+READBACK_CORNERS ?= SS TT FF
 
 # The resets are bounded by a maximum delay that ignores clock latency,
 # which no Liberty check arc can hold, so their figures are listed only.
@@ -53,42 +55,114 @@ readback-pins-revA readback-pins-revB: readback-pins-%: readback-intact-%
 		grep -q "^readback_pins: $$level PASS" $(READBACK_DIR)/$*/pins_$$level.log && [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
-# LIBERTY AGAINST FLAT TIMING
-# The top is also timed with the partitions' Liberty in place of their
-# netlists. That comparison is listed only, to tell a fault of the top's
-# Liberty from one of the partitions' or of the flat extraction.
-readback_timing_env = $(KIT_ENV) READBACK_TOP=lphy_top READBACK_SLEW_PS=$(READBACK_SLEW_PS) READBACK_LOAD_FF=$(READBACK_LOAD_FF) \
+# FLAT EXTRACTION
+# Flat timing reads one SPEF, merged from the top's and one partition SPEF
+# per instance, so that a net that crosses a partition edge is one net with
+# all of its wire.
+READBACK_FLAT_SPEF = $(READBACK_DIR)/$(1)/flat_rc_$(HANDOFF_RC_CORNER).spef
+
+$(call READBACK_FLAT_SPEF,revA) $(call READBACK_FLAT_SPEF,revB): \
+		$(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef: scripts/flat_spef.py $(HANDOFF_DIR)/%/SHA256SUMS
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/flat_spef.py --top $(HANDOFF_DIR)/$*/lphy_top/final_rc_$(HANDOFF_RC_CORNER).spef \
+		--partition $(HANDOFF_DIR)/$*/lane_pair/final_rc_$(HANDOFF_RC_CORNER).spef --instances $(READBACK_PARTITIONS) \
+		--output $@.part >$(@D)/flat_spef.log 2>&1 || { cat $(@D)/flat_spef.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@ && tail -n 1 $(@D)/flat_spef.log
+
+# LIBERTY AGAINST TIMING OF THE NETLISTS
+# At each corner the top is timed twice from its netlist: with the
+# partitions' Liberty of that corner in place of their netlists
+# (hierarchical), and flat with the partitions' netlists and the merged
+# extraction. The top's Liberty of that corner, timed with the
+# constraints' derates as the chip times it, must agree with both within
+# the tolerance. The model side takes the ports' clocks and loads from the
+# hierarchical table.
+readback_timing_env = $(KIT_ENV) READBACK_TOP=lphy_top READBACK_SLEW_PS=$(READBACK_SLEW_PS) \
 	READBACK_SDC=$(HANDOFF_DIR)/$(1)/lphy_top/lphy_top.func.sdc
 
+# $(call readback_side,REVISION,CORNER,SIDE,ENV): the side's table and log
+# are $(READBACK_DIR)/REVISION/timing_SIDE_CORNER.txt and .log.
+readback_side = $(call readback_timing_env,$(1)) READBACK_SIDE=$(3) \
+	READBACK_TABLE=$(READBACK_DIR)/$(1)/timing_$(3)_$(2).txt $(4) \
+	sta -no_splash -exit scripts/readback_timing.tcl >$(READBACK_DIR)/$(1)/timing_$(3)_$(2).log 2>&1; \
+	grep '^readback_timing' $(READBACK_DIR)/$(1)/timing_$(3)_$(2).log | tail -2 | sed "s/^/  $(2) /"; \
+	grep -q '^readback_timing: $(3) PASS' $(READBACK_DIR)/$(1)/timing_$(3)_$(2).log
+
+# $(call readback_judge,REVISION,CORNER,SIDE)
+readback_judge = $(PYTHON) scripts/readback_compare.py --flat $(READBACK_DIR)/$(1)/timing_$(3)_$(2).txt \
+	--model $(READBACK_DIR)/$(1)/timing_model_$(2).txt --tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) \
+	--exempt $(READBACK_TIMING_EXEMPT) --label "$(1) lphy_top $(2) against $(3)" \
+	>$(READBACK_DIR)/$(1)/timing_compare_$(3)_$(2).log; code=$$?; \
+	grep -v '  ' $(READBACK_DIR)/$(1)/timing_compare_$(3)_$(2).log | head -n 40; [ $$code -eq 0 ]
+
 .PHONY: readback-timing-revA readback-timing-revB
-readback-timing-revA readback-timing-revB: readback-timing-%: readback-intact-%
-	@set -o pipefail; hand=$(HANDOFF_DIR)/$*; out=$(READBACK_DIR)/$*; \
-	$(call readback_timing_env,$*) READBACK_SIDE=flat READBACK_TABLE=$$out/timing_flat.txt READBACK_LIBS='$(SLOW_LIBS)' \
-		READBACK_NETLISTS="$$hand/lane_pair/final.v $$hand/lphy_top/final.v" READBACK_PARTITIONS='$(READBACK_PARTITIONS)' \
-		READBACK_PARTITION_SPEF=$$hand/lane_pair/final_rc_$(HANDOFF_RC_CORNER).spef \
-		READBACK_SPEF=$$hand/lphy_top/final_rc_$(HANDOFF_RC_CORNER).spef \
-		sta -no_splash -exit scripts/readback_timing.tcl >$$out/timing_flat.log 2>&1; \
-	grep '^readback_timing' $$out/timing_flat.log | tail -3; \
-	grep -q '^readback_timing: flat PASS' $$out/timing_flat.log || exit 1; \
-	$(call readback_timing_env,$*) READBACK_SIDE=model READBACK_TABLE=$$out/timing_model.txt \
-		READBACK_CLOCKS_FROM=$$out/timing_flat.txt READBACK_MODEL_LIB=$$hand/lphy_top/lphy_top_SS.lib \
-		READBACK_PORTS_FROM=$$hand/lphy_top/final.v \
-		sta -no_splash -exit scripts/readback_timing.tcl >$$out/timing_model.log 2>&1; \
-	grep '^readback_timing' $$out/timing_model.log | tail -2; \
-	grep -q '^readback_timing: model PASS' $$out/timing_model.log || exit 1; \
-	$(call readback_timing_env,$*) READBACK_SIDE=hierarchical READBACK_TABLE=$$out/timing_hierarchical.txt \
-		READBACK_LIBS='$(SLOW_LIBS) '$$hand/lane_pair/lane_pair_SS.lib READBACK_NETLISTS=$$hand/lphy_top/final.v \
-		READBACK_SPEF=$$hand/lphy_top/final_rc_$(HANDOFF_RC_CORNER).spef \
-		sta -no_splash -exit scripts/readback_timing.tcl >$$out/timing_hierarchical.log 2>&1; \
-	grep -q '^readback_timing: hierarchical PASS' $$out/timing_hierarchical.log || \
-		{ grep '^readback_timing' $$out/timing_hierarchical.log | tail -2; exit 1; }; \
-	$(PYTHON) scripts/readback_compare.py --flat $$out/timing_hierarchical.txt --model $$out/timing_model.txt \
-		--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --exempt $(READBACK_TIMING_EXEMPT) --label "$* against hierarchical" \
-		>$$out/timing_hierarchical_compare.log; \
-	grep -v '  ' $$out/timing_hierarchical_compare.log | sed 's/FAIL$$/(listed, not judged)/; s/PASS$$/(listed, not judged)/'; \
-	$(PYTHON) scripts/readback_compare.py --flat $$out/timing_flat.txt --model $$out/timing_model.txt \
-		--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --exempt $(READBACK_TIMING_EXEMPT) --label "$* lphy_top SS" \
-		| tee $$out/timing_compare.log
+readback-timing-revA readback-timing-revB: readback-timing-%: readback-intact-% $(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef
+	@hand=$(HANDOFF_DIR)/$*; status=0; for corner in $(READBACK_CORNERS); do \
+		libs=$$(echo '$(SLOW_LIBS)' | sed "s/_SS_/_$${corner}_/g"); \
+		$(call readback_side,$*,$$corner,hierarchical,READBACK_LIBS="$$libs $$hand/lane_pair/lane_pair_$$corner.lib" \
+			READBACK_NETLISTS=$$hand/lphy_top/final.v READBACK_SPEF=$$hand/lphy_top/final_rc_$(HANDOFF_RC_CORNER).spef) || \
+			{ status=1; continue; }; \
+		$(call readback_side,$*,$$corner,model,READBACK_CLOCKS_FROM=$(READBACK_DIR)/$*/timing_hierarchical_$$corner.txt \
+			READBACK_MODEL_LIB=$$hand/lphy_top/lphy_top_$$corner.lib READBACK_PORTS_FROM=$$hand/lphy_top/final.v) || \
+			{ status=1; continue; }; \
+		$(call readback_judge,$*,$$corner,hierarchical) || status=1; \
+		$(call readback_side,$*,$$corner,flat,READBACK_LIBS="$$libs" READBACK_PARTITIONS='$(READBACK_PARTITIONS)' \
+			READBACK_NETLISTS="$$hand/lane_pair/final.v $$hand/lphy_top/final.v" \
+			READBACK_SPEF=$(call READBACK_FLAT_SPEF,$*)) || { status=1; continue; }; \
+		$(call readback_judge,$*,$$corner,flat) || status=1; \
+	done; exit $$status
+
+# PARTITION LIBERTY AGAINST ITS OWN TIMING
+# Each corner's lane_pair Liberty against the partition's netlist and
+# extraction timed alone with its sign-off constraints. Besides the resets,
+# pair_id is bounded by a maximum delay that ignores clock latency.
+READBACK_PARTITION_EXEMPT ?= rst_core_n rst_rx_n pair_id[0] pair_id[1] pair_id[2]
+
+readback_partition_env = $(KIT_ENV) READBACK_TOP=lane_pair READBACK_SLEW_PS=$(READBACK_SLEW_PS) \
+	READBACK_SDC=$(HANDOFF_DIR)/$(1)/lane_pair/lane_pair.func.sdc
+
+# $(call readback_partition_side,REVISION,CORNER,SIDE,ENV)
+readback_partition_side = $(call readback_partition_env,$(1)) READBACK_SIDE=$(3) \
+	READBACK_TABLE=$(READBACK_DIR)/$(1)/partition_$(3)_$(2).txt $(4) \
+	sta -no_splash -exit scripts/readback_timing.tcl >$(READBACK_DIR)/$(1)/partition_$(3)_$(2).log 2>&1; \
+	grep '^readback_timing' $(READBACK_DIR)/$(1)/partition_$(3)_$(2).log | tail -2 | sed "s/^/  $(2) /"; \
+	grep -q '^readback_timing: $(3) PASS' $(READBACK_DIR)/$(1)/partition_$(3)_$(2).log
+
+.PHONY: readback-partition-revA readback-partition-revB
+readback-partition-revA readback-partition-revB: readback-partition-%: readback-intact-%
+	@hand=$(HANDOFF_DIR)/$*; out=$(READBACK_DIR)/$*; status=0; for corner in $(READBACK_CORNERS); do \
+		libs=$$(echo '$(SLOW_LIBS)' | sed "s/_SS_/_$${corner}_/g"); \
+		$(call readback_partition_side,$*,$$corner,flat,READBACK_LIBS="$$libs" READBACK_NETLISTS=$$hand/lane_pair/final.v \
+			READBACK_SPEF=$$hand/lane_pair/final_rc_$(HANDOFF_RC_CORNER).spef) || { status=1; continue; }; \
+		$(call readback_partition_side,$*,$$corner,model,READBACK_CLOCKS_FROM=$$out/partition_flat_$$corner.txt \
+			READBACK_MODEL_LIB=$$hand/lane_pair/lane_pair_$$corner.lib READBACK_PORTS_FROM=$$hand/lane_pair/final.v) || \
+			{ status=1; continue; }; \
+		$(PYTHON) scripts/readback_compare.py --flat $$out/partition_flat_$$corner.txt --model $$out/partition_model_$$corner.txt \
+			--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --exempt $(READBACK_PARTITION_EXEMPT) \
+			--label "$* lane_pair $$corner against its netlist" >$$out/partition_compare_$$corner.log; code=$$?; \
+		grep -v '  ' $$out/partition_compare_$$corner.log | head -n 40; [ $$code -eq 0 ] || status=1; \
+	done; exit $$status
+
+# SDCS ON THE NETLISTS
+# Each level's func and shift SDC, read on the handed-off netlist and
+# extraction of that level (the top with the partition's SS Liberty), must
+# name nothing that the netlist lacks and give no message at all.
+READBACK_SDC_MODES ?= func shift
+
+# $(call readback_sdc_run,REVISION,LEVEL,SDC,OUT): OUT.log, OUT.rpt (what the
+# timer said) and OUT.written.sdc (the constraints as it holds them).
+readback_sdc_run = hand=$(HANDOFF_DIR)/$(1); $(KIT_ENV) READBACK_SIDE=sdc READBACK_TOP=$(2) READBACK_SDC=$(3) \
+	READBACK_TABLE=$(4).txt READBACK_LIBS='$(SLOW_LIBS) '$$([ $(2) = lphy_top ] && echo $$hand/lane_pair/lane_pair_SS.lib) \
+	READBACK_NETLISTS=$$hand/$(2)/final.v READBACK_SPEF=$$hand/$(2)/final_rc_$(HANDOFF_RC_CORNER).spef \
+	sta -no_splash -exit scripts/readback_timing.tcl >$(4).log 2>&1; code=$$?; \
+	grep '^readback_timing' $(4).log; grep -q '^readback_timing: sdc PASS$$' $(4).log && [ $$code -eq 0 ]
+
+.PHONY: readback-sdc-revA readback-sdc-revB
+readback-sdc-revA readback-sdc-revB: readback-sdc-%: readback-intact-%
+	@status=0; for level in lane_pair lphy_top; do for mode in $(READBACK_SDC_MODES); do \
+		$(call readback_sdc_run,$*,$$level,$(HANDOFF_DIR)/$*/$$level/$$level.$$mode.sdc,$(READBACK_DIR)/$*/sdc_$${level}_$$mode) || \
+			status=1; \
+	done; done; exit $$status
 
 # NETLISTS IN THE BENCH
 # The routed netlists of both levels replace the RTL under the bench, with
@@ -119,25 +193,38 @@ readback-gatesim-revA readback-gatesim-revB: readback-gatesim-%: readback-intact
 .PHONY: handoff-readback
 handoff-readback:
 	@mkdir -p $(READBACK_DIR)
-	@status=0; for revision in $(READBACK_REVISIONS); do for part in pins timing gatesim; do \
+	@status=0; for revision in $(READBACK_REVISIONS); do for part in pins timing partition sdc gatesim; do \
 		$(MAKE) --no-print-directory readback-$$part-$$revision || { echo "readback: $$part of $$revision FAIL"; status=1; }; \
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "handoff-readback: PASS"; else echo "handoff-readback: FAIL"; exit 1; fi
 
 # BAD INPUTS
 # A LEF with one pin moved by a track, a Liberty with one output arc 20 ps
-# late, and revision A's netlists under revision B's width run must each
-# fail. The arc is one that agrees with flat timing before the change. A
-# frozen result whose DEFs have changed must not be handed off.
+# late, a Liberty without a pin of the netlist, a port that is neither timed
+# nor held constant, a model table that gives an output another load, an
+# extraction without one loaded net, an SDC that names a port that the
+# netlist lacks, and revision A's netlists under
+# revision B's width run must each fail. The arc is one that agrees with
+# hierarchical timing before the change. A frozen result whose DEFs have
+# changed must not be handed off.
 READBACK_CASES ?= $(READBACK_DIR)/cases
+
+# A case passes only when its run ends with the FAIL line that names it.
+# $(call readback_case,NAME,LOG,FAIL_LINE,GREP)
+readback_case = if grep -q '$(3)' $(2); then \
+		grep -m1 '$(4)' $(2); echo "case $(1): fails, as it must"; \
+	else \
+		echo "case $(1): FAILED, no '$(3)' in $(2)"; status=1; \
+	fi
 
 .PHONY: handoff-readback-selftest
 handoff-readback-selftest: readback-intact-revA $(REVB_TOP_DESIGN) $(REVB_TOP_DIR)/.rtl
 	@mkdir -p $(READBACK_CASES)
-	@for file in $(READBACK_DIR)/revA/timing_flat.txt $(READBACK_DIR)/revA/timing_model.txt $(READBACK_DIR)/revA/gatesim/cells.v; do \
+	@for file in $(READBACK_DIR)/revA/timing_hierarchical_SS.txt $(READBACK_DIR)/revA/timing_model_SS.txt \
+		$(READBACK_DIR)/revA/gatesim/cells.v; do \
 		test -f $$file || { echo "readback: no $$file, run make readback-timing-revA readback-gatesim-revA first"; exit 1; }; \
 	done
-	@status=0; hand=$(HANDOFF_DIR)/revA; \
+	@status=0; hand=$(HANDOFF_DIR)/revA; good=$(READBACK_DIR)/revA; \
 	$(PYTHON) tests/readback/move_lef_pin.py $$hand/lane_pair/lane_pair.lef 'pipe_rx_data[0]' 0.048 $(READBACK_CASES)/moved.lef && \
 	if $(KIT_ENV) READBACK_LEF=$(READBACK_CASES)/moved.lef READBACK_GDS=$$hand/lane_pair/final.gds READBACK_CELL=lane_pair \
 		klayout -zz -r scripts/readback_pins.py >$(READBACK_CASES)/moved_pin.log 2>&1; then \
@@ -147,18 +234,46 @@ handoff-readback-selftest: readback-intact-revA $(REVB_TOP_DESIGN) $(REVB_TOP_DI
 	fi; \
 	$(PYTHON) tests/readback/slow_lib_arc.py $$hand/lphy_top/lphy_top_SS.lib 'rx_beat_valid' 20 $(READBACK_CASES)/slow.lib && \
 	$(call readback_timing_env,revA) READBACK_SIDE=model READBACK_TABLE=$(READBACK_CASES)/slow_model.txt \
-		READBACK_CLOCKS_FROM=$(READBACK_DIR)/revA/timing_flat.txt READBACK_MODEL_LIB=$(READBACK_CASES)/slow.lib \
+		READBACK_CLOCKS_FROM=$$good/timing_hierarchical_SS.txt READBACK_MODEL_LIB=$(READBACK_CASES)/slow.lib \
 		READBACK_PORTS_FROM=$$hand/lphy_top/final.v \
 		sta -no_splash -exit scripts/readback_timing.tcl >$(READBACK_CASES)/slow_model.log 2>&1; \
-	if ! $(PYTHON) scripts/readback_compare.py --flat $(READBACK_DIR)/revA/timing_flat.txt --model $(READBACK_DIR)/revA/timing_model.txt \
+	if ! grep -q '^readback_timing: model PASS' $(READBACK_CASES)/slow_model.log; then \
+		echo "case slow_arc: FAILED, the slow model could not be timed (see $(READBACK_CASES)/slow_model.log)"; status=1; \
+	elif ! $(PYTHON) scripts/readback_compare.py --flat $$good/timing_hierarchical_SS.txt --model $$good/timing_model_SS.txt \
 		--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --ports rx_beat_valid >$(READBACK_CASES)/good_arc.log 2>&1; then \
 		echo "case slow_arc: FAILED, rx_beat_valid differs before the change (see $(READBACK_CASES)/good_arc.log)"; status=1; \
-	elif $(PYTHON) scripts/readback_compare.py --flat $(READBACK_DIR)/revA/timing_flat.txt --model $(READBACK_CASES)/slow_model.txt \
+	elif $(PYTHON) scripts/readback_compare.py --flat $$good/timing_hierarchical_SS.txt --model $(READBACK_CASES)/slow_model.txt \
 		--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --ports rx_beat_valid >$(READBACK_CASES)/slow_arc.log 2>&1; then \
 		echo "case slow_arc: FAILED, the slow arc passed"; status=1; \
 	else \
 		grep -m1 'rx_beat_valid late:' $(READBACK_CASES)/slow_arc.log; echo "case slow_arc: fails, as it must"; \
 	fi; \
+	$(PYTHON) tests/readback/drop_lib_pin.py $$hand/lphy_top/lphy_top_SS.lib test_mode $(READBACK_CASES)/no_pin.lib && \
+	$(call readback_timing_env,revA) READBACK_SIDE=model READBACK_TABLE=$(READBACK_CASES)/no_pin_model.txt \
+		READBACK_CLOCKS_FROM=$$good/timing_hierarchical_SS.txt READBACK_MODEL_LIB=$(READBACK_CASES)/no_pin.lib \
+		READBACK_PORTS_FROM=$$hand/lphy_top/final.v \
+		sta -no_splash -exit scripts/readback_timing.tcl >$(READBACK_CASES)/no_pin_model.log 2>&1; \
+	$(call readback_case,model_pin,$(READBACK_CASES)/no_pin_model.log,^readback_timing: model FAIL,no pin test_mode); \
+	grep -v '^port {scan_in\[0\]} ' $$good/timing_hierarchical_SS.txt >$(READBACK_CASES)/untimed.txt; \
+	$(call readback_timing_env,revA) READBACK_SIDE=model READBACK_TABLE=$(READBACK_CASES)/untimed_model.txt \
+		READBACK_CLOCKS_FROM=$(READBACK_CASES)/untimed.txt READBACK_MODEL_LIB=$$hand/lphy_top/lphy_top_SS.lib \
+		READBACK_PORTS_FROM=$$hand/lphy_top/final.v \
+		sta -no_splash -exit scripts/readback_timing.tcl >$(READBACK_CASES)/untimed_model.log 2>&1; \
+	$(call readback_case,untimed_port,$(READBACK_CASES)/untimed_model.log,^readback_timing: model FAIL,scan_in\[0\] is neither); \
+	sed 's/^load {pipe_tx_data\[0\]} .*/load {pipe_tx_data[0]} 5.0/' $$good/timing_model_SS.txt >$(READBACK_CASES)/load_model.txt; \
+	$(PYTHON) scripts/readback_compare.py --flat $$good/timing_hierarchical_SS.txt --model $(READBACK_CASES)/load_model.txt \
+		--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --ports 'pipe_tx_data[0]' >$(READBACK_CASES)/port_load.log 2>&1; \
+	$(call readback_case,port_load,$(READBACK_CASES)/port_load.log,FAIL$$,pipe_tx_data\[0\]: load); \
+	$(PYTHON) tests/readback/drop_spef_net.py $$hand/lphy_top/final_rc_$(HANDOFF_RC_CORNER).spef net7351 \
+		$(READBACK_CASES)/unannotated.spef >/dev/null && \
+	$(call readback_timing_env,revA) READBACK_SIDE=hierarchical READBACK_TABLE=$(READBACK_CASES)/unannotated.txt \
+		READBACK_LIBS='$(SLOW_LIBS) '$$hand/lane_pair/lane_pair_SS.lib READBACK_NETLISTS=$$hand/lphy_top/final.v \
+		READBACK_SPEF=$(READBACK_CASES)/unannotated.spef \
+		sta -no_splash -exit scripts/readback_timing.tcl >$(READBACK_CASES)/unannotated.log 2>&1; \
+	$(call readback_case,unannotated,$(READBACK_CASES)/unannotated.log,^readback_timing: hierarchical FAIL,unannotated); \
+	{ cat $$hand/lane_pair/lane_pair.func.sdc; echo 'set_load 5 [get_ports no_such_port]'; } >$(READBACK_CASES)/bad_port.func.sdc; \
+	{ $(call readback_sdc_run,revA,lane_pair,$(READBACK_CASES)/bad_port.func.sdc,$(READBACK_CASES)/bad_port); } >/dev/null; \
+	$(call readback_case,bad_sdc_port,$(READBACK_CASES)/bad_port.log,^readback_timing: sdc FAIL,no_such_port); \
 	$(readback_files) $(REVB_TOP_DESIGN) $(READBACK_DIR)/revA/gatesim/cells.v tb/models/fakeregfile_64x64.sv \
 		$$hand/lane_pair/final.v $$hand/lphy_top/final.v >$(READBACK_CASES)/revision.f; \
 	if $(call simulate,$(READBACK_CASES)/revision.f,lphy_tb,1,+test=width +revision=B +period_ns=1,$(READBACK_CASES)/revision.log) && \

@@ -32,6 +32,10 @@ set ::clock_tree_built 1
 read_sdc $view_dir/lphy_top.views.sdc
 set_propagated_clock [all_clocks]
 
+if {[info exists ::env(VIEW_HOOKS)] && $::env(VIEW_HOOKS) ne ""} {
+    source $::env(VIEW_HOOKS)
+}
+
 # VIEWS
 if {$corner eq "SS"} {
     write_abstract_lef $view_dir/lphy_top.lef
