@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/stage.tcl
 set clock_tree_built 1
-set pipe_hold_extra 15
 load_stage 13_detail_route
 
 # REPAIR ON EXTRACTED WIRES

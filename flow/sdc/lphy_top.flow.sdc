@@ -41,13 +41,7 @@ set_output_delay {*}$core -min 0 $pipe_outputs
 # PIPE RECEIVE
 set pipe_inputs [get_ports pipe_rx_*]
 set_input_delay {*}$rx -max 400 $pipe_inputs
-
-# Flat timing reads hold on these inputs about 13 ps worse at FF than the top
-# with the partitions' views, whose clk_rx registers, counted in the flat mean
-# arrival, sit earlier than the views give. The last hold repair of the routed
-# database therefore asks for pipe_hold_extra ps more here.
-set pipe_hold [expr {[info exists ::pipe_hold_extra] ? -$::pipe_hold_extra : 0}]
-set_input_delay {*}$rx -min $pipe_hold $pipe_inputs
+set_input_delay {*}$rx -min 0 $pipe_inputs
 
 # SCAN PORTS
 # Chain 3k+2 of each partition and the top's chains 32 and 33 are on clk_rx,
