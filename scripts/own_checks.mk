@@ -132,11 +132,12 @@ clock-skew-lane_pair clock-skew-lphy_top: clock-skew-%:
 	if [ $$status -eq 0 ]; then echo "clock-skew-$*: PASS"; else echo "clock-skew-$*: FAIL"; exit 1; fi
 
 # FLAT TIMING
-# Both modes at every corner, one timer session each, on the final layouts.
+# Both modes at every corner, one timer session each, on the final layouts
+# of either revision.
 # The top's and the partition's extractions are merged into one flat SPEF
 # first. FLAT_SKIP leaves instances without their SPEF, for the bad-input
 # case.
-FLAT_DIR               := $(OWN_DIR)/flat_timing
+FLAT_DIR               ?= $(OWN_DIR)/flat_timing
 FLAT_PARTITION_NETLIST ?= $(LANE_PAIR_DIR)/final.v
 FLAT_PARTITION_SPEF    ?= $(LANE_PAIR_DIR)/final_SS.spef
 FLAT_TOP_DIR           ?= $(LPHY_TOP_DIR)
@@ -156,7 +157,11 @@ own_flat_timing = $(KIT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call f
 	FLAT_SPEF=$(3) FLAT_REPORT_DIR=$(FLAT_DIR) \
 	sta -no_splash -exit scripts/flat_timing.tcl >$(4) 2>&1 &
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-revb
+flat-timing-revb:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(OWN_DIR)/flat_timing_revb FLAT_TOP_DIR=$(REVB_TOP_DIR) \
+		FLAT_PARTITION_NETLIST=$(REVB_LANE_PAIR_DIR)/final.v FLAT_PARTITION_SPEF=$(REVB_LANE_PAIR_DIR)/final_SS.spef
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
@@ -186,4 +191,4 @@ own-checks-selftest:
 		LANE_PAIR_SKEW_DEF='$(LANE_PAIR_SKEW_DEF)' bash tests/cases/own_cases.sh tests/cases/own_cases.txt
 
 .PHONY: own-checks
-own-checks: scan-shift-lane_pair scan-shift-lphy_top xprop slvt-share rx-latency clock-skew-lane_pair clock-skew-lphy_top flat-timing
+own-checks: scan-shift-lane_pair scan-shift-lphy_top xprop slvt-share rx-latency clock-skew-lane_pair clock-skew-lphy_top flat-timing flat-timing-revb
