@@ -220,11 +220,25 @@ file                         revision   corner      made by
                                                     whose folder it names
 ===========================  =========  ==========  =================================================
 
-Both Liberty levels are written from the sign-off constraints without the
-driving cells and without clock uncertainty. Their check arcs include the
-5% derates, and their delay arcs do not, so the chip must time them with
-the same derates. The netlists name the partition ``lane_pair``, the SRAM
-``fakeregfile_64x64`` and the kit's cells.
+Both Liberty levels are written from the func constraints, without the
+driving cells and without clock uncertainty, one session a corner, and
+timed one gate input at a time. The views follow one derate convention:
+
+- Delay arcs are nominal. This covers clock-to-output, combinational and
+  clock-tree arcs. The chip applies the block's 5% to them with
+  ``set_timing_derate -early 0.95 -cell_delay`` and
+  ``set_timing_derate -late 1.05 -cell_delay``, as it does for its own
+  cells, and derates its own nets as it chooses.
+- Check arcs already hold the block's 5% inside the block. This covers
+  setup, hold, minimum pulse width and minimum period. The chip applies no
+  ``-cell_check`` derate to these cells.
+- The chip adds its own clock uncertainty.
+
+The views model the functional mode only. They hold ``scan_en`` and
+``test_mode`` at 0, so these two pins have no arcs, and shift mode is timed
+flat with the shift constraints. The scan ports are in the model with their
+functional-rate arcs. The netlists name the partition ``lane_pair``, the
+SRAM ``fakeregfile_64x64`` and the kit's cells.
 
 The frozen result is taken only while the DEFs that its run read are
 unchanged. After a new layout the check must be run again before
@@ -235,17 +249,20 @@ a difference beyond its tolerance:
 
 - the LEF of each level against its GDS in KLayout: outline, pin shapes
   within 0.002 um, and every pin's name on its own shape,
-- the top's SS Liberty against flat timing of the top's and the
-  partitions' netlists with their extractions: every port's setup and hold
-  requirement and earliest and latest output arrival, within 5 ps (the
-  resets are listed only),
+- the top's Liberty of each corner against timing of the top's netlist at
+  that corner, both with the partitions' Liberty (hierarchical) and flat
+  with the partitions' netlists and one extraction merged from both levels:
+  every port's setup and hold requirement and earliest and latest output
+  arrival, within 5 ps, each output with the load of the constraints,
+- the partition's Liberty of each corner against the partition's netlist
+  and extraction timed alone, within 5 ps,
+- each level's func and shift SDC read on the handed-off netlist and
+  extraction, with no message from the timer,
 - both netlists in every run of the revision's bench, from X in four
   states, with the kit's cells modelled from Liberty.
 
-The timing part fails on the layouts of release 1.0 (``handoff_views_02``),
-as it did on those of ``handoff_views_01``. The top's Liberty gives the PIPE
-transmit outputs 10 to 13 ps early against flat timing (10 to 40 ps on the
-earlier layouts), so the chip should allow 40 ps more on those arcs until
-the views are mended. Flat timing also misses the top's wire on nets that
-cross a partition edge, which makes the scan outputs up to 147 ps early
-there.
+The resets, and the partition's ``pair_id``, are bounded by a maximum delay
+that ignores clock latency, which no Liberty check arc can hold. Their
+figures are listed, not judged, and the chip must carry these bounds in its
+own constraints: 1,000 ps from ``rst_core_n`` and ``rst_rx_n`` to the first
+register, with no hold check.

@@ -220,3 +220,16 @@ verdict                                FAIL             FAIL (ir), levels open
 Power and IR drop include the eight partitions in revision B only. The
 flow's figures in the timing section still use the reset constraint that
 revision A's database was built with, hence -60.6 ps there.
+
+The frozen result's ``cells_added``
+-----------------------------------
+
+The top's frozen result lists ``cells_added: 1`` beside ``placement: pass,
+0 changes``. No instance is added. Revision A places every spare, and a
+tie-high spare (``spare_29_tie_high`` in ``release_1_0``) has no connected
+pin there. Once the ECO connects its output, the check counts it as an
+added cell. The two DEFs of ``release_1_0`` hold the same components, and
+the only difference of that cell is the new net on its ``H`` pin::
+
+    revision A: spare_29_tie_high, no pin on any net
+    revision B: ( spare_29_tie_high H ) on one net
