@@ -44,19 +44,19 @@ scheduled count, the EIEOS phase and ``eieos_sent``. In the routed netlist
 these meet in seven nets, which the script finds from the named registers
 and checks cell by cell before it edits anything:
 
-=========================  ======================================  ======
-net of revision A          RTL term                                gates
-=========================  ======================================  ======
-D of ``os_kind_q[0]``      set for a deferred slot, cleared at the  14
+=========================  ========================================  ======
+net of revision A          RTL term                                  gates
+=========================  ========================================  ======
+D of ``os_kind_q[0]``      set for a deferred slot, cleared at the   14
                            end of the deferred set (with the timer
                            compare and ``defer_end``)
-D of ``os_kind_q[1]``      set at the end of the deferred set       4
-idle term of ready_next    cleared at the end of the deferred set   1
-boundary with a SKP due    joined by ``defer_end`` (feeds           1
+D of ``os_kind_q[1]``      set at the end of the deferred set        4
+idle term of ready_next    cleared at the end of the deferred set    1
+boundary with a SKP due    joined by ``defer_end`` (feeds            1
                            ``os_next`` and ``scheduled_next``)
-kind term of ``skp_end``   joined by ``OS_DEFER``                   2
-D of ``os_kind_1_q[0]``    bit 0 of ``os_kind_q`` in a slot start   1
-=========================  ======================================  ======
+kind term of ``skp_end``   joined by ``OS_DEFER``                    2
+D of ``os_kind_1_q[0]``    bit 0 of ``os_kind_q`` in a slot start    1
+=========================  ========================================  ======
 
 ``defer_end`` itself takes 3 gates and is shared. The patch uses 26 of the
 30 gates allowed (11 NAND2, 6 NOR2, 3 INV, 2 AO21 and 4 OA21, plus the

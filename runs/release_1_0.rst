@@ -26,22 +26,22 @@ partitions' own runs and their power counts the partitions.
 Figures
 -------
 
-=====================================  ==============  ==============  ==============  ==============
-figure                                 ``lane_pair``   ``lane_pair``   ``lphy_top``    ``lphy_top``
-                                       A               B               A               B
-=====================================  ==============  ==============  ==============  ==============
-setup slack, func SS (ps)              +76.9           +76.9           +86.4           +53.6
-hold slack, worst mode and corner (ps) +17.6           +17.6           +5.3            +5.3
-static IR drop, VDD / VSS              0.25% / 0.24%   0.25% / 0.24%   1.84% / 2.27%   1.84% / 2.27%
-power (mW)                             22.19           22.20           207.74          207.77
-clock slew at TT (ps)                  53.4            53.4            27.3            27.3
-cells at synthesis                     9,063           9,060           20,355          20,347
-placed cells                           13,056          13,056          35,482          35,482
-die area (um²)                         4,661           4,661           70,661          70,661
-wire length (um)                       74,718          74,741          617,785         618,581
-coverage, lines / branches             100% / 99.0%    100% / 99.0%    99.2% / 98.6%   98.7% / 98.0%
-mutants, all / control                 28/30, 16/20    28/30, 16/20    30/30, 18/20    30/30, 18/20
-=====================================  ==============  ==============  ==============  ==============
+=======================================  ==============  ==============  ==============  ==============
+figure                                   ``lane_pair``   ``lane_pair``   ``lphy_top``    ``lphy_top``
+                                         A               B               A               B
+=======================================  ==============  ==============  ==============  ==============
+setup slack, func SS (ps)                +76.9           +76.9           +86.4           +53.6
+hold slack, worst mode and corner (ps)   +17.6           +17.6           +5.3            +5.3
+static IR drop, VDD / VSS                0.25% / 0.24%   0.25% / 0.24%   1.84% / 2.27%   1.84% / 2.27%
+power (mW)                               22.19           22.20           207.74          207.77
+clock slew at TT (ps)                    53.4            53.4            27.3            27.3
+cells at synthesis                       9,063           9,060           20,355          20,347
+placed cells                             13,056          13,056          35,482          35,482
+die area (um²)                           4,661           4,661           70,661          70,661
+wire length (um)                         74,718          74,741          617,785         618,581
+coverage, lines / branches               100% / 99.0%    100% / 99.0%    99.2% / 98.6%   98.7% / 98.0%
+mutants, all / control                   28/30, 16/20    28/30, 16/20    30/30, 18/20    30/30, 18/20
+=======================================  ==============  ==============  ==============  ==============
 
 The partition's coverage counts only its own units, which the top's bench
 drives through the top. Revision B's ECOs used 4 spare gates in the
