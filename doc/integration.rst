@@ -186,8 +186,8 @@ Hand-off views
 one folder a revision and one below it for each level. Each revision folder
 ends with ``SHA256SUMS``, which the read-back checks first. Every file is
 taken from the current build, so the run records give the figures of one
-build only. The views of release 1.0 come from the build of
-``release_1_0`` and are read back in ``handoff_views_02``.
+build only. The views of release 1.1 come from the build of
+``release_1_1`` and are read back in ``handoff_views_03``.
 
 The kit has one set of extraction rules, so each level has one extraction,
 at the kit's nominal RC. It is handed off once, as
@@ -262,7 +262,10 @@ a difference beyond its tolerance:
   states, with the kit's cells modelled from Liberty.
 
 The resets, and the partition's ``pair_id``, are bounded by a maximum delay
-that ignores clock latency, which no Liberty check arc can hold. Their
-figures are listed, not judged, and the chip must carry these bounds in its
-own constraints: 1,000 ps from ``rst_core_n`` and ``rst_rx_n`` to the first
-register, with no hold check.
+that ignores clock latency, which no Liberty check arc can hold, so their
+figures are listed, not judged. The block's constraints bound every path
+from ``rst_core_n`` and ``rst_rx_n`` to 1,000 ps from the clock source, with
+no hold check, and flat timing meets that bound with 48.5 ps to spare. The
+chip must time its reset drivers to these pins against the same bound. The
+Liberty arcs on the reset pins must not be used for it, because they read
+up to 326 ps short of flat timing (``handoff_views_03``).

@@ -42,3 +42,8 @@ release_1_0,2026-12-20,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5162,hold cells 39
 release_1_0,2026-12-20,lphy_top_revb,signoff,0.0536,0.0,0.0053,0,0,5162,26 spare gates; frozen and XOR pass; SIGNOFF PASS
 flat_timing_02,2026-12-20,lphy_top,flat_timing,0.0485,0.0,0.0061,,,,merged extraction: 0 drivers with a load unannotated; func SS setup and FF hold on release 1.0 layouts
 lphy_top_hold_02,2026-12-20,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5095,run nohold: no extra PIPE receive hold margin; hold cells 3068; SIGNOFF PASS
+release_1_1,2026-12-20,lane_pair,signoff,0.0769,0.0,0.0176,0,0,1736,make signoff from a clean checkout of c6a6e6d; SIGNOFF PASS
+release_1_1,2026-12-20,lane_pair_revb,signoff,0.0769,0.0,0.0176,0,0,1736,four spare gates; frozen and XOR pass; SIGNOFF PASS
+release_1_1,2026-12-20,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5095,hold cells 3068; ir 1.84%/2.27%; flat timing complete; SIGNOFF PASS
+release_1_1,2026-12-20,lphy_top_revb,signoff,0.0542,0.0,0.0053,0,0,5095,26 spare gates; frozen and XOR pass; SIGNOFF PASS
+handoff_views_03,2026-12-20,lphy_top,handoff_readback,,,,,,,both revisions: every view within 3.7 ps at SS TT FF; SDCs read with no message; PASS

@@ -37,7 +37,7 @@ lphy_top,bench_cycles,19133
 lphy_top,bench_rx_beats_per_kcycle,992
 lphy_top,bench_tx_beats_per_kcycle,992
 lphy_top,bench_tx_latency_cycles,5
-lphy_top,cell_area_um2,5161.93
+lphy_top,cell_area_um2,5094.73
 lphy_top,core_area_um2,69250.6
 lphy_top,die_area_um2,70661.4
 lphy_top,excepted_endpoints,3218
@@ -45,16 +45,16 @@ lphy_top,exceptions,8
 lphy_top,hold_slack_ns,0.005298
 lphy_top,max_delays_ns,1
 lphy_top,period_ns,1
-lphy_top,power_mw,207.74
-lphy_top,setup_slack_ns,0.086415
+lphy_top,power_mw,207.452
+lphy_top,setup_slack_ns,0.086408
 lphy_top,synth_cells,20355
 lphy_top,timed_endpoints,41111
-lphy_top,wire_length_um,617785
+lphy_top,wire_length_um,615681
 lphy_top_revb,bench_cycles,19137
 lphy_top_revb,bench_rx_beats_per_kcycle,992
 lphy_top_revb,bench_tx_beats_per_kcycle,992
 lphy_top_revb,bench_tx_latency_cycles,5
-lphy_top_revb,cell_area_um2,5161.93
+lphy_top_revb,cell_area_um2,5094.73
 lphy_top_revb,core_area_um2,69250.6
 lphy_top_revb,die_area_um2,70661.4
 lphy_top_revb,excepted_endpoints,3218
@@ -62,8 +62,8 @@ lphy_top_revb,exceptions,8
 lphy_top_revb,hold_slack_ns,0.005298
 lphy_top_revb,max_delays_ns,1
 lphy_top_revb,period_ns,1
-lphy_top_revb,power_mw,207.771
-lphy_top_revb,setup_slack_ns,0.053627
+lphy_top_revb,power_mw,207.483
+lphy_top_revb,setup_slack_ns,0.054182
 lphy_top_revb,synth_cells,20347
 lphy_top_revb,timed_endpoints,41111
-lphy_top_revb,wire_length_um,618581
+lphy_top_revb,wire_length_um,616477
