@@ -12,6 +12,7 @@ include scripts/gating.mk
 include model/model.mk
 include eco/lane_pair_revb.mk
 include eco/lphy_top_revb.mk
+include eco/lphy_top_revc.mk
 include flow/handoff/handoff.mk
 include flow/handoff/readback.mk
 
@@ -61,9 +62,9 @@ early: stitch-lane_pair synth-lphy_top
 ci: function function-lane_pair stitch-lane_pair equiv-lane_pair early check-floorplan check-floorplan-selftest
 
 # WHOLE SIGN-OFF
-# Every level from RTL to GDS, both revisions, the sign-off command on each,
+# Every level from RTL to GDS, every revision, the sign-off command on each,
 # the GDS XOR of each ECO, then the project's own scripts. A failing level
-# does not stop the others. The two revisions of a level are judged side by
+# does not stop the others. The revisions of a level are judged side by
 # side, the partitions first, because the top's sign-off reads theirs. The
 # whole run records its figures.
 SIGNOFF_FLAGS ?=
@@ -76,15 +77,16 @@ signoff-lphy_top: final-lphy_top
 	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-builds: final-lane_pair views-lane_pair final-lphy_top final-lane_pair-revb views-lane_pair-revb \
-	synth-lane_pair-revb final-lphy_top-revb synth-lphy_top-revb
+	synth-lane_pair-revb final-lphy_top-revb synth-lphy_top-revb final-lphy_top-revc synth-lphy_top-revc rtl-lphy_top-revc
 
 signoff:
 	@status=0; \
 	$(MAKE) signoff-builds || status=1; \
 	$(MAKE) -k -j 2 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record signoff-lane_pair signoff-lane_pair-revb || status=1; \
-	$(MAKE) -k -j 2 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record signoff-lphy_top signoff-lphy_top-revb || status=1; \
+	$(MAKE) -k -j 3 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff-lphy_top signoff-lphy_top-revb signoff-lphy_top-revc || status=1; \
 	$(MAKE) xor-lane_pair-revb || status=1; \
 	$(MAKE) xor-lphy_top-revb || status=1; \
+	$(MAKE) xor-lphy_top-revc || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final-utilization || status=1; \
