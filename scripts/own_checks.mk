@@ -157,9 +157,13 @@ own_flat_timing = $(KIT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call f
 	FLAT_SPEF=$(3) FLAT_REPORT_DIR=$(FLAT_DIR) \
 	sta -no_splash -exit scripts/flat_timing.tcl >$(4) 2>&1 &
 
-.PHONY: flat-timing flat-timing-revb
+.PHONY: flat-timing flat-timing-revb flat-timing-revc
 flat-timing-revb:
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(OWN_DIR)/flat_timing_revb FLAT_TOP_DIR=$(REVB_TOP_DIR) \
+		FLAT_PARTITION_NETLIST=$(REVB_LANE_PAIR_DIR)/final.v FLAT_PARTITION_SPEF=$(REVB_LANE_PAIR_DIR)/final_SS.spef
+
+flat-timing-revc:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(OWN_DIR)/flat_timing_revc FLAT_TOP_DIR=$(REVC_TOP_DIR) \
 		FLAT_PARTITION_NETLIST=$(REVB_LANE_PAIR_DIR)/final.v FLAT_PARTITION_SPEF=$(REVB_LANE_PAIR_DIR)/final_SS.spef
 
 flat-timing:
@@ -191,4 +195,4 @@ own-checks-selftest:
 		LANE_PAIR_SKEW_DEF='$(LANE_PAIR_SKEW_DEF)' bash tests/cases/own_cases.sh tests/cases/own_cases.txt
 
 .PHONY: own-checks
-own-checks: scan-shift-lane_pair scan-shift-lphy_top xprop slvt-share rx-latency clock-skew-lane_pair clock-skew-lphy_top flat-timing flat-timing-revb
+own-checks: scan-shift-lane_pair scan-shift-lphy_top xprop slvt-share rx-latency clock-skew-lane_pair clock-skew-lphy_top flat-timing flat-timing-revb flat-timing-revc

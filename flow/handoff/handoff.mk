@@ -1,7 +1,8 @@
 # HAND-OFF
-# Both revisions of both levels in one folder each: GDS, LEF, Liberty at SS,
-# TT and FF, netlist, the extraction and the sign-off SDCs. Revision B also
-# holds the ECO scripts and patches, the GDS XOR reports and the frozen check.
+# Every revision of both levels in one folder each: GDS, LEF, Liberty at SS,
+# TT and FF, netlist, the extraction and the sign-off SDCs. Revisions B and C
+# also hold the ECO scripts and patches, the GDS XOR reports and the frozen
+# check.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 PYTHON ?= python3
@@ -36,7 +37,7 @@ collect = $(call one_extraction,$(2)) && rm -rf $(4) && mkdir -p $(4) && \
 # $(call checksums,DIR)
 checksums = (cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS)
 
-.PHONY: handoff handoff-revA handoff-revB
+.PHONY: handoff handoff-revA handoff-revB handoff-revC
 handoff-revA: final-lane_pair views-lane_pair final-lphy_top
 	@mkdir -p $(LPHY_TOP_DIR)/views
 	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(LPHY_TOP_DIR),$(LPHY_TOP_DIR)/views,$(LANE_PAIR_VIEWS),$(corner)) &&) true
@@ -56,7 +57,7 @@ handoff-revB: handoff-revA xor-lane_pair-revb xor-lphy_top-revb views-lane_pair-
 	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(REVB_TOP_DIR),$(REVB_TOP_DIR)/views,$(REVB_LANE_PAIR_VIEWS),$(corner)) &&) true
 	$(call collect,lane_pair,$(REVB_LANE_PAIR_DIR),$(REVB_LANE_PAIR_VIEWS),$(HANDOFF_DIR)/revB/lane_pair)
 	$(call collect,lphy_top,$(REVB_TOP_DIR),$(REVB_TOP_DIR)/views,$(HANDOFF_DIR)/revB/lphy_top)
-	rm -rf $(HANDOFF_DIR)/revB/eco && mkdir -p $(HANDOFF_DIR)/revB/eco && cp eco/*.patch $(HANDOFF_DIR)/revB/eco/
+	rm -rf $(HANDOFF_DIR)/revB/eco && mkdir -p $(HANDOFF_DIR)/revB/eco && cp $(REVB_TOP_PATCHES) $(HANDOFF_DIR)/revB/eco/
 	cp flow/lane_pair/eco_revb.tcl $(HANDOFF_DIR)/revB/eco/lane_pair_eco_revb.tcl
 	cp flow/lphy_top/eco_revb.tcl $(HANDOFF_DIR)/revB/eco/lphy_top_eco_revb.tcl
 	cp $(REVB_LANE_PAIR_DIR)/xor.rpt $(HANDOFF_DIR)/revB/eco/lane_pair_xor.rpt
@@ -72,4 +73,23 @@ handoff-revB: handoff-revA xor-lane_pair-revb xor-lphy_top-revb views-lane_pair-
 	$(call checksums,$(HANDOFF_DIR)/revB)
 	@ls -R $(HANDOFF_DIR)/revB
 
-handoff: handoff-revB
+# Revision C changes the top only, so its partition is revision B's. Its
+# patches apply in the order given, on copies of revision A's sources.
+REVC_FROZEN_RUN ?= build/signoff/lphy_top_revc
+
+handoff-revC: handoff-revB xor-lphy_top-revc
+	@mkdir -p $(REVC_TOP_DIR)/views
+	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(REVC_TOP_DIR),$(REVC_TOP_DIR)/views,$(REVB_LANE_PAIR_VIEWS),$(corner)) &&) true
+	$(call collect,lane_pair,$(REVB_LANE_PAIR_DIR),$(REVB_LANE_PAIR_VIEWS),$(HANDOFF_DIR)/revC/lane_pair)
+	$(call collect,lphy_top,$(REVC_TOP_DIR),$(REVC_TOP_DIR)/views,$(HANDOFF_DIR)/revC/lphy_top)
+	rm -rf $(HANDOFF_DIR)/revC/eco && mkdir -p $(HANDOFF_DIR)/revC/eco && cp $(REVC_TOP_PATCHES) $(HANDOFF_DIR)/revC/eco/
+	printf '%s\n' $(notdir $(REVC_TOP_PATCHES)) > $(HANDOFF_DIR)/revC/eco/patch_order.txt
+	cp flow/lphy_top/eco_revc.tcl $(HANDOFF_DIR)/revC/eco/lphy_top_eco_revc.tcl
+	cp $(REVC_TOP_DIR)/xor_revb.rpt $(HANDOFF_DIR)/revC/eco/lphy_top_xor_revb.rpt
+	cp $(REVC_TOP_DIR)/xor_reva.rpt $(HANDOFF_DIR)/revC/eco/lphy_top_xor_reva.rpt
+	$(PYTHON) scripts/frozen_result.py $(REVC_FROZEN_RUN)/report.json $(HANDOFF_DIR)/revC/eco/lphy_top_frozen.txt >/dev/null
+	@echo "frozen check of lphy_top from $(REVC_FROZEN_RUN)"
+	$(call checksums,$(HANDOFF_DIR)/revC)
+	@ls -R $(HANDOFF_DIR)/revC
+
+handoff: handoff-revC
