@@ -84,9 +84,7 @@ signoff:
 	$(MAKE) signoff-builds || status=1; \
 	$(MAKE) -k -j 2 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record signoff-lane_pair signoff-lane_pair-revb || status=1; \
 	$(MAKE) -k -j 3 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff-lphy_top signoff-lphy_top-revb signoff-lphy_top-revc || status=1; \
-	$(MAKE) xor-lane_pair-revb || status=1; \
-	$(MAKE) xor-lphy_top-revb || status=1; \
-	$(MAKE) xor-lphy_top-revc || status=1; \
+	$(MAKE) -k -j 4 xor-lane_pair-revb xor-lphy_top-revb xor-lphy_top-revc-b xor-lphy_top-revc-a || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final-utilization || status=1; \

@@ -140,20 +140,24 @@ equiv-lphy_top-revc-selftest: $(REVC_TOP_EQUIV_FILES)
 
 # GDS XOR
 # Nothing below M1 may differ from revision B's top or from revision A's, and
-# no cell may move.
-xor-lphy_top-revc: $(REVC_TOP_DIR)/.gds
+# no cell may move. The two comparisons can run side by side.
+xor-lphy_top-revc-b: $(REVC_TOP_DIR)/.gds
 	@test -f $(REVB_TOP_DIR)/final.gds || { echo "no $(REVB_TOP_DIR)/final.gds"; exit 1; }
-	@test -f $(LPHY_TOP_DIR)/final.gds || { echo "no $(LPHY_TOP_DIR)/final.gds"; exit 1; }
 	$(KIT_ENV) XOR_REFERENCE=$(REVB_TOP_DIR)/final.gds XOR_CANDIDATE=$(REVC_TOP_DIR)/final.gds \
 		XOR_REPORT=$(REVC_TOP_DIR)/xor_revb.rpt klayout -zz -r scripts/gds_xor.py
+
+xor-lphy_top-revc-a: $(REVC_TOP_DIR)/.gds
+	@test -f $(LPHY_TOP_DIR)/final.gds || { echo "no $(LPHY_TOP_DIR)/final.gds"; exit 1; }
 	$(KIT_ENV) XOR_REFERENCE=$(LPHY_TOP_DIR)/final.gds XOR_CANDIDATE=$(REVC_TOP_DIR)/final.gds \
 		XOR_REPORT=$(REVC_TOP_DIR)/xor_reva.rpt klayout -zz -r scripts/gds_xor.py
+
+xor-lphy_top-revc: xor-lphy_top-revc-b xor-lphy_top-revc-a
 
 # SIGN-OFF
 signoff-lphy_top-revc: $(REVC_TOP_DIR)/.gds $(REVC_TOP_DIR)/synth/.stamp $(REVC_TOP_DESIGN)
 	$(SIGNOFF) run signoff/lphy_top_revc.toml -j $(SIGNOFF_JOBS) --out build/signoff/lphy_top_revc $(SIGNOFF_FLAGS)
 
 .PHONY: eco-lphy_top-revc final-lphy_top-revc equiv-lphy_top-revc equiv-lphy_top-revc-selftest
-.PHONY: xor-lphy_top-revc signoff-lphy_top-revc
+.PHONY: xor-lphy_top-revc xor-lphy_top-revc-b xor-lphy_top-revc-a signoff-lphy_top-revc
 eco-lphy_top-revc: $(REVC_TOP_DIR)/.eco_revc
 final-lphy_top-revc: $(REVC_TOP_DIR)/.gds
