@@ -64,10 +64,11 @@ sim-lphy_top-revc: $(REVC_TOP_BENCH_F)
 	done; exit $$failed
 
 # Revision B's RTL with revision C's bench must fail the broken beats, alone
-# and in the precode run.
+# and in the precode run. Revision B's own bench must fail reset_rx at
+# -5,600 ppm, whose power-up check revision C's bench corrects.
 REVC_TOP_SELFTEST_RUNS := +test=beat_break +test=precode
 
-sim-lphy_top-revc-selftest: $(REVC_TOP_BENCH_F) $(REVB_TOP_DIR)/.rtl
+sim-lphy_top-revc-selftest: $(REVC_TOP_BENCH_F) $(REVB_TOP_DIR)/.rtl $(REVB_TOP_BENCH_F)
 	@mkdir -p $(REVC_TOP_SIM_DIR)
 	sed 's|^$(REVC_TOP_RTL)/|$(REVB_TOP_RTL)/|' $(REVC_TOP_BENCH_F) > $(REVC_TOP_SIM_DIR)/selftest.f
 	@if grep -q '^$(REVC_TOP_RTL)/' $(REVC_TOP_SIM_DIR)/selftest.f; then echo "selftest.f still names revision C's RTL"; exit 1; fi
@@ -79,7 +80,14 @@ sim-lphy_top-revc-selftest: $(REVC_TOP_BENCH_F) $(REVB_TOP_DIR)/.rtl
 		else \
 			echo "$$run: revision B's RTL fails, as it must: $$(grep -m1 '^ERROR' $$log)"; \
 		fi; \
-	done; exit $$failed
+	done; \
+	log=$(REVC_TOP_SIM_DIR)/selftest_revb_bench_reset_rx.log; \
+	if $(call simulate,$(REVB_TOP_BENCH_F),lphy_tb,1,+test=reset_rx +ppm=-5600 +revision=B +period_ns=1,$$log) && \
+		[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+		echo "+test=reset_rx +ppm=-5600: revision B's bench passed"; failed=1; \
+	else \
+		echo "+test=reset_rx +ppm=-5600: revision B's bench fails, as it did: $$(grep -m1 '^ERROR' $$log)"; \
+	fi; exit $$failed
 
 # REFERENCE SYNTHESIS
 revc_top_synth_env = $(lphy_top_env) NETLIST='$(REVC_TOP_NET)' RUN_DIR='$(REVC_TOP_DIR)'
