@@ -297,3 +297,82 @@ were reviewed against the plan in the same way.
        code ``3'b100``, until the lowest fill report is back in the band. That
        code adds no SKP word.
      - bench ``test=skp_corrupt +ppm=5600`` (narrow widths)
+
+Review of revision C
+--------------------
+
+Revision C's change to the interface was reviewed against the requirements
+and the plan by a reviewer who had no part in it, with the cases worked word
+by word and some confirmed in a copy of the bench. No legal sequence was
+found that puts a word other than a data word on lane 0 in mid-beat while the
+link is up: SKP add and drop at both ppm limits, width changes both ways,
+revision B's deferred set, a power-up with its EIEOS and joining lanes, the
+re-centring skip, a lone first half, and a release that brings the link up
+all keep the beat count at zero there. Rows 22 and 23 are the two misses that
+revision C was made for, and rows 24 to 26 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - At x1, a data word corrupted into a SKP or SKP_END word right ahead of
+       a SKP ordered set reads as one more word of that set. The 15-word
+       partial beat is dropped and the link stays up, so the flit layer gets
+       misframed flits with no LINK_UP.
+     - high
+     - Revision C: a word other than a data word on lane 0 while the link is
+       up and a beat is part-assembled takes the link down and sets deskew
+       mode, as a lone word does. Every ordered set starts at a beat boundary
+       of the sender, so no legal stream fires it.
+     - bench ``test=beat_break`` at 0 and +/-5,600 ppm (every beat position
+       at every width), which fails on revision B
+   * - 23
+     - ``test=reset_rx`` at -5,600 ppm failed its power-up check. With
+       ``EIEOS_INTERVAL`` at 1, the bench counted EIEOS sets before waiting
+       for the quiet window, and the periodic EIEOS of the scheduled SKP
+       ordered set in that wait was taken for an early power-up EIEOS.
+     - low
+     - The bench's: the count is taken after the wait. The POWER_UP's fill
+       SKP restarts the schedule, so no scheduled set can fall due before the
+       check, and only the power-up can add an EIEOS there (Douala-LPHY
+       interface, Lane stream). The design is unchanged.
+     - revision C's bench, ``test=reset_rx`` at -5,600, 0 and +5,600 ppm
+   * - 24
+     - At x1, a data word at beat position 0 corrupted into an EIEOS word, a
+       width marker word with code 4 or a SKP_END with code 4 is caught by no
+       rule, because the beat count is zero and the word is not a SKP. The
+       descrambler and beat assembly slip by one word, and misframed beats
+       are delivered with the link up until the next ordered set.
+     - high
+     - Not fixed. Revision C bounds the damage to one SKP interval, because
+       the next ordered set finds a beat part-assembled and takes the link
+       down. Catching the word itself needs a register of lane 0's last word
+       class and a count of marker words, and a SKP_END straight after a data
+       word is legal where the retimer thins a set to its SKP_END. Listed
+       open for a full-layer stepping.
+     - none in the bench. Seen in a copy of the bench: beats from 64 cycles
+       after the corrupted word matched no beat sent, until the next set
+   * - 25
+     - At x2 to x16, a data word corrupted into a SKP_END on one lane counts
+       a deskew failure on every other lane and none on that lane, because
+       the lockstep SKP_END check fires with the class check.
+     - low
+     - Not fixed: status counters only, and the link recovers as the
+       interface says. Leaving out the lockstep check while the class check
+       fires would change the counters of every revision. Listed open.
+     - none
+   * - 26
+     - Revision C's first text said the link comes back at the next SKP
+       ordered set, that the rule holds at every width, and not that a cycle
+       without a word also counts.
+     - low
+     - The interface now says that the lanes hold at the set that caused the
+       drop when it is still ahead, that the rule works from x8 down, and
+       that a cycle in which lane 0 reads no word counts too.
+     - bench ``test=beat_break`` (LINK_UP within the loss window)

@@ -241,6 +241,16 @@ Deskew. The receive lanes are deskewed at a SKP ordered set:
   x1 included, where no second lane can disagree. A run after an EIEOS is not
   checked, because a SKP_END lost there leaves the lanes in step. No partial
   beat around a lone word is delivered.
+- Revision C: a word other than a data word on lane 0 (an ordered-set word,
+  or no word at all) while the link is up and a beat is part-assembled takes
+  the link down in the same way. Every ordered set starts at a beat boundary
+  of the sender, so such a word means that a data word of the beat was lost
+  or corrupted. The rule applies from x8 down, because at x16 every beat is
+  one data cycle. At x1 it is the only sign of a data word corrupted into a
+  SKP or SKP_END word right ahead of a SKP ordered set, which revisions A and
+  B read as one more word of that set, dropping the partial beat with the
+  link up. The lanes then hold at that same set when it is still ahead, so
+  LINK_UP can follow within a few cycles.
 
 Joining lanes. The reading lanes that are already deskewed are the data lanes.
 A lane that reads but is not yet deskewed with them is joining, for example a
@@ -285,7 +295,9 @@ its lane, which takes the link down, so a word lost in a buffer is always
 followed by LINK_UP.
 
 Beat assembly. After every ordered set the next data word starts a beat. At
-width ``W`` a beat is complete after ``16 / W`` data cycles.
+width ``W`` a beat is complete after ``16 / W`` data cycles. A beat that an
+ordered set cuts short is not delivered, and in revision C it also takes the
+link down (see Deskew).
 
 Width. The receive width is set from lane 0 by every width marker and by every
 SKP_END that is read, from their width codes, and applies to the data after
@@ -452,8 +464,11 @@ back-to-back configuration beats                each is taken at its own flit bo
 status packet against a saturated receive       the status packet waits for a cycle without a
 stream                                          data beat (at x16 the next ordered set)
 SKP due at the same boundary as a width         revision A sends the marker first and the SKP at
-switch                                          the next boundary; revision B sends the SKP
-                                                first and the marker after it
+switch                                          the next boundary; revisions B and C send the
+                                                SKP first and the marker after it
+x1 data word corrupted into a SKP word right    revisions A and B drop the partial beat and keep
+ahead of a SKP ordered set                      the link up; revision C takes the link down, and
+                                                LINK_UP follows
 counter cleared in the cycle it counts          the clear wins; the counter reads 0
 two status events of one kind pending           one packet
 WIDTH before LANES_READY                        refused, no change, unless it names a width no

@@ -815,6 +815,28 @@ and a scan chain. Each change is an RTL patch in ``eco/`` and an ECO script on
 the routed database, with its own sign-off configuration and a ``[frozen]``
 table.
 
+Revision C (metal-only)
+-----------------------
+
+Revision C is a metal-only ECO on revision B's routed top, under the same
+rules as revision B. The partition does not change, so revision C's top
+holds revision B's partition and uses its views. All three revisions are
+delivered.
+
+- Top, deskew control: while the link is up, a word other than a data word on
+  lane 0 in the middle of a beat takes the link down and sets deskew mode, as
+  a lone word does (Douala-LPHY interface, Deskew). Beat assembly gives the
+  new term ``beat_open``, which is high while its word count is not zero.
+- The change takes 7 spare gates in the top: two NAND2 for ``beat_open`` from
+  the four count registers, a NOR2 for the link being up with lane 0 not
+  reading data, an OA21 for the term itself and an inverter, an OA21 that
+  gates one input of the AND that forms ``link_next``, and an AO21 in front of
+  ``mode_q``. No flop is added.
+
+The RTL and bench change is one patch in ``eco/``, applied after revision B's
+patches to a copy of the sources, and ``flow/lphy_top/eco_revc.tcl`` makes the
+layout change on revision B's final database.
+
 RTL freeze
 ----------
 
