@@ -64,9 +64,10 @@ ci: function function-lane_pair stitch-lane_pair equiv-lane_pair early check-flo
 # WHOLE SIGN-OFF
 # Every level from RTL to GDS, every revision, the sign-off command on each,
 # the GDS XOR of each ECO, then the project's own scripts. A failing level
-# does not stop the others. The revisions of a level are judged side by
-# side, the partitions first, because the top's sign-off reads theirs. The
-# whole run records its figures.
+# does not stop the others. The partitions are judged first, because the
+# top's sign-off reads theirs. A top's sign-off peaks near 23 GB, so no more
+# than two run side by side, and revision C's shares the machine with the
+# XORs instead. The whole run records its figures.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-builds signoff-lane_pair signoff-lphy_top
@@ -83,8 +84,9 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-builds || status=1; \
 	$(MAKE) -k -j 2 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record signoff-lane_pair signoff-lane_pair-revb || status=1; \
-	$(MAKE) -k -j 3 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record signoff-lphy_top signoff-lphy_top-revb signoff-lphy_top-revc || status=1; \
-	$(MAKE) -k -j 4 xor-lane_pair-revb xor-lphy_top-revb xor-lphy_top-revc-b xor-lphy_top-revc-a || status=1; \
+	$(MAKE) -k -j 2 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record signoff-lphy_top signoff-lphy_top-revb || status=1; \
+	$(MAKE) -k -j 5 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-lphy_top-revc \
+		xor-lane_pair-revb xor-lphy_top-revb xor-lphy_top-revc-b xor-lphy_top-revc-a || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final-utilization || status=1; \

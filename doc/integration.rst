@@ -182,8 +182,10 @@ against at FF. In shift mode every port is taken with the same driver and 5 fF.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both revisions into ``build/handoff``,
-one folder a revision and one below it for each level. Each revision folder
+``make handoff`` gathers the views of every revision into ``build/handoff``,
+one folder a revision and one below it for each level. Revision C changes
+the top only, so its ``lane_pair`` folder holds revision B's partition, and
+its top's views were written with revision B's partition views. Each revision folder
 ends with ``SHA256SUMS``, which the read-back checks first. Every file is
 taken from the current build, so the run records give the figures of one
 build only. The views of release 1.1 come from the build of
@@ -198,25 +200,29 @@ extraction.
 ===========================  =========  ==========  =================================================
 file                         revision   corner      made by
 ===========================  =========  ==========  =================================================
-``final.gds``                A, B       none        ``stream.py`` of the level, after ``15_final``
-                                                    (A) or the ECO (B)
-``final.v``                  A, B       none        ``15_final`` (A), ``eco_revb.tcl`` (B)
-``final_rc_nominal.spef``    A, B       nominal RC  the extraction in ``15_final`` (A) or the ECO (B)
-``lane_pair.lef``            A, B       none        ``partition_views.tcl``, SS session
-``lane_pair_SS.lib``         A, B       SS          ``partition_views.tcl``, one session a corner
-``lane_pair_TT.lib``         A, B       TT          as above
-``lane_pair_FF.lib``         A, B       FF          as above
-``lphy_top.lef``             A, B       none        ``top_views.tcl``, SS session
-``lphy_top_SS.lib``          A, B       SS          ``top_views.tcl``, one session a corner
-``lphy_top_TT.lib``          A, B       TT          as above
-``lphy_top_FF.lib``          A, B       FF          as above
-``*.func.sdc``,              A, B       all         committed sign-off constraints
+``final.gds``                A, B, C    none        ``stream.py`` of the level, after ``15_final``
+                                                    (A) or the ECO (B, C)
+``final.v``                  A, B, C    none        ``15_final`` (A), ``eco_revb.tcl`` (B),
+                                                    ``eco_revc.tcl`` (C's top)
+``final_rc_nominal.spef``    A, B, C    nominal RC  the extraction in ``15_final`` (A) or the ECO
+                                                    (B, C)
+``lane_pair.lef``            A, B, C    none        ``partition_views.tcl``, SS session
+``lane_pair_SS.lib``         A, B, C    SS          ``partition_views.tcl``, one session a corner
+``lane_pair_TT.lib``         A, B, C    TT          as above
+``lane_pair_FF.lib``         A, B, C    FF          as above
+``lphy_top.lef``             A, B, C    none        ``top_views.tcl``, SS session
+``lphy_top_SS.lib``          A, B, C    SS          ``top_views.tcl``, one session a corner
+``lphy_top_TT.lib``          A, B, C    TT          as above
+``lphy_top_FF.lib``          A, B, C    FF          as above
+``*.func.sdc``,              A, B, C    all         committed sign-off constraints
 ``*.shift.sdc``
-``eco/*.patch``              B          none        committed RTL patches
-``eco/*_eco_revb.tcl``       B          none        committed ECO scripts of each level
-``eco/*_xor.rpt``            B          none        ``make xor-lane_pair-revb``,
-                                                    ``make xor-lphy_top-revb``
-``eco/*_frozen.txt``         B          none        the frozen check of the revision B sign-off run,
+``eco/*.patch``              B, C       none        committed RTL and bench patches. Revision C's
+                                                    apply in the order of ``patch_order.txt``
+``eco/*_eco_rev?.tcl``       B, C       none        committed ECO scripts of each level that changed
+``eco/*_xor*.rpt``           B, C       none        ``make xor-lane_pair-revb``,
+                                                    ``make xor-lphy_top-revb``, and revision C's top
+                                                    against revisions B and A
+``eco/*_frozen.txt``         B, C       none        the frozen check of the revision's sign-off run,
                                                     whose folder it names
 ===========================  =========  ==========  =================================================
 
