@@ -188,8 +188,8 @@ the top only, so its ``lane_pair`` folder holds revision B's partition, and
 its top's views were written with revision B's partition views. Each revision folder
 ends with ``SHA256SUMS``, which the read-back checks first. Every file is
 taken from the current build, so the run records give the figures of one
-build only. The views of release 1.1 come from the build of
-``release_1_1`` and are read back in ``handoff_views_03``.
+build only. The views of release 1.2 come from the build of
+``release_1_2`` and are read back there (``runs/release_1_2.rst``).
 
 The kit has one set of extraction rules, so each level has one extraction,
 at the kit's nominal RC. It is handed off once, as

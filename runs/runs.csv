@@ -49,3 +49,9 @@ release_1_1,2026-12-20,lphy_top_revb,signoff,0.0542,0.0,0.0053,0,0,5095,26 spare
 handoff_views_03,2026-12-20,lphy_top,handoff_readback,,,,,,,both revisions: every view within 3.7 ps at SS TT FF; SDCs read with no message; PASS
 lphy_top_revc_01,2026-12-20,lphy_top,eco,0.0476,0.0,0.0061,0,0,5095,7 spare gates and 18 nets rerouted on revision B's final database; equivalence passes
 lphy_top_revc_01,2026-12-20,lphy_top,signoff,0.0542,0.0,0.0053,0,0,5095,all but the function group pass (frozen and XOR against A and B); function group passes on its own
+release_1_2,2026-12-21,lane_pair,signoff,0.0769,0.0,0.0176,0,0,1736,revision A as in release 1.1; SIGNOFF PASS
+release_1_2,2026-12-21,lane_pair_revb,signoff,0.0769,0.0,0.0176,0,0,1736,four spare gates; frozen and XOR pass; SIGNOFF PASS
+release_1_2,2026-12-21,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5095,revision A as in release 1.1; SIGNOFF PASS
+release_1_2,2026-12-21,lphy_top_revb,signoff,0.0542,0.0,0.0053,0,0,5095,26 spare gates; frozen and XOR pass; SIGNOFF PASS
+release_1_2,2026-12-21,lphy_top_revc,signoff,0.0542,0.0,0.0053,0,0,5095,7 spare gates on revision B; frozen and XOR against A and B pass; SIGNOFF PASS
+release_1_2,2026-12-21,lphy_top,handoff_readback,,,,,,,all three revisions: every view within 3.7 ps at SS TT FF; SDCs read with no message; PASS

@@ -67,3 +67,20 @@ lphy_top_revb,setup_slack_ns,0.054182
 lphy_top_revb,synth_cells,20347
 lphy_top_revb,timed_endpoints,41111
 lphy_top_revb,wire_length_um,616477
+lphy_top_revc,bench_cycles,19137
+lphy_top_revc,bench_rx_beats_per_kcycle,992
+lphy_top_revc,bench_tx_beats_per_kcycle,992
+lphy_top_revc,bench_tx_latency_cycles,5
+lphy_top_revc,cell_area_um2,5094.73
+lphy_top_revc,core_area_um2,69250.6
+lphy_top_revc,die_area_um2,70661.4
+lphy_top_revc,excepted_endpoints,3218
+lphy_top_revc,exceptions,8
+lphy_top_revc,hold_slack_ns,0.005298
+lphy_top_revc,max_delays_ns,1
+lphy_top_revc,period_ns,1
+lphy_top_revc,power_mw,207.484
+lphy_top_revc,setup_slack_ns,0.054182
+lphy_top_revc,synth_cells,20360
+lphy_top_revc,timed_endpoints,41111
+lphy_top_revc,wire_length_um,616657
