@@ -11,8 +11,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift mode holds scan_en and test_mode high.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is set before the first shift and held until the test ends, so it
+# is a static control and case analysis holds it high. scan_en switches
+# between shifts and captures and is timed as a signal below.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -66,6 +67,16 @@ set_output_delay {*}$core -max 2000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_output_delay {*}$rx -max 2000 $rx_scan_out
 set_output_delay {*}$rx -min 0 $rx_scan_out
+
+# SCAN ENABLE
+# The test controller launches scan_en on the shift clock after the last shift
+# edge and after the capture edge, so it must settle within one shift period.
+# It reaches flops of both clocks, so it is timed against each.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max 2000 $scan_enable
+set_input_delay {*}$core -min 0 $scan_enable
+set_input_delay {*}$rx -max 2000 -add_delay $scan_enable
+set_input_delay {*}$rx -min 0 -add_delay $scan_enable
 
 # RESETS
 # The resets are asynchronous, so their input delay counts from the clock
