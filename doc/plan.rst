@@ -669,10 +669,26 @@ holds whatever ``scan_en`` is. The partition's scan ports get 500 ps in func
 and half the period in shift, which leaves the top 200 ps (2,000 ps in shift)
 for the route from the scan pins at the north centre.
 
+``scan_en`` is timed as a signal in shift mode. The chip's test controller
+launches it from a register on the shift clock after the last shift edge of a
+load and takes it back after the capture edge, so every scan-enable pin must
+settle within one shift period of 10 ns in both directions. That register can
+stand next to the block, so the minimum input delay is 0 at both levels. The
+maximum follows the scan ports. The chip's routing gets 2,000 ps to the top's
+pin, the top's own distribution gets 3,000 ps more to the partitions' pins
+(5,000 ps there), and the partition's tree and the flop's setup get the rest.
+``scan_en`` reaches flops of both clocks, so it gets an input delay against
+each. Clock gates take ``test_mode`` on their test-enable pin, so ``scan_en``
+reaches no clock gate. ``test_mode`` is set before the first load and held
+until the test ends, so it stays under case analysis in both modes.
+
 We use these exceptions, each with its reason beside it in the SDC:
 
-- Case analysis holds ``scan_en`` and ``test_mode`` at 0 in func and at 1 in
-  shift.
+- Case analysis holds ``scan_en`` and ``test_mode`` at 0 in func, and
+  ``test_mode`` at 1 in shift.
+- In shift mode the flops of each clock time ``scan_en`` against their own
+  clock. The copy that counts from the other clock is bounded to one shift
+  period with no hold check, as the two clocks are asynchronous.
 - The resets are asynchronous and meet a synchronizer first. We bound them to
   1,000 ps with ``-ignore_clock_latency`` and remove their hold check.
 - ``pair_id`` is tied off at the top and never changes, so it is bounded the

@@ -146,6 +146,60 @@ set hold [worst_slack -min]
 puts [format "flat_timing: %s %s worst setup %.1f ps, worst hold %.1f ps" $mode $corner $setup $hold]
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
+
+# SHIFT-MODE ENDPOINT CLASSES
+# Timing scan_en as a signal adds its scan-enable pins, and the functional
+# inputs of the scan flops, to the shift mode's endpoints. Each class gets its
+# worst setup and hold, inside the partitions and in the top apart.
+proc class_slack {kind pins} {
+    set figures {}
+    foreach delay {max min} {
+        if {$kind eq "enable"} {
+            set paths [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        }
+        set worst ""
+        foreach path $paths {
+            set slack [sta::time_sta_ui [$path slack]]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            fail "no $delay path to the $kind pins"
+        }
+        lappend figures $worst
+    }
+    return $figures
+}
+if {$mode eq "shift"} {
+    foreach kind {enable data} {
+        set pin_name [expr {$kind eq "enable" ? "SE" : "D"}]
+        set partition_pins {}
+        set top_pins {}
+        foreach pin [get_pins -hierarchical */$pin_name] {
+            set cell [get_cells -of_objects $pin]
+            if {![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} {
+                continue
+            }
+            if {[string match u_pair* [get_full_name $pin]]} {
+                lappend partition_pins $pin
+            } else {
+                lappend top_pins $pin
+            }
+        }
+        foreach level {partition top} {
+            set pins [set ${level}_pins]
+            if {![llength $pins]} {
+                fail "no scan flop $pin_name pins in the $level"
+            }
+            lassign [class_slack $kind $pins] setup_slack hold_slack
+            puts [format "flat_timing: %s %s class %s %s pins (%d): worst setup %.1f ps, worst hold %.1f ps" \
+                $mode $corner $level $pin_name [llength $pins] $setup_slack $hold_slack]
+        }
+    }
+}
 if {$setup < 0 || $hold < 0} {
     puts "flat_timing: $mode $corner FAIL"
     exit 1

@@ -78,6 +78,14 @@ set_input_delay {*}$core -min 0 $scan_enable
 set_input_delay {*}$rx -max 2000 -add_delay $scan_enable
 set_input_delay {*}$rx -min 0 -add_delay $scan_enable
 
+# The two clocks are asynchronous, so the flops of each clock time scan_en
+# against their own clock. The copy that counts from the other clock keeps
+# only the bound of one shift period, and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_rx] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_clocks clk_rx] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_rx]
+
 # RESETS
 # The resets are asynchronous, so their input delay counts from the clock
 # source. Counted from a register's arrival it would charge the tree's
