@@ -175,7 +175,7 @@
  
    // Three events ahead of an answer, each waiting up to one SKP interval at x16.
    localparam int ANSWER_LIMIT = 3 * 520 + 100;
-@@ -397,8 +399,8 @@
+@@ -405,8 +407,8 @@
  
    // WIDTH SLOTS NEAR A SCHEDULED SKP
    // The slot of a WIDTH starts the given number of cycles after the end of the last
@@ -186,7 +186,7 @@
    task automatic width_at(int code, int timer, bit accepted, bit defer);
      longint seen;
      int     event_code;
-@@ -411,9 +413,9 @@
+@@ -419,9 +421,9 @@
      late_since = LATE_SINCE;
      wait_packet(event_code, seen, 1500, accepted ? "SWITCHED" : "REFUSED");
      if (accepted) wait_lanes_off();
@@ -198,7 +198,7 @@
      end
    endtask
  
-@@ -676,6 +678,75 @@
+@@ -687,6 +689,75 @@
      status_check();
    endtask
  
@@ -274,7 +274,7 @@
    // Every lane gets one word in a few cycles until its buffer runs dry. That is one
    // elastic-buffer error per lane, and the lanes restart and deskew again.
    task automatic starve_lanes(int period);
-@@ -720,8 +791,15 @@
+@@ -731,8 +802,15 @@
    endtask
  
    task automatic test_reset_core();
@@ -291,7 +291,7 @@
      write_register(REG_PRECODE, 32'h0000_A50F);
      write_register(REG_EIEOS_INTERVAL, 32'd1);
      send(O_CFG, config_beat(8'h66));
-@@ -747,7 +825,13 @@
+@@ -758,7 +836,13 @@
      if (model.loss_gaps == 0 && model.received_beats == 0) fail("no beats received after the core reset");
      model.expect_counters(0, 0, 1);
      status_check();
@@ -306,7 +306,7 @@
    endtask
  
    task automatic pulse_rx_reset();
-@@ -793,14 +877,19 @@
+@@ -804,14 +888,19 @@
    endtask
  
    task automatic test_reset_rx();
@@ -330,7 +330,7 @@
      write_register(REG_EIEOS_INTERVAL, 32'd1);
      send(O_CFG, config_beat(8'h42));
      wait_cycles(300);
-@@ -860,9 +949,14 @@
+@@ -871,9 +960,14 @@
      // POWER-UP WITH A LATE LANE
      // Lane 8 misses the first EIEOS after the power-up, so LANES_READY must wait for
      // the next one.
@@ -346,7 +346,7 @@
      seen = model.packets[EV_LANES_READY];
      send(O_CFG, config_beat(OP_POWER_UP, 0));
  
-@@ -886,7 +980,6 @@
+@@ -897,7 +991,6 @@
      model.gains_expect[0] = 19;
      status_check();
      underflow_phases();
@@ -354,7 +354,7 @@
    endtask
  
    // UNDERFLOW AT EACH WRITE-POINTER PHASE
-@@ -1016,6 +1109,10 @@
+@@ -1027,6 +1120,10 @@
      write_register(REG_PRECODE, {16'h0, ~mask});
      wait_cycles(1500);
      status_check();
@@ -365,7 +365,7 @@
      finish_run();
    endtask
  
-@@ -1072,6 +1169,10 @@
+@@ -1083,6 +1180,10 @@
  
      // RECEIVE RESETS BETWEEN FLIT HALVES
      mid_flit_resets(2);
@@ -376,7 +376,7 @@
      finish_run();
    endtask
  
-@@ -1343,7 +1444,8 @@
+@@ -1357,7 +1458,8 @@
      if ($value$plusargs("skew=%d", skew_words)) ;
      void'($urandom(seed));
      model = new();
@@ -386,7 +386,7 @@
      link = new();
      random_skew(skew_words);
  
-@@ -1355,7 +1457,14 @@
+@@ -1369,7 +1471,14 @@
      case (test_name)
        "workload":  cycle_limit = 24000;
        "width":     cycle_limit = 16000;
@@ -402,7 +402,7 @@
        "skp_corrupt": begin
          cycle_limit = 40000;
          link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
-@@ -1364,7 +1473,15 @@
+@@ -1378,7 +1487,15 @@
          cycle_limit = 40000;
          link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
        end
@@ -418,7 +418,7 @@
          random_skew(7);
          link.set_skew($urandom_range(7, 0), 0, 0);
          link.set_skew($urandom_range(15, 8), 7, 5);
-@@ -1409,6 +1526,7 @@
+@@ -1423,6 +1540,7 @@
        "precode":          test_precode();
        "reset_rx_slow":    test_reset_rx_slow();
        "reset_marker":     test_reset_marker();

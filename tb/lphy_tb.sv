@@ -293,6 +293,9 @@ module lphy_tb;
       @(posedge clk_core);
       waited++;
     end
+    if (!(model.since_skp >= 16 && model.since_skp <= 200 && model.os_queue.size() == 0)) begin
+      fail("no quiet window after a SKP ordered set within 1200 cycles");
+    end
   endtask
 
   task automatic wait_lanes_off();
@@ -311,6 +314,7 @@ module lphy_tb;
       if (leaving) @(posedge clk_core);
       waited++;
     end while (leaving && waited < POWER_OFF_LIMIT + 100);
+    if (leaving) fail($sformatf("lanes still leaving %0d cycles after the width marker", POWER_OFF_LIMIT + 100));
   endtask
 
   task automatic bring_up();
@@ -323,6 +327,7 @@ module lphy_tb;
 
     // A second request lands while the lanes are aligned but not yet reading.
     while (!model.rx_words_seen && cycle < 200) @(posedge clk_core);
+    if (!model.rx_words_seen) fail("no words on the receive lanes by cycle 200");
     wait_cycles(12);
     send(O_CFG, config_beat(OP_STATUS));
     while (model.received_beats == 0 && cycle < 4000) @(posedge clk_core);
@@ -335,6 +340,9 @@ module lphy_tb;
     while (model.pending_requests() > 0 && waited < 2000) begin
       @(posedge clk_core);
       waited++;
+    end
+    if (model.pending_requests() > 0) begin
+      fail($sformatf("%0d requests unanswered at the end of the run", model.pending_requests()));
     end
     finishing = 1'b1;
     wait_cycles(600);
@@ -671,6 +679,9 @@ module lphy_tb;
       waited++;
     end
     if (model.loss_gaps == gaps) fail($sformatf("a corrupted DATA word on lane %0d lost no beat", lane));
+    if (model.received_beats < start + 8) begin
+      fail($sformatf("no beats received after a corrupted DATA word on lane %0d", lane));
+    end
     if (model.packets[EV_LINK_UP] == ups) fail($sformatf("no LINK_UP after a corrupted DATA word on lane %0d", lane));
     wait_cycles(1300);
     status_check();
@@ -1096,6 +1107,9 @@ module lphy_tb;
       while ((model.last_rx_seq == seen || model.last_rx_second) && waited < 100) begin
         @(posedge clk_core);
         waited++;
+      end
+      if (model.last_rx_seq == seen || model.last_rx_second) begin
+        fail("no first flit half on the receive port within 100 cycles");
       end
       if (attempt % 4 > 0) wait_cycles(attempt % 4);
       pulse_rx_reset();
