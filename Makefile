@@ -40,6 +40,27 @@ sim: build/sim/rtl.f
 		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
+# A copy of the bench whose precode run ends by waiting for the quiet window
+# with the core held in reset must fail on that wait.
+QUIET_SELFTEST_DIR := build/sim/quiet_selftest
+
+.PHONY: sim-quiet-selftest
+sim-quiet-selftest: build/sim/rtl.f
+	rm -rf $(QUIET_SELFTEST_DIR) && mkdir -p $(QUIET_SELFTEST_DIR)
+	cp -r tb $(QUIET_SELFTEST_DIR)/tb
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(QUIET_SELFTEST_DIR) < tests/waits/quiet_window_in_reset.patch
+	sed 's|^tb/lphy_tb.sv$$|$(QUIET_SELFTEST_DIR)/tb/lphy_tb.sv|' build/sim/rtl.f > $(QUIET_SELFTEST_DIR)/rtl.f
+	@grep -qx $(QUIET_SELFTEST_DIR)/tb/lphy_tb.sv $(QUIET_SELFTEST_DIR)/rtl.f || { echo "rtl.f still names tb/lphy_tb.sv"; exit 1; }
+	@log=$(QUIET_SELFTEST_DIR)/precode.log; \
+	if $(call simulate,$(QUIET_SELFTEST_DIR)/rtl.f,lphy_tb,1,+test=precode +period_ns=1,$$log) && \
+		[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+		echo "the bench passed a run whose quiet window never comes"; exit 1; \
+	elif ! grep -q '^ERROR.*no quiet window' $$log; then \
+		echo "the run failed, but not on the quiet window: $$(grep -m1 '^ERROR' $$log)"; exit 1; \
+	else \
+		echo "the quiet-window wait fails, as it must: $$(grep -m1 '^ERROR.*no quiet window' $$log)"; \
+	fi
+
 # FUNCTION SIGN-OFF (the CI's share)
 .PHONY: function function-lane_pair
 function:
