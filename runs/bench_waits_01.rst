@@ -112,13 +112,23 @@ cases, for example::
     reset_marker_core_chain on revision C: fails, a listed miss: ERROR at cycle 7381: beat 5152 arrived after the receive link came back, with no LINK_UP ahead of it
 
 The sign-off's bench of lphy_top, in Verilator, gives the figures of release
-1.2 (``bench_cycles`` 19,133, from 2,980 to 26,194 over the runs).
+1.2 (``bench_cycles`` 19,133, from 2,980 to 26,194 over the runs). Its
+coverage and mutant checks on the changed bench also match release 1.2:
+
+==================  ==============================  ==============================
+check of lphy_top   release 1.2                     this change
+==================  ==============================  ==============================
+lines               730 of 736                      730 of 736
+branches            282 of 286                      282 of 286
+mutants, all        30 of 30 caught                 30 of 30 caught
+mutants, control    18 of 20, survivors 90 and 105  18 of 20, survivors 90 and 105
+==================  ==============================  ==============================
 
 Not checked
 -----------
 
-- The sign-off's gatesim, coverage and mutant checks were not run on the
-  changed bench.
+- The sign-off's gatesim check was not run on the changed bench, and the
+  coverage and mutant checks were run for revision A's top only.
 - The benches under ``tests/`` (receive latency, scan shift, X propagation)
   were not changed. Their waits are fixed delays.
 - The longest wait of the second ``break_beat`` loop and of the first
