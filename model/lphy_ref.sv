@@ -19,6 +19,7 @@ package lphy_ref;
   localparam int MAX_PENDING     = 6;
   localparam int ERROR_LIMIT     = 8;
   localparam int DROP_SLACK      = 8;      // beats and packets from before a drop of the link arrive this late
+  localparam int RESET_EFFECT    = 3;      // edges a core reset may take to reach the ports
 
   // WORD CLASSES
   typedef enum int {
@@ -335,6 +336,14 @@ package lphy_ref;
     int          early_event;             // a packet that showed the link up ahead of LINK_UP
     longint      early_cycle;
 
+    // LINK_UP AND FRAMING STATE FROM BEFORE THE LAST CORE RESET
+    longint      core_reset_at;
+    bit          kept_first_beat_due;
+    int          kept_link_ups;
+    bit          kept_held_valid;
+    longint      kept_held_seq;
+    bit          kept_held_second;
+
     // RECEIVE WIDTH
     // A status packet between two beats of one width, with nothing lost, must show
     // that width. The check waits for the beat after the packet.
@@ -463,6 +472,14 @@ package lphy_ref;
       history_tx_code.set(cycle, 0);
       last_disturbance = cycle;
       beats_since_disturbance = 0;
+
+      // Kept for a beat that reaches the port ahead of the reset
+      core_reset_at       = cycle;
+      kept_first_beat_due = first_beat_due;
+      kept_link_ups       = link_ups_since_beat;
+      kept_held_valid     = held_valid;
+      kept_held_seq       = held_seq;
+      kept_held_second    = held_second;
 
       // The flit layer restarts with the core.
       held_valid = 0;
@@ -1138,7 +1155,42 @@ package lphy_ref;
     endfunction
 
     // RECEIVE DATA
+    function void swap_kept_state();
+      bit     due;
+      int     ups;
+      bit     valid;
+      longint seq;
+      bit     second;
+      due    = first_beat_due;
+      ups    = link_ups_since_beat;
+      valid  = held_valid;
+      seq    = held_seq;
+      second = held_second;
+      first_beat_due      = kept_first_beat_due;
+      link_ups_since_beat = kept_link_ups;
+      held_valid          = kept_held_valid;
+      held_seq            = kept_held_seq;
+      held_second         = kept_held_second;
+      kept_first_beat_due = due;
+      kept_link_ups       = ups;
+      kept_held_valid     = valid;
+      kept_held_seq       = seq;
+      kept_held_second    = second;
+    endfunction
+
+    // A beat in the first RESET_EFFECT edges from the one at which the monitor
+    // first sees rst_core_n low can still come from the link as it was, so it
+    // must follow the beats before it as usual. The state after the reset is
+    // left as the reset made it.
     function void rx_beat(longint cycle, logic [1023:0] data);
+      bit ahead_of_reset;
+      ahead_of_reset = cycle - core_reset_at < RESET_EFFECT;
+      if (ahead_of_reset) swap_kept_state();
+      judge_beat(cycle, data);
+      if (ahead_of_reset) swap_kept_state();
+    endfunction
+
+    function void judge_beat(longint cycle, logic [1023:0] data);
       int    index;
       beat_t received;
       now = cycle;
