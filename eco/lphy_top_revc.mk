@@ -15,9 +15,10 @@ REVC_TOP_SOURCES := $(REVC_TOP_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 # The bench takes twelve runs at most, so revision C's cases are sections of
 # existing runs where they can be. The precode run goes on with the core
 # reset section and the broken beats at every width, and the reset_rx_slow
-# run at +5,600 ppm with the core reset and the whole reset_rx run. The
-# reset_core run is dropped, because those two carry its section, and
-# reset_rx at -5,600 ppm is the one new run.
+# run at +5,600 ppm and the reset_marker run at -5,600 ppm each with the core
+# reset and the whole reset_rx run. The reset_core run is dropped, because
+# those three carry its section, and reset_rx at -5,600 ppm is the one new
+# run.
 REVC_TOP_NEW_RUNS     := "+test=reset_rx +ppm=-5600"
 REVC_TOP_DROPPED_RUNS := "+test=reset_core"
 
@@ -169,33 +170,3 @@ signoff-lphy_top-revc: $(REVC_TOP_DIR)/.gds $(REVC_TOP_DIR)/synth/.stamp $(REVC_
 .PHONY: xor-lphy_top-revc xor-lphy_top-revc-b xor-lphy_top-revc-a signoff-lphy_top-revc
 eco-lphy_top-revc: $(REVC_TOP_DIR)/.eco_revc
 final-lphy_top-revc: $(REVC_TOP_DIR)/.gds
-
-# KNOWN MISSES
-# Each case stays in as a patch on revision C's bench, outside the twelve
-# sign-off runs, and is run on revision B's and revision C's RTL. It must
-# still fail on both. A case that passes has been fixed and must leave the
-# list of open items.
-REVC_TOP_MISS_DIR  := $(REVC_TOP_DIR)/misses
-REVC_TOP_MISS_RUNS := reset_marker_core_chain:+test=reset_marker,+ppm=-5600,+core_chain
-
-sim-lphy_top-revc-misses: $(REVC_TOP_BENCH_F) $(REVB_TOP_DIR)/.rtl
-	@rm -rf $(REVC_TOP_MISS_DIR) && mkdir -p $(REVC_TOP_MISS_DIR)
-	@status=0; for entry in $(REVC_TOP_MISS_RUNS); do \
-		name=$${entry%%:*}; run=$$(echo $${entry#*:} | tr ',' ' '); \
-		mkdir -p $(REVC_TOP_MISS_DIR)/$$name && cp -r $(REVC_TOP_DIR)/tb $(REVC_TOP_MISS_DIR)/$$name/tb && \
-		patch -p1 --batch --no-backup-if-mismatch -d $(REVC_TOP_MISS_DIR)/$$name < tests/misses/$$name.patch >/dev/null || exit 1; \
-		for revision in B C; do \
-			rtl=$$([ $$revision = B ] && echo $(REVB_TOP_RTL) || echo $(REVC_TOP_RTL)); \
-			sed -e 's|^$(REVC_TOP_RTL)/|'$$rtl'/|' -e 's|^$(REVC_TOP_DIR)/tb/|$(REVC_TOP_MISS_DIR)/'$$name'/tb/|' \
-				$(REVC_TOP_BENCH_F) > $(REVC_TOP_MISS_DIR)/$$name/$$revision.f; \
-			log=$(REVC_TOP_MISS_DIR)/$$name/$$revision.log; \
-			if $(call simulate,$(REVC_TOP_MISS_DIR)/$$name/$$revision.f,lphy_tb,1,$$run +revision=C +period_ns=1,$$log) && \
-				[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-				echo "$$name on revision $$revision: passes, so the miss is fixed and must leave the open items"; status=1; \
-			else \
-				echo "$$name on revision $$revision: fails, a listed miss: $$(grep -m1 '^ERROR' $$log)"; \
-			fi; \
-		done; \
-	done; exit $$status
-
-.PHONY: sim-lphy_top-revc-misses

@@ -376,7 +376,18 @@
      finish_run();
    endtask
  
-@@ -1357,7 +1458,8 @@
+@@ -1229,6 +1330,10 @@
+     wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
+     wait_cycles(1300);
+     status_check();
++
++    // CORE RESET, THEN THE RECEIVE RESET RUN AT THIS OFFSET
++    core_restart();
++    reset_rx_section();
+     finish_run();
+   endtask
+ 
+@@ -1357,7 +1462,8 @@
      if ($value$plusargs("skew=%d", skew_words)) ;
      void'($urandom(seed));
      model = new();
@@ -386,23 +397,23 @@
      link = new();
      random_skew(skew_words);
  
-@@ -1369,7 +1471,14 @@
+@@ -1369,7 +1475,14 @@
      case (test_name)
        "workload":  cycle_limit = 24000;
        "width":     cycle_limit = 16000;
 -      "reset_rx", "reset_rx_slow": cycle_limit = 40000;
 +      "reset_rx":  cycle_limit = 40000;
 +
-+      // The run ends with the receive reset run, whose lane 0 has the longest
++      // These runs end with the receive reset run, whose lane 0 has the longest
 +      // delay.
-+      "reset_rx_slow": begin
++      "reset_rx_slow", "reset_marker": begin
 +        cycle_limit = 72000;
 +        link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
 +      end
        "skp_corrupt": begin
          cycle_limit = 40000;
          link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
-@@ -1378,7 +1487,15 @@
+@@ -1378,7 +1491,15 @@
          cycle_limit = 40000;
          link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
        end
@@ -418,7 +429,7 @@
          random_skew(7);
          link.set_skew($urandom_range(7, 0), 0, 0);
          link.set_skew($urandom_range(15, 8), 7, 5);
-@@ -1423,6 +1540,7 @@
+@@ -1423,6 +1544,7 @@
        "precode":          test_precode();
        "reset_rx_slow":    test_reset_rx_slow();
        "reset_marker":     test_reset_marker();
