@@ -901,17 +901,23 @@ module lphy_tb;
   endtask
 
   // UNDERFLOW AT EACH WRITE-POINTER PHASE
-  // The PHY stops every lane until lane 0 runs dry. Between two stops each lane
-  // takes a number of words that is 1 modulo 4, so over four stops lane 0's write
-  // pointer rests once on each value modulo 4. A read side that takes the pointer
-  // as one word further at one of them reads an unwritten word into a beat that
-  // the other lanes complete. The stops outlast the idle detection, so no
-  // elastic-buffer error is counted.
+  // The PHY stops every lane until the lane with the longest delay runs dry.
+  // Between two stops each lane takes a number of words that is 1 modulo 4, so
+  // over four stops that lane's write pointer rests once on each value modulo 4.
+  // A read side that takes the pointer as one word further at one of them reads
+  // an unwritten word into a beat that the other lanes complete. The stops
+  // outlast the idle detection, so no elastic-buffer error is counted.
+  //
+  // Every lane takes the longest delay in turn, for four stops each, and lane 0
+  // has it again at the end. The delay moves at the end of a stop, while the
+  // buffers are dry, and the link realigns on the new skew.
   //
   // The words of a stop are discarded from the retimer, one for each receive
   // cycle, because a backlog of four stops would take the retimer far longer to
   // work off through SKP drops than the run lasts.
-  localparam int STOP_CYCLES = 56;
+  localparam int STOP_CYCLES     = 56;
+  localparam int STOPS_PER_LANE  = 4;
+  localparam int STOP_WATCHDOG   = 1500;      // cycles added to the watchdog for each stop
 
   longint rx_edges = 0;
 
@@ -922,12 +928,16 @@ module lphy_tb;
     longint words;
     int     gaps;
     int     waited;
+    int     late_lane;
+    int     next_lane;
     stop_edge = 0;
+    late_lane = 0;
+    cycle_limit += STOPS_PER_LANE * LANES * STOP_WATCHDOG;
 
-    // Lane 0 can miss the first SKP ordered set after a stop, depending on the
+    // A lane can miss the first SKP ordered set after a stop, depending on the
     // clock offset, and count a deskew failure.
     for (int l = 0; l < LANES; l++) model.deskew_expect[l] = -1;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < STOPS_PER_LANE * LANES; i++) begin
       wait_quiet_window();
       while (model.since_skp < 120) @(posedge clk_core);
 
@@ -936,7 +946,8 @@ module lphy_tb;
       if (i > 0) begin
         while ((rx_edges - stop_edge - STOP_CYCLES) % 4 != 1) @(negedge clk_rx);
         words = rx_edges - stop_edge - STOP_CYCLES;
-        $display("cycle %0d: stop %0d, %0d words on each lane since the last", cycle, i, words);
+        $display("cycle %0d: stop %0d, lane %0d last, %0d words on each lane since the last",
+                 cycle, i, late_lane, words);
       end
       stop_edge = rx_edges;
       gaps = model.loss_gaps;
@@ -946,6 +957,15 @@ module lphy_tb;
         @(negedge clk_rx);
         if (link.fifo.size() > 0) void'(link.fifo.pop_front());
       end
+
+      // NEXT LANE LAST
+      if (i % STOPS_PER_LANE == STOPS_PER_LANE - 1) begin
+        next_lane = (late_lane + 1) % LANES;
+        link.set_skew(late_lane, skew_words, link.skew_bytes[late_lane]);
+        link.set_skew(next_lane, skew_words + 2, link.skew_bytes[next_lane]);
+        late_lane = next_lane;
+      end
+
       waited = 0;
       while (model.loss_gaps == gaps && waited < 2 * SKP_INTERVAL + 600) begin
         @(posedge clk_core);
