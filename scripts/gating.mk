@@ -21,3 +21,11 @@ gating-selftest:
 		fi; \
 	done; \
 	exit $$status
+
+# UNDERFLOW CATCH ON EVERY LANE
+# Each case holds bit 0 of one lane's Gray-coded write pointer at 0 where the
+# read side takes it, in a copy of the RTL. The reset_rx run must fail on each.
+.PHONY: underflow-selftest
+underflow-selftest:
+	$(MAKE) --no-print-directory gating-selftest GATING_DIR=build/underflow \
+		GATING_CASES=tests/underflow/cases.txt GATING_RUN="+test=reset_rx +period_ns=1"
