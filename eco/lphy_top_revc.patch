@@ -354,7 +354,7 @@
    endtask
  
    // UNDERFLOW AT EACH WRITE-POINTER PHASE
-@@ -1027,6 +1120,10 @@
+@@ -1047,6 +1140,10 @@
      write_register(REG_PRECODE, {16'h0, ~mask});
      wait_cycles(1500);
      status_check();
@@ -365,7 +365,7 @@
      finish_run();
    endtask
  
-@@ -1083,6 +1180,10 @@
+@@ -1103,6 +1200,10 @@
  
      // RECEIVE RESETS BETWEEN FLIT HALVES
      mid_flit_resets(2);
@@ -376,7 +376,7 @@
      finish_run();
    endtask
  
-@@ -1229,6 +1330,10 @@
+@@ -1249,6 +1350,10 @@
      wait_packet(EV_SWITCHED, seen, 1500, "SWITCHED");
      wait_cycles(1300);
      status_check();
@@ -387,7 +387,7 @@
      finish_run();
    endtask
  
-@@ -1357,7 +1462,8 @@
+@@ -1377,7 +1482,8 @@
      if ($value$plusargs("skew=%d", skew_words)) ;
      void'($urandom(seed));
      model = new();
@@ -397,7 +397,7 @@
      link = new();
      random_skew(skew_words);
  
-@@ -1369,7 +1475,14 @@
+@@ -1389,7 +1495,14 @@
      case (test_name)
        "workload":  cycle_limit = 24000;
        "width":     cycle_limit = 16000;
@@ -413,7 +413,7 @@
        "skp_corrupt": begin
          cycle_limit = 40000;
          link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
-@@ -1378,7 +1491,15 @@
+@@ -1398,7 +1511,15 @@
          cycle_limit = 40000;
          link.set_skew(0, skew_words + 2, link.skew_bytes[0]);
        end
@@ -429,7 +429,7 @@
          random_skew(7);
          link.set_skew($urandom_range(7, 0), 0, 0);
          link.set_skew($urandom_range(15, 8), 7, 5);
-@@ -1423,6 +1544,7 @@
+@@ -1443,6 +1564,7 @@
        "precode":          test_precode();
        "reset_rx_slow":    test_reset_rx_slow();
        "reset_marker":     test_reset_marker();
