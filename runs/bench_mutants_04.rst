@@ -148,6 +148,12 @@ Report lines::
     lphy_top_revc  100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
     lphy_top_revc  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
 
+gatesim ran on the synthesized and final netlists of ``release_1_2``, copied
+into our build folder, with ``--only gatesim``, the top with ``-j 3`` and the
+partition with ``-j 1``. Both passed, 24 of 24 items, every run from three
+random starts and from all ones. reset_rx on the partition's final netlist took 45.8 s (16.6 s
+in ``release_1_2``) and on the top's 15.6 s (8.0 s).
+
 Partition mutant 29 was again caught first by width at seed 2 at -5,600 ppm.
 Repeated on reset_rx from the sign-off's own mutant build, it fails there
 too, first through the late lane 8 of the power-up and then in the section::
@@ -226,7 +232,6 @@ Not checked
 
 - The gating rules in the sign-off's bench, gate-level and mutant runs, which
   cannot carry the checker (above).
-- gatesim and coverage with the longer reset_rx. gatesim's runs of reset_rx
-  will take about 2.5 times as long.
+- Coverage with the longer reset_rx.
 - An equivalence proof of any survivor.
 - reset_rx at -5,600 ppm on revisions A and B, which fails before the section.
