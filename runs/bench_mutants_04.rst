@@ -154,6 +154,10 @@ partition with ``-j 1``. Both passed, 24 of 24 items, every run from three
 random starts and from all ones. reset_rx on the partition's final netlist took 45.8 s (16.6 s
 in ``release_1_2``) and on the top's 15.6 s (8.0 s).
 
+Coverage of the top is unchanged, with ``--only coverage``: lines 730 of
+736 (99.2%) and branches 282 of 286 (98.6%) on revision A, and 738 of 746
+(98.9%) and 291 of 296 (98.3%) on revision C, as in ``release_1_2``.
+
 Partition mutant 29 was again caught first by width at seed 2 at -5,600 ppm.
 Repeated on reset_rx from the sign-off's own mutant build, it fails there
 too, first through the late lane 8 of the power-up and then in the section::
@@ -232,6 +236,5 @@ Not checked
 
 - The gating rules in the sign-off's bench, gate-level and mutant runs, which
   cannot carry the checker (above).
-- Coverage with the longer reset_rx.
 - An equivalence proof of any survivor.
 - reset_rx at -5,600 ppm on revisions A and B, which fails before the section.
