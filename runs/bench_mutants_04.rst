@@ -237,4 +237,6 @@ Not checked
 - The gating rules in the sign-off's bench, gate-level and mutant runs, which
   cannot carry the checker (above).
 - An equivalence proof of any survivor.
+- The sign-off's bench, gatesim and mutant runs of revision B at either
+  level. Its bench runs pass in the simulator.
 - reset_rx at -5,600 ppm on revisions A and B, which fails before the section.
