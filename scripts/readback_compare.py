@@ -4,7 +4,7 @@ import sys
 
 
 def read_table(path):
-    """Figures by (port, kind), and the load of each output."""
+    """Figures by (port, kind, clock), and the load of each output."""
     ports = {}
     loads = {}
     with open(path) as handle:
@@ -19,8 +19,14 @@ def read_table(path):
             name = words[1].strip("{}")
             clock, first_kind, first, second_kind, second = words[2:7]
             for kind, value in ((first_kind, first), (second_kind, second)):
-                ports[(name, kind)] = (clock, None if value == "none" else float(value))
+                ports[(name, kind, clock)] = None if value == "none" else float(value)
     return ports, loads
+
+
+def label_of(key, clocks):
+    """A port's row, with its clock where the port is timed against several."""
+    name, kind, clock = key
+    return f"{name} {kind} ({clock})" if len(clocks[(name, kind)]) > 1 else f"{name} {kind}"
 
 
 def main():
@@ -45,35 +51,39 @@ def main():
             continue
         if flat_loads.get(name) != model_loads.get(name):
             faults.append(f"{name}: load {flat_loads.get(name)} fF flat, {model_loads.get(name)} fF in the model")
-    outputs = {name for name, kind in set(flat) | set(model) if kind in ("late", "early")}
+    outputs = {name for name, kind, _ in set(flat) | set(model) if kind in ("late", "early")}
     for name in sorted(outputs - set(flat_loads) - set(model_loads)):
         if args.ports is None or name in args.ports:
             faults.append(f"{name}: an output without a load in either table")
+    # The clocks of each row, over both tables
+    clocks = {}
+    for name, kind, clock in set(flat) | set(model):
+        clocks.setdefault((name, kind), set()).add(clock)
+
     for key in sorted(set(flat) | set(model)):
-        name, kind = key
+        name, kind, clock = key
         if args.ports is not None and name not in args.ports:
             continue
+        row = label_of(key, clocks)
         if key not in model or key not in flat:
-            faults.append(f"{name} {kind}: only in the {'flat' if key in flat else 'model'} table")
+            side = "flat" if key in flat else "model"
+            faults.append(f"{row}: clock {clock} only in the {side} table")
             continue
-        flat_clock, flat_value = flat[key]
-        model_clock, model_value = model[key]
-        if flat_clock != model_clock:
-            faults.append(f"{name} {kind}: clock {flat_clock} flat, {model_clock} in the model")
-            continue
+        flat_value = flat[key]
+        model_value = model[key]
         if flat_value is None and model_value is None:
             continue
         exempt = name in args.exempt
         if (flat_value is None) != (model_value is None):
             if exempt:
-                print(f"readback_compare: {label}  {name} {kind}: flat {flat_value}, model {model_value} (not judged)")
+                print(f"readback_compare: {label}  {row}: flat {flat_value}, model {model_value} (not judged)")
             else:
-                faults.append(f"{name} {kind}: {flat_value} flat, {model_value} in the model")
+                faults.append(f"{row}: {flat_value} flat, {model_value} in the model")
             continue
         difference = model_value - flat_value
-        rows.append((abs(difference), name, kind, flat_value, model_value, difference, exempt))
+        rows.append((abs(difference), row, kind, flat_value, model_value, difference, exempt))
         if abs(difference) > args.tolerance_ps and not exempt:
-            faults.append(f"{name} {kind}: {flat_value:.1f} ps flat, {model_value:.1f} ps in the model, "
+            faults.append(f"{row}: {flat_value:.1f} ps flat, {model_value:.1f} ps in the model, "
                           f"{difference:+.1f} ps")
 
     judged = [row for row in rows if not row[6]]
@@ -85,7 +95,7 @@ def main():
     for row in sorted(rows, reverse=True)[:10]:
         _, name, kind, flat_value, model_value, difference, exempt = row
         note = " (not judged)" if exempt else ""
-        print(f"readback_compare: {label}  {name} {kind}: flat {flat_value:.1f}, model {model_value:.1f}, "
+        print(f"readback_compare: {label}  {name}: flat {flat_value:.1f}, model {model_value:.1f}, "
               f"{difference:+.1f} ps{note}")
     for fault in faults[:30]:
         print(f"readback_compare: {label}{fault}")

@@ -110,13 +110,33 @@ proc port_clocks_and_loads {} {
         }
     }
     close $file
+    dict for {name clocks} $::added_clocks {
+        if {![dict exists $found $name]} {
+            fail "$name has an added delay but no first one"
+        }
+        dict lappend found $name {*}$clocks
+    }
     set result {}
     dict for {name clocks} $found {
-        if {[llength [lsort -unique $clocks]] == 1} {
-            dict set result $name [lindex $clocks 0]
+        set unique {}
+        foreach clock $clocks {
+            if {$clock ni $unique} {
+                lappend unique $clock
+            }
         }
+        dict set result $name $unique
     }
     return [list $result $loads]
+}
+
+# A second clock's input or output delay on a port, as the copy of the
+# constraints hands it over instead of setting it.
+set added_clocks {}
+proc added_delay {args} {
+    set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+    foreach port [lindex $args end] {
+        dict lappend ::added_clocks [get_full_name $port] $clock
+    }
 }
 
 proc read_clocks_and_loads {} {
@@ -128,7 +148,7 @@ proc read_clocks_and_loads {} {
         if {[lindex $line 0] eq "clock"} {
             lappend clocks [lrange $line 1 end]
         } elseif {[lindex $line 0] eq "port"} {
-            dict set result [lindex $line 1] [lindex $line 2]
+            dict lappend result [lindex $line 1] [lindex $line 2]
         } elseif {[lindex $line 0] eq "load"} {
             dict set loads [lindex $line 1] [lindex $line 2]
         }
@@ -200,13 +220,24 @@ if {$side ne "model"} {
     # taken off here. The outputs keep the constraints' loads: the timer
     # keeps a net's reduced parasitics with the load that it first timed
     # them with, so no load may change after the constraints are read.
+    #
+    # A second clock's delay on a port (-add_delay) is recorded and not set.
+    # The port references' wrapper refuses to replace or remove a delay once
+    # a port holds two with a reference pin, so the port could not be timed
+    # against one clock at a time. The port keeps its first clock's delay
+    # and gets a row for each clock below.
     set source [open [readable $::env(READBACK_SDC)]]
     set sdc [file rootname $table].sdc
     set copy [open $sdc w]
     foreach line [split [read $source] "\n"] {
-        if {![string match set_driving_cell* [string trim $line]]} {
-            puts $copy $line
+        set trimmed [string trim $line]
+        if {[string match set_driving_cell* $trimmed]} {
+            continue
         }
+        if {[regexp {^set_(input|output)_delay\M.*\s-add_delay\M} $trimmed]} {
+            regsub {^set_(input|output)_delay} $trimmed {added_delay} line
+        }
+        puts $copy $line
     }
     close $source
     close $copy
@@ -307,7 +338,7 @@ set slew $::env(READBACK_SLEW_PS)
 # output its latest and earliest arrival, with the load that the
 # constraints give it.
 set_input_transition $slew [all_inputs]
-dict for {name clock} $port_clock {
+dict for {name port_clocks} $port_clock {
     if {[get_property [get_ports $name] direction] eq "output" && ![dict exists $port_load $name]} {
         fail "the constraints give the output $name no load"
     }
@@ -315,16 +346,6 @@ dict for {name clock} $port_clock {
 if {$side eq "model"} {
     dict for {name value} $port_load {
         set_load $value [get_ports $name]
-    }
-}
-dict for {name clock} $port_clock {
-    set port [get_ports $name]
-    if {[get_property $port direction] eq "input"} {
-        unset_input_delay $port
-        set_input_delay 0 -clock $clock $port
-    } else {
-        unset_output_delay $port
-        set_output_delay 0 -clock $clock $port
     }
 }
 
@@ -335,36 +356,70 @@ foreach clock $clocks {
 dict for {name value} $port_load {
     puts $file [list load $name $value]
 }
+
+# A port that the constraints time against several clocks (scan_en in
+# shift mode) gets one row per clock. Its delay moves from one clock to the
+# next in rounds, so that each row holds the paths of one clock alone.
+set report [file rootname $table].paths.rpt
+file delete $report
+set rounds [tcl::mathfunc::max 0 {*}[lmap port_clocks [dict values $port_clock] {llength $port_clocks}]]
 set timed 0
-dict for {name clock} $port_clock {
-    set port [get_ports $name]
-    set period [get_property [get_clocks $clock] period]
-    set late [get_property $port slack_max]
-    set early [get_property $port slack_min]
-    if {[get_property $port direction] eq "input"} {
-        set first [expr {abs($late) < 1e20 ? $period - $late : "none"}]
-        set second [expr {abs($early) < 1e20 ? -$early : "none"}]
-        set kinds {setup hold}
-    } else {
-        set first [expr {abs($late) < 1e20 ? $period - $late : "none"}]
-        set second [expr {abs($early) < 1e20 ? $early : "none"}]
-        set kinds {late early}
+for {set round 0} {$round < $rounds} {incr round} {
+    set ports {}
+    dict for {name port_clocks} $port_clock {
+        if {$round < [llength $port_clocks]} {
+            dict set ports $name [lindex $port_clocks $round]
+        }
     }
-    puts $file [list port $name $clock [lindex $kinds 0] $first [lindex $kinds 1] $second]
-    incr timed
+    # From the second round on, the port's first clock gets delays that put
+    # its paths a million ps clear in both checks, which also clears the
+    # port of every other delay, and the clock of the round is added at 0.
+    dict for {name clock} $ports {
+        set port [get_ports $name]
+        set command [expr {[get_property $port direction] eq "input" ? "set_input_delay" : "set_output_delay"}]
+        if {$round == 0} {
+            [string map {set_ unset_} $command] $port
+            $command 0 -clock $clock $port
+        } else {
+            set first [lindex [dict get $port_clock $name] 0]
+            $command -max -1e6 -clock $first $port
+            $command -min 1e6 -clock $first $port
+            $command 0 -clock $clock -add_delay $port
+        }
+    }
+
+    dict for {name clock} $ports {
+        set port [get_ports $name]
+        set period [get_property [get_clocks $clock] period]
+        set late [get_property $port slack_max]
+        set early [get_property $port slack_min]
+        if {[get_property $port direction] eq "input"} {
+            set first [expr {abs($late) < 1e20 ? $period - $late : "none"}]
+            set second [expr {abs($early) < 1e20 ? -$early : "none"}]
+            set kinds {setup hold}
+        } else {
+            set first [expr {abs($late) < 1e20 ? $period - $late : "none"}]
+            set second [expr {abs($early) < 1e20 ? $early : "none"}]
+            set kinds {late early}
+        }
+        puts $file [list port $name $clock [lindex $kinds 0] $first [lindex $kinds 1] $second]
+        incr timed
+    }
+
+    # Paths of chosen ports
+    foreach name [setting READBACK_REPORT_PORTS] {
+        if {![dict exists $ports $name]} {
+            continue
+        }
+        set port [get_ports $name]
+        set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach delay {max min} {
+            report_checks $option $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
+        }
+    }
 }
 close $file
 
-# PATHS OF CHOSEN PORTS
-set report [file rootname $table].paths.rpt
-file delete $report
-foreach name [setting READBACK_REPORT_PORTS] {
-    set port [get_ports $name]
-    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    foreach delay {max min} {
-        report_checks $option $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
-    }
-}
 puts "readback_timing: $side side, $timed ports timed"
 puts "readback_timing: $side PASS"
 exit 0

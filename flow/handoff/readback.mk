@@ -144,6 +144,83 @@ readback-partition-revA readback-partition-revB readback-partition-revC: readbac
 		grep -v '  ' $$out/partition_compare_$$corner.log | head -n 40; [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
+# SHIFT-MODE LIBERTY
+# Each level's shift Liberty is held to its netlists' timing with its shift
+# SDC, as the functional one is: the top hierarchical (with the partition's
+# shift Liberty) and flat, the partition alone, at every corner. scan_en is
+# timed against both clocks, so it has a row for each. The sessions are
+# independent but for each model side, which takes its clocks and loads
+# from a netlist side, and a sub-make runs READBACK_JOBS of them at a time
+# (at most 8), each single-threaded.
+READBACK_JOBS ?= 4
+
+# $(call shift_session,LEVEL,SIDE,ENV): $@ is the table, $* the revision
+shift_session = @mkdir -p $(@D); rm -f $@; $(KIT_ENV) READBACK_TOP=$(1) READBACK_SLEW_PS=$(READBACK_SLEW_PS) \
+	READBACK_SDC=$(HANDOFF_DIR)/$*/$(1)/$(1).shift.sdc READBACK_SIDE=$(2) READBACK_TABLE=$@ READBACK_REPORT_PORTS=scan_en $(3) \
+	sta -no_splash -exit scripts/readback_timing.tcl >$(basename $@).log 2>&1; \
+	grep -q '^readback_timing: $(2) PASS' $(basename $@).log || { rm -f $@; grep '^readback_timing' $(basename $@).log | tail -2; exit 1; }
+
+define shift_rules
+$(READBACK_DIR)/%/shift/top_hierarchical_$(1).txt:
+	$$(call shift_session,lphy_top,hierarchical,READBACK_LIBS="$$(call handoff_libs,$(1)) $(HANDOFF_DIR)/$$*/lane_pair/lane_pair_shift_$(1).lib" \
+		READBACK_NETLISTS=$(HANDOFF_DIR)/$$*/lphy_top/final.v READBACK_SPEF=$(HANDOFF_DIR)/$$*/lphy_top/final_rc_$(HANDOFF_RC_CORNER).spef)
+
+$(READBACK_DIR)/%/shift/top_model_$(1).txt: $(READBACK_DIR)/%/shift/top_hierarchical_$(1).txt
+	$$(call shift_session,lphy_top,model,READBACK_CLOCKS_FROM=$$< READBACK_MODEL_LIB=$(HANDOFF_DIR)/$$*/lphy_top/lphy_top_shift_$(1).lib \
+		READBACK_PORTS_FROM=$(HANDOFF_DIR)/$$*/lphy_top/final.v)
+
+$(READBACK_DIR)/%/shift/top_flat_$(1).txt:
+	$$(call shift_session,lphy_top,flat,READBACK_LIBS="$$(call handoff_libs,$(1))" READBACK_PARTITIONS='$(READBACK_PARTITIONS)' \
+		READBACK_NETLISTS="$(HANDOFF_DIR)/$$*/lane_pair/final.v $(HANDOFF_DIR)/$$*/lphy_top/final.v" \
+		READBACK_SPEF=$(READBACK_DIR)/$$*/flat_rc_$(HANDOFF_RC_CORNER).spef)
+
+$(READBACK_DIR)/%/shift/partition_flat_$(1).txt:
+	$$(call shift_session,lane_pair,flat,READBACK_LIBS="$$(call handoff_libs,$(1))" READBACK_NETLISTS=$(HANDOFF_DIR)/$$*/lane_pair/final.v \
+		READBACK_SPEF=$(HANDOFF_DIR)/$$*/lane_pair/final_rc_$(HANDOFF_RC_CORNER).spef)
+
+$(READBACK_DIR)/%/shift/partition_model_$(1).txt: $(READBACK_DIR)/%/shift/partition_flat_$(1).txt
+	$$(call shift_session,lane_pair,model,READBACK_CLOCKS_FROM=$$< READBACK_MODEL_LIB=$(HANDOFF_DIR)/$$*/lane_pair/lane_pair_shift_$(1).lib \
+		READBACK_PORTS_FROM=$(HANDOFF_DIR)/$$*/lane_pair/final.v)
+
+.PRECIOUS: $(READBACK_DIR)/%/shift/top_hierarchical_$(1).txt $(READBACK_DIR)/%/shift/partition_flat_$(1).txt
+endef
+$(foreach corner,$(READBACK_CORNERS),$(eval $(call shift_rules,$(corner))))
+
+# The flat sides come first, because they take longest.
+readback_shift_tables = $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/$(1)/shift/top_flat_$(corner).txt) \
+	$(foreach corner,$(READBACK_CORNERS),$(foreach side,top_model partition_model,$(READBACK_DIR)/$(1)/shift/$(side)_$(corner).txt))
+
+# $(call shift_judge,REVISION,LEVEL,CORNER,AGAINST,NETLIST_TABLE,MODEL_TABLE,EXEMPT)
+shift_judge = out=$(READBACK_DIR)/$(1)/shift; \
+	if [ ! -f $$out/$(5)_$(3).txt ] || [ ! -f $$out/$(6)_$(3).txt ]; then \
+		echo "readback: $(1) $(2) shift $(3): no $(5) or $(6) table, see $$out/*_$(3).log"; status=1; \
+	else \
+		$(PYTHON) scripts/readback_compare.py --flat $$out/$(5)_$(3).txt --model $$out/$(6)_$(3).txt \
+			--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --exempt $(7) --label "$(1) $(2) shift $(3) against $(4)" \
+			>$$out/compare_$(2)_$(4)_$(3).log; code=$$?; \
+		grep -v '  ' $$out/compare_$(2)_$(4)_$(3).log | head -n 40; [ $$code -eq 0 ] || status=1; \
+	fi
+
+.PHONY: readback-shift-sessions-revA readback-shift-sessions-revB readback-shift-sessions-revC
+readback-shift-sessions-revA readback-shift-sessions-revB readback-shift-sessions-revC: readback-shift-sessions-%: readback-intact-% \
+		$(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef
+	@$(MAKE) --no-print-directory -k -j$(READBACK_JOBS) $(call readback_shift_tables,$*)
+
+.PHONY: readback-shift-judge-revA readback-shift-judge-revB readback-shift-judge-revC
+readback-shift-judge-revA readback-shift-judge-revB readback-shift-judge-revC: readback-shift-judge-%:
+	@status=0; for corner in $(READBACK_CORNERS); do \
+		$(call shift_judge,$*,lphy_top,$$corner,hierarchical,top_hierarchical,top_model,$(READBACK_TIMING_EXEMPT)); \
+		$(call shift_judge,$*,lphy_top,$$corner,flat,top_flat,top_model,$(READBACK_TIMING_EXEMPT)); \
+		$(call shift_judge,$*,lane_pair,$$corner,netlist,partition_flat,partition_model,$(READBACK_PARTITION_EXEMPT)); \
+	done; exit $$status
+
+.PHONY: readback-shift-revA readback-shift-revB readback-shift-revC
+readback-shift-revA readback-shift-revB readback-shift-revC: readback-shift-%: readback-intact-% \
+		$(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef
+	@rm -rf $(READBACK_DIR)/$*/shift
+	@$(MAKE) --no-print-directory readback-shift-sessions-$* || true
+	@$(MAKE) --no-print-directory readback-shift-judge-$*
+
 # SDCS ON THE NETLISTS
 # Each level's func and shift SDC, read on the handed-off netlist and
 # extraction of that level (the top with the partition's SS Liberty), must
@@ -191,13 +268,23 @@ readback-gatesim-revA readback-gatesim-revB readback-gatesim-revC: readback-gate
 
 # ALL PARTS
 # A part that fails does not stop the others, and the last line gives the
-# verdict.
+# verdict. The shift-mode sessions of every revision run in the background
+# beside the other parts, which run one session at a time, so together they
+# keep to READBACK_JOBS. Their flat extractions are merged first so that no
+# two makes write one.
 .PHONY: handoff-readback
-handoff-readback:
+handoff-readback: $(foreach revision,$(READBACK_REVISIONS),$(call READBACK_FLAT_SPEF,$(revision)))
 	@mkdir -p $(READBACK_DIR)
-	@status=0; for revision in $(READBACK_REVISIONS); do for part in pins timing partition sdc gatesim; do \
+	@rm -rf $(foreach revision,$(READBACK_REVISIONS),$(READBACK_DIR)/$(revision)/shift); \
+	$(MAKE) --no-print-directory -k READBACK_JOBS=$$(( $(READBACK_JOBS) > 1 ? $(READBACK_JOBS) - 1 : 1 )) \
+		$(foreach revision,$(READBACK_REVISIONS),readback-shift-sessions-$(revision)) >$(READBACK_DIR)/shift_sessions.log 2>&1 & \
+	shift=$$!; \
+	status=0; for revision in $(READBACK_REVISIONS); do for part in pins timing partition sdc gatesim; do \
 		$(MAKE) --no-print-directory readback-$$part-$$revision || { echo "readback: $$part of $$revision FAIL"; status=1; }; \
 	done; done; \
+	wait $$shift; for revision in $(READBACK_REVISIONS); do \
+		$(MAKE) --no-print-directory readback-shift-judge-$$revision || { echo "readback: shift of $$revision FAIL"; status=1; }; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "handoff-readback: PASS"; else echo "handoff-readback: FAIL"; exit 1; fi
 
 # BAD INPUTS
@@ -205,8 +292,8 @@ handoff-readback:
 # late, a Liberty without a pin of the netlist, a port that is neither timed
 # nor held constant, a model table that gives an output another load, an
 # extraction without one loaded net, an SDC that names a port that the
-# netlist lacks, and revision A's netlists under
-# revision B's width run must each fail. The arc is one that agrees with
+# netlist lacks, the top's functional Liberty read as its shift Liberty, and
+# revision A's netlists under revision B's width run must each fail. The arc is one that agrees with
 # hierarchical timing before the change. A frozen result whose DEFs have
 # changed must not be handed off.
 READBACK_CASES ?= $(READBACK_DIR)/cases
@@ -223,8 +310,9 @@ readback_case = if grep -q '$(3)' $(2); then \
 handoff-readback-selftest: readback-intact-revA $(REVB_TOP_DESIGN) $(REVB_TOP_DIR)/.rtl
 	@mkdir -p $(READBACK_CASES)
 	@for file in $(READBACK_DIR)/revA/timing_hierarchical_SS.txt $(READBACK_DIR)/revA/timing_model_SS.txt \
-		$(READBACK_DIR)/revA/gatesim/cells.v; do \
-		test -f $$file || { echo "readback: no $$file, run make readback-timing-revA readback-gatesim-revA first"; exit 1; }; \
+		$(READBACK_DIR)/revA/gatesim/cells.v $(READBACK_DIR)/revA/shift/top_hierarchical_SS.txt \
+		$(READBACK_DIR)/revA/shift/top_model_SS.txt; do \
+		test -f $$file || { echo "readback: no $$file, run make readback-timing-revA readback-gatesim-revA readback-shift-revA first"; exit 1; }; \
 	done
 	@status=0; hand=$(HANDOFF_DIR)/revA; good=$(READBACK_DIR)/revA; \
 	$(PYTHON) tests/readback/move_lef_pin.py $$hand/lane_pair/lane_pair.lef 'pipe_rx_data[0]' 0.048 $(READBACK_CASES)/moved.lef && \
@@ -249,6 +337,22 @@ handoff-readback-selftest: readback-intact-revA $(REVB_TOP_DESIGN) $(REVB_TOP_DI
 		echo "case slow_arc: FAILED, the slow arc passed"; status=1; \
 	else \
 		grep -m1 'rx_beat_valid late:' $(READBACK_CASES)/slow_arc.log; echo "case slow_arc: fails, as it must"; \
+	fi; \
+	$(KIT_ENV) READBACK_TOP=lphy_top READBACK_SLEW_PS=$(READBACK_SLEW_PS) READBACK_SDC=$$hand/lphy_top/lphy_top.shift.sdc \
+		READBACK_SIDE=model READBACK_TABLE=$(READBACK_CASES)/swapped_model.txt \
+		READBACK_CLOCKS_FROM=$$good/shift/top_hierarchical_SS.txt READBACK_MODEL_LIB=$$hand/lphy_top/lphy_top_SS.lib \
+		READBACK_PORTS_FROM=$$hand/lphy_top/final.v \
+		sta -no_splash -exit scripts/readback_timing.tcl >$(READBACK_CASES)/swapped_model.log 2>&1; \
+	if ! grep -q '^readback_timing: model PASS' $(READBACK_CASES)/swapped_model.log; then \
+		echo "case shift_view_swapped: FAILED, the swapped view could not be timed (see $(READBACK_CASES)/swapped_model.log)"; status=1; \
+	elif ! $(PYTHON) scripts/readback_compare.py --flat $$good/shift/top_hierarchical_SS.txt --model $$good/shift/top_model_SS.txt \
+		--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --ports scan_en >$(READBACK_CASES)/good_shift_view.log 2>&1; then \
+		echo "case shift_view_swapped: FAILED, scan_en differs in the shift view itself (see $(READBACK_CASES)/good_shift_view.log)"; status=1; \
+	elif $(PYTHON) scripts/readback_compare.py --flat $$good/shift/top_hierarchical_SS.txt --model $(READBACK_CASES)/swapped_model.txt \
+		--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --ports scan_en >$(READBACK_CASES)/swapped_view.log 2>&1; then \
+		echo "case shift_view_swapped: FAILED, the functional view passed as the shift view"; status=1; \
+	else \
+		grep -m1 'scan_en setup' $(READBACK_CASES)/swapped_view.log; echo "case shift_view_swapped: fails, as it must"; \
 	fi; \
 	$(PYTHON) tests/readback/drop_lib_pin.py $$hand/lphy_top/lphy_top_SS.lib test_mode $(READBACK_CASES)/no_pin.lib && \
 	$(call readback_timing_env,revA) READBACK_SIDE=model READBACK_TABLE=$(READBACK_CASES)/no_pin_model.txt \
