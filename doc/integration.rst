@@ -113,8 +113,11 @@ Scan and test
 -------------
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to 0.
-In shift mode both are 1 and both clocks run at 100 MHz. ``test_mode`` opens
-the clock gates and takes the resets straight from the pins.
+In test, ``test_mode`` is set to 1 before the first shift and held until the
+test ends, and both clocks run at 100 MHz. ``test_mode`` opens the clock
+gates and takes the resets straight from the pins. ``scan_en`` is 1 while
+the chains shift and 0 for capture, so it switches during the test and is
+timed as a signal in shift mode.
 
 ============  ===============  ===============
 chains        owner            clock
@@ -171,7 +174,17 @@ clocks, resets and test pins            none        none                  BUFx2 
 
 The driver is ``BUFx2_ASAP7_75t_R``. The delays are maximum figures at SS,
 0.63 V and 100 C, and the minimum delays are 0, which is what hold is checked
-against at FF. In shift mode every port is taken with the same driver and 5 fF.
+against at FF. In shift mode every port is taken with the same driver and 5 fF
+(``pipe_tx_*`` 10 fF), with a 10 ns period on both clocks, and the test pins
+are timed as follows:
+
+=======================================  ====================  ====================
+ports                                    clock                 external delay
+=======================================  ====================  ====================
+``scan_in``, ``scan_out`` of each chain  the chain's clock     2,000 ps in and out
+``scan_en``                              clk_core and clk_rx   2,000 ps in
+``test_mode``                            none                  held at 1
+=======================================  ====================  ====================
 
 - The PHY's common block is placed in the notch. The notch holds no metal of
   ``lphy_top`` on any layer.
@@ -214,6 +227,10 @@ file                         revision   corner      made by
 ``lphy_top_SS.lib``          A, B, C    SS          ``top_views.tcl``, one session a corner
 ``lphy_top_TT.lib``          A, B, C    TT          as above
 ``lphy_top_FF.lib``          A, B, C    FF          as above
+``lane_pair_shift_SS.lib``,  A, B, C    SS, TT, FF  ``shift_views.tcl`` of the hand-off, one session
+``_TT.lib``, ``_FF.lib``                            a corner
+``lphy_top_shift_SS.lib``,   A, B, C    SS, TT, FF  as above, with the partition's shift views
+``_TT.lib``, ``_FF.lib``
 ``*.func.sdc``,              A, B, C    all         committed sign-off constraints
 ``*.shift.sdc``
 ``eco/*.patch``              B, C       none        committed RTL and bench patches. Revision C's
@@ -226,9 +243,27 @@ file                         revision   corner      made by
                                                     whose folder it names
 ===========================  =========  ==========  =================================================
 
-Both Liberty levels are written from the func constraints, without the
-driving cells and without clock uncertainty, one session a corner, and
-timed one gate input at a time. The views follow one derate convention:
+Each level has one Liberty view a mode and corner. The chip times each mode
+with that mode's views and the block's SDC of the same mode:
+
+==========  ==============================================  =========================
+mode        Liberty of both levels                          SDC of both levels
+==========  ==============================================  =========================
+functional  ``lane_pair_<corner>.lib``,                     ``*.func.sdc``
+            ``lphy_top_<corner>.lib``
+shift       ``lane_pair_shift_<corner>.lib``,               ``*.shift.sdc``
+            ``lphy_top_shift_<corner>.lib``
+==========  ==============================================  =========================
+
+The library of each view is named as its file (``lphy_top_shift_SS`` for
+``lphy_top_shift_SS.lib``), and every view holds one cell named after its
+level. The top's functional views were written with the partition's
+functional views, and its shift views with the partition's shift views.
+
+Every view is written from its mode's sign-off constraints, without the
+driving cells and without clock uncertainty, one session a corner. The
+top's views and both levels' shift views are timed one gate input at a
+time. The views follow one derate convention:
 
 - Delay arcs are nominal. This covers clock-to-output, combinational and
   clock-tree arcs. The chip applies the block's 5% to them with
@@ -240,11 +275,13 @@ timed one gate input at a time. The views follow one derate convention:
   ``-cell_check`` derate to these cells.
 - The chip adds its own clock uncertainty.
 
-The views model the functional mode only. They hold ``scan_en`` and
-``test_mode`` at 0, so these two pins have no arcs, and shift mode is timed
-flat with the shift constraints. The scan ports are in the model with their
-functional-rate arcs. The netlists name the partition ``lane_pair``, the
-SRAM ``fakeregfile_64x64`` and the kit's cells.
+The functional views hold ``scan_en`` and ``test_mode`` at 0, so these two
+pins have no arcs there, and the scan ports have their functional-rate arcs.
+The shift views hold ``test_mode`` at 1, which has no arcs, and give
+``scan_en`` setup and hold arcs against both clocks, besides the arcs of
+``scan_in``, ``scan_out`` and every other port that the shift constraints
+time. The netlists name the partition ``lane_pair``, the SRAM
+``fakeregfile_64x64`` and the kit's cells.
 
 The frozen result is taken only while the DEFs that its run read are
 unchanged. After a new layout the check must be run again before
@@ -262,10 +299,22 @@ a difference beyond its tolerance:
   arrival, within 5 ps, each output with the load of the constraints,
 - the partition's Liberty of each corner against the partition's netlist
   and extraction timed alone, within 5 ps,
+- each level's shift Liberty of each corner in the same way, with the shift
+  constraints (the top hierarchical with the partition's shift Liberty, and
+  flat), with a figure for ``scan_en`` against each clock,
 - each level's func and shift SDC read on the handed-off netlist and
   extraction, with no message from the timer,
 - both netlists in every run of the revision's bench, from X in four
   states, with the kit's cells modelled from Liberty.
+
+The shift views do not pass this read-back yet (``handoff_views_04``). With
+``test_mode`` at 1 the open timer passes only the falling clock edge through
+a clock gate, so the netlist timing leaves every register behind a clock
+gate untimed, while the views time them. Where both sides time a port they
+agree within 4.7 ps, except the partition's ``scan_en`` and ``lane_on``,
+whose paths into the other clock are bounded by a maximum delay that
+ignores clock latency. Shift mode must not be signed off on these views
+alone until both are resolved.
 
 The resets, and the partition's ``pair_id``, are bounded by a maximum delay
 that ignores clock latency, which no Liberty check arc can hold, so their
