@@ -144,16 +144,19 @@ What ran
 seconds, against 2 minutes in ``release_1_2``. ``make
 handoff-readback-selftest`` took 1 minute 46 seconds and passed.
 
-``make handoff-readback`` started at 02:54. Its 45 shift-mode sessions ran
-beside the other parts, three at a time, from 02:57 to 03:15, so they added
-the three flat merges ahead of them (3 minutes) to its wall time. The other
-parts ran more slowly beside them and the machine's other work, about 27
-minutes a revision against 21 in ``release_1_2``. Revisions A and B passed
-every functional part. The target was still in revision C's timing part
-when this record was written, so its end and total are not recorded here.
-Revision C's partition, SDC and bench parts were run on their own beside it
-(``make readback-partition-revC`` and the like), and the shift judgement of
-each revision with ``make readback-shift-judge-<revision>``.
+``make handoff-readback`` took 82 minutes (02:54 to 04:16), against 63 in
+``release_1_2``, and ended in FAIL on the shift parts alone::
+
+    readback: shift of revA FAIL
+    readback: shift of revB FAIL
+    readback: shift of revC FAIL
+    handoff-readback: FAIL
+
+Every functional part of every revision passed, the 36 bench runs
+included. The 45 shift-mode sessions ran beside the other parts, three at
+a time, from 02:57 to 03:15, after the three flat merges (3 minutes). The
+other parts then ran about 27 minutes a revision against 21, beside the
+shift sessions, a hand-run diagnosis and the machine's other work.
 
 Not checked
 -----------
