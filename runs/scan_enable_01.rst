@@ -49,12 +49,12 @@ class                      where               SS setup / hold     FF setup / ho
 ``scan_en`` to SE          ``lane_pair`` A     +4,175.5 / -0.4     +4,539.0 / +1.4
 ``scan_en`` to SE          ``lane_pair`` B     +4,176.4 / -0.3     +4,539.4 / +1.4
 ``scan_en`` to SE          ``lphy_top`` A      +6,963.9 / +64.8    +7,387.7 / +40.1
-``scan_en`` to SE          flat A, partitions  +6,938.4 / +109.6   +7,364.0 / +71.7
-``scan_en`` to SE          flat A, top         +6,960.2 / +70.8    +7,390.4 / +43.9
+``scan_en`` to SE          flat A, partitions  +6,739.9 / +109.6   +7,264.4 / +71.7
+``scan_en`` to SE          flat A, top         +6,955.2 / +70.8    +7,385.2 / +43.1
 D pins                     ``lane_pair`` A     +143.9 / +44.7      +251.0 / +17.6
 D pins                     ``lphy_top`` A      +267.0 / +25.9      +567.6 / +7.7
-D pins                     flat A, partitions  +48.5 / +52.6       +462.2 / +21.7
-D pins                     flat A, top         +250.2 / +31.4      +558.9 / +13.6
+D pins                     flat A, partitions  +48.5 / +44.3       +462.2 / +20.5
+D pins                     flat A, top         +250.2 / +26.0      +558.9 / +7.8
 =========================  ==================  ==================  ==================
 
 The worst setup at the D pins is a reset path under its 1,000 ps bound, which
@@ -78,3 +78,27 @@ released, so its layout stays as it is, and the item stands in
 ``signoff/pending`` for both revisions of the partition. A metal-only fix
 would pass that flop's ``scan_en`` through two spare NAND2 gates of the same
 group, each with both inputs joined, for about 15 ps.
+
+Clock gates in flat timing
+--------------------------
+
+The open timer that flat timing uses passes no rising clock edge through the
+kit's ICG cell while its SE pin is held at 1, and ``test_mode`` holds every
+gate's SE pin at 1 in shift mode. Flat timing in shift mode therefore left
+every register behind a gate unclocked, in this release's first runs and in
+every earlier release. The sign-off times those registers. Flat timing now
+holds SE at 0 on the 152 gates in shift mode, after the SDC, so the clock
+passes each gate as the open gate passes it, and the figures above are from
+that run. The worst flat hold in shift mode moved as follows (revision A,
+release 1.2's layouts):
+
+======  ==============================  ===========================
+corner  before, gated registers         after
+        unclocked (``release_1_2``)
+======  ==============================  ===========================
+SS      +48.5 / +25.7                   +48.5 / +19.1
+FF      +338.9 / +7.0                   +338.9 / +6.1
+======  ==============================  ===========================
+
+The new branch that fails flat timing when it finds no clock gate has not
+been seen to fail on a bad input.

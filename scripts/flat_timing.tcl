@@ -140,6 +140,27 @@ puts "flat_timing: $applied partition exceptions from $::env(FLAT_PARTITION_SDC)
 
 set_propagated_clock [all_clocks]
 
+# CLOCK GATES IN SHIFT MODE
+# The timer passes no rising clock edge through the kit's ICG cell while its
+# SE pin is held at 1, which would leave every register behind a gate
+# unclocked. SE is held at 0 instead. The enable is not constant, so the
+# clock then passes every gate as the open gate passes it.
+if {$mode eq "shift"} {
+    set gate_pins {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        foreach pin [get_pins -of_objects $gate] {
+            if {[get_property $pin lib_pin_name] eq "SE"} {
+                lappend gate_pins $pin
+            }
+        }
+    }
+    if {![llength $gate_pins]} {
+        fail "no clock gate found"
+    }
+    set_case_analysis 0 $gate_pins
+    puts "flat_timing: $mode $corner, SE held at 0 on [llength $gate_pins] clock gates"
+}
+
 # SLACK
 set setup [worst_slack -max]
 set hold [worst_slack -min]
