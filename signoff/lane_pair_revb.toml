@@ -89,6 +89,14 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
 # CLOCK CROSSINGS
+# In test mode every reset bypass is open, so shift mode takes the resets
+# by an entry of its own.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_rx_n", "u_core_reset.stage[1]", "u_rx_reset.stage[1]"]
+reason = "in test mode both raw resets reach their registers straight from the pins, and the tester holds them deasserted while it shifts and captures, so the synchronized resets that cross to the other domain hold their value too"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["lane_on"]

@@ -65,6 +65,14 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
 # CLOCK CROSSINGS
+# In test mode every reset bypass is open, so shift mode takes the resets
+# by an entry of its own.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_rx_n"]
+reason = "in test mode both raw resets reach their registers straight from the pins, and the tester holds them deasserted while it shifts and captures"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
