@@ -780,6 +780,9 @@ reset_rx            ``rst_rx_n`` alone in mid-traffic, with a PIPE word in the
                     first cycle after it ends. Checks that transmit goes on and
                     that the link returns at the next EIEOS. A small
                     ``EIEOS_INTERVAL`` is written first to keep the run short.
+                    Then four stops of every lane in turn with that lane at
+                    the longest delay, so that an underflow meets each
+                    write-pointer phase on all 16 lanes.
 status_saturated    status requests against a saturated x16 stream, two events
                     of one kind, and a clear in the cycle a counter counts.
                     Also answers while ``rst_rx_n`` holds the link down, and one
