@@ -244,6 +244,28 @@ if {$side ne "model"} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+
+    # CLOCK GATES IN SHIFT MODE
+    # test_mode drives the test enable (SE) of every clock gate, and with SE at
+    # 1 the timer passes no rising clock edge through the kit's gate cell, so
+    # every register behind a gate would be left unclocked. SE is held at 0
+    # here instead, in these sessions only. The gate's enable is not constant,
+    # so the clock then passes every gate as the open gate passes it.
+    if {[setting READBACK_MODE] eq "shift"} {
+        set gate_enables {}
+        foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+            foreach pin [get_pins -quiet -of_objects $cell] {
+                if {[get_property $pin lib_pin_name] eq "SE"} {
+                    lappend gate_enables $pin
+                }
+            }
+        }
+        if {![llength $gate_enables]} {
+            fail "no clock gate in $top"
+        }
+        set_case_analysis 0 $gate_enables
+        puts "readback_timing: test enable held at 0 on [llength $gate_enables] clock gates"
+    }
     lassign [port_clocks_and_loads] port_clock port_load
     set clocks [lmap clock [all_clocks] {
         list [get_full_name $clock] [get_full_name [get_property $clock sources]] [get_property $clock period]

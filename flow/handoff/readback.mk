@@ -148,14 +148,16 @@ readback-partition-revA readback-partition-revB readback-partition-revC: readbac
 # Each level's shift Liberty is held to its netlists' timing with its shift
 # SDC, as the functional one is: the top hierarchical (with the partition's
 # shift Liberty) and flat, the partition alone, at every corner. scan_en is
-# timed against both clocks, so it has a row for each. The sessions are
+# timed against both clocks, so it has a row for each. The netlist sides
+# hold the test enable of every clock gate at 0 (READBACK_MODE=shift), because
+# the timer passes no rising edge through a gate whose test enable is 1. The sessions are
 # independent but for each model side, which takes its clocks and loads
 # from a netlist side, and a sub-make runs READBACK_JOBS of them at a time
 # (at most 8), each single-threaded.
 READBACK_JOBS ?= 4
 
 # $(call shift_session,LEVEL,SIDE,ENV): $@ is the table, $* the revision
-shift_session = @mkdir -p $(@D); rm -f $@; $(KIT_ENV) READBACK_TOP=$(1) READBACK_SLEW_PS=$(READBACK_SLEW_PS) \
+shift_session = @mkdir -p $(@D); rm -f $@; $(KIT_ENV) READBACK_TOP=$(1) READBACK_SLEW_PS=$(READBACK_SLEW_PS) READBACK_MODE=shift \
 	READBACK_SDC=$(HANDOFF_DIR)/$*/$(1)/$(1).shift.sdc READBACK_SIDE=$(2) READBACK_TABLE=$@ READBACK_REPORT_PORTS=scan_en $(3) \
 	sta -no_splash -exit scripts/readback_timing.tcl >$(basename $@).log 2>&1; \
 	grep -q '^readback_timing: $(2) PASS' $(basename $@).log || { rm -f $@; grep '^readback_timing' $(basename $@).log | tail -2; exit 1; }
