@@ -4,8 +4,9 @@ import sys
 
 
 def read_table(path):
-    """Figures by (port, kind, clock), and the load of each output."""
+    """Figures by (port, kind, clock), the crossing figures likewise, and the load of each output."""
     ports = {}
+    crossings = {}
     loads = {}
     with open(path) as handle:
         for line in handle:
@@ -13,14 +14,15 @@ def read_table(path):
             if words and words[0] == "load":
                 loads[words[1].strip("{}")] = float(words[2])
                 continue
-            if not words or words[0] != "port":
+            if not words or words[0] not in ("port", "crossing"):
                 continue
             # A bus bit comes braced from Tcl's list quoting.
             name = words[1].strip("{}")
             clock, first_kind, first, second_kind, second = words[2:7]
+            figures = ports if words[0] == "port" else crossings
             for kind, value in ((first_kind, first), (second_kind, second)):
-                ports[(name, kind, clock)] = None if value == "none" else float(value)
-    return ports, loads
+                figures[(name, kind, clock)] = None if value == "none" else float(value)
+    return ports, crossings, loads
 
 
 def label_of(key, clocks):
@@ -39,8 +41,8 @@ def main():
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
-    flat, flat_loads = read_table(args.flat)
-    model, model_loads = read_table(args.model)
+    flat, flat_crossings, flat_loads = read_table(args.flat)
+    model, model_crossings, model_loads = read_table(args.model)
     label = f"{args.label}: " if args.label else ""
     faults = []
     rows = []
@@ -97,6 +99,24 @@ def main():
         note = " (not judged)" if exempt else ""
         print(f"readback_compare: {label}  {name}: flat {flat_value:.1f}, model {model_value:.1f}, "
               f"{difference:+.1f} ps{note}")
+
+    # Paths between a port and the other clock's registers keep a maximum
+    # delay that ignores clock latency, which the model cannot hold.
+    listed = 0
+    for key in sorted(set(flat_crossings) | set(model_crossings)):
+        name, kind, clock = key
+        if args.ports is not None and name not in args.ports:
+            continue
+        flat_value = flat_crossings.get(key)
+        model_value = model_crossings.get(key)
+        if flat_value is None and model_value is None:
+            continue
+        flat_text = "none" if flat_value is None else f"{flat_value:.1f}"
+        model_text = "none" if model_value is None else f"{model_value:.1f}"
+        print(f"readback_compare: {label}  {name} {kind} ({clock}, crossing): flat {flat_text}, model {model_text} (not judged)")
+        listed += 1
+    if listed:
+        print(f"readback_compare: {label}{listed} crossing rows listed, not judged")
     for fault in faults[:30]:
         print(f"readback_compare: {label}{fault}")
     if not judged:

@@ -379,6 +379,92 @@ dict for {name value} $port_load {
     puts $file [list load $name $value]
 }
 
+# Paths between a port and the registers of another clock are bounded by a
+# maximum delay that ignores clock latency, which no Liberty check arc can
+# hold. A row therefore times its port against its own clock's registers
+# alone, with the crossing paths cut, and the crossing paths are timed in a
+# second pass with the own clock cut, to be listed apart. The cuts are false
+# paths, which take precedence over every maximum delay. The functional
+# read-back keeps every path in its rows, as it did when it passed, because
+# the cut would move the listed figure of rst_rx_n there.
+set split [expr {[setting READBACK_MODE] eq "shift"}]
+
+proc cut_paths {ports keep} {
+    set inputs {}
+    set outputs {}
+    dict for {name clock} $ports {
+        if {[get_property [get_ports $name] direction] eq "input"} {
+            dict lappend inputs $clock $name
+        } else {
+            dict lappend outputs $clock $name
+        }
+    }
+    set cuts {}
+    foreach clock [lmap each [all_clocks] {get_full_name $each}] {
+        set others [lsearch -all -inline -not -exact [lmap each [all_clocks] {get_full_name $each}] $clock]
+        if {![llength $others]} {
+            continue
+        }
+        set own [get_clocks $clock]
+        set other [get_clocks $others]
+        if {[dict exists $inputs $clock]} {
+            set ports [get_ports [dict get $inputs $clock]]
+            lappend cuts [list -from $ports -to [expr {$keep eq "own" ? $other : $own}]]
+        }
+        if {[dict exists $outputs $clock]} {
+            set ports [get_ports [dict get $outputs $clock]]
+            lappend cuts [list -from [expr {$keep eq "own" ? $other : $own}] -to $ports]
+        }
+    }
+    foreach cut $cuts {
+        eval [linsert $cut 0 set_false_path]
+    }
+    return $cuts
+}
+
+# A port's two figures against its clock, with the paths that the cuts leave.
+# A slack of half a million ps or more comes from the cleared delay of a
+# port's first clock in the later rounds below, so it counts as no path.
+proc port_figures {name clock} {
+    set port [get_ports $name]
+    set period [get_property [get_clocks $clock] period]
+    set late [get_property $port slack_max]
+    set early [get_property $port slack_min]
+    set first [expr {abs($late) < 5e5 ? $period - $late : "none"}]
+    if {[get_property $port direction] eq "input"} {
+        set second [expr {abs($early) < 5e5 ? -$early : "none"}]
+        return [list setup $first hold $second]
+    }
+    set second [expr {abs($early) < 5e5 ? $early : "none"}]
+    return [list late $first early $second]
+}
+
+# The constraints' exceptions, one line each. Removing a cut also removes
+# every exception that shares its start and end points, so the exceptions
+# are compared after the rounds.
+proc exceptions {} {
+    set written [file rootname $::table].exceptions.sdc
+    write_sdc -no_timestamp $written
+    set file [open $written]
+    set text [string map {"\\\n" " "} [read $file]]
+    close $file
+    return [lsort [lsearch -all -inline -regexp [split $text "\n"] {^set_(false_path|max_delay|min_delay|multicycle_path)\M}]]
+}
+
+# Paths of chosen ports
+proc report_port_paths {ports delays} {
+    foreach name [setting READBACK_REPORT_PORTS] {
+        if {![dict exists $ports $name]} {
+            continue
+        }
+        set port [get_ports $name]
+        set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach delay $delays {
+            report_checks $option $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1 >> $::report
+        }
+    }
+}
+
 # A port that the constraints time against several clocks (scan_en in
 # shift mode) gets one row per clock. Its delay moves from one clock to the
 # next in rounds, so that each row holds the paths of one clock alone.
@@ -386,6 +472,8 @@ set report [file rootname $table].paths.rpt
 file delete $report
 set rounds [tcl::mathfunc::max 0 {*}[lmap port_clocks [dict values $port_clock] {llength $port_clocks}]]
 set timed 0
+set crossing 0
+set constraints [exceptions]
 for {set round 0} {$round < $rounds} {incr round} {
     set ports {}
     dict for {name port_clocks} $port_clock {
@@ -410,38 +498,40 @@ for {set round 0} {$round < $rounds} {incr round} {
         }
     }
 
+    # Own clock
+    set cuts [expr {$split ? [cut_paths $ports own] : {}}]
     dict for {name clock} $ports {
-        set port [get_ports $name]
-        set period [get_property [get_clocks $clock] period]
-        set late [get_property $port slack_max]
-        set early [get_property $port slack_min]
-        if {[get_property $port direction] eq "input"} {
-            set first [expr {abs($late) < 1e20 ? $period - $late : "none"}]
-            set second [expr {abs($early) < 1e20 ? -$early : "none"}]
-            set kinds {setup hold}
-        } else {
-            set first [expr {abs($late) < 1e20 ? $period - $late : "none"}]
-            set second [expr {abs($early) < 1e20 ? $early : "none"}]
-            set kinds {late early}
-        }
-        puts $file [list port $name $clock [lindex $kinds 0] $first [lindex $kinds 1] $second]
+        puts $file [list port $name $clock {*}[port_figures $name $clock]]
         incr timed
     }
 
-    # Paths of chosen ports
-    foreach name [setting READBACK_REPORT_PORTS] {
-        if {![dict exists $ports $name]} {
-            continue
+    report_port_paths $ports {max min}
+    foreach cut $cuts {
+        eval [linsert $cut 0 unset_path_exceptions]
+    }
+
+    # Crossings
+    if {!$split} {
+        continue
+    }
+    set cuts [cut_paths $ports crossing]
+    dict for {name clock} $ports {
+        set figures [port_figures $name $clock]
+        if {[lindex $figures 1] ne "none" || [lindex $figures 3] ne "none"} {
+            puts $file [list crossing $name $clock {*}$figures]
+            incr crossing
         }
-        set port [get_ports $name]
-        set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-        foreach delay {max min} {
-            report_checks $option $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
-        }
+    }
+    report_port_paths $ports max
+    foreach cut $cuts {
+        eval [linsert $cut 0 unset_path_exceptions]
     }
 }
 close $file
+if {[exceptions] ne $constraints} {
+    fail "removing the cuts changed the constraints' exceptions"
+}
 
-puts "readback_timing: $side side, $timed ports timed"
+puts "readback_timing: $side side, $timed ports timed, $crossing crossing rows listed"
 puts "readback_timing: $side PASS"
 exit 0
