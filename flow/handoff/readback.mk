@@ -341,7 +341,7 @@ handoff-readback-selftest: readback-intact-revA $(REVB_TOP_DESIGN) $(REVB_TOP_DI
 		grep -m1 'rx_beat_valid late:' $(READBACK_CASES)/slow_arc.log; echo "case slow_arc: fails, as it must"; \
 	fi; \
 	$(KIT_ENV) READBACK_TOP=lphy_top READBACK_SLEW_PS=$(READBACK_SLEW_PS) READBACK_SDC=$$hand/lphy_top/lphy_top.shift.sdc \
-		READBACK_SIDE=model READBACK_TABLE=$(READBACK_CASES)/swapped_model.txt \
+		READBACK_MODE=shift READBACK_SIDE=model READBACK_TABLE=$(READBACK_CASES)/swapped_model.txt \
 		READBACK_CLOCKS_FROM=$$good/shift/top_hierarchical_SS.txt READBACK_MODEL_LIB=$$hand/lphy_top/lphy_top_SS.lib \
 		READBACK_PORTS_FROM=$$hand/lphy_top/final.v \
 		sta -no_splash -exit scripts/readback_timing.tcl >$(READBACK_CASES)/swapped_model.log 2>&1; \
@@ -354,7 +354,7 @@ handoff-readback-selftest: readback-intact-revA $(REVB_TOP_DESIGN) $(REVB_TOP_DI
 		--tolerance-ps $(READBACK_TIMING_TOLERANCE_PS) --ports scan_en >$(READBACK_CASES)/swapped_view.log 2>&1; then \
 		echo "case shift_view_swapped: FAILED, the functional view passed as the shift view"; status=1; \
 	else \
-		grep -m1 'scan_en setup' $(READBACK_CASES)/swapped_view.log; echo "case shift_view_swapped: fails, as it must"; \
+		grep -m1 'scan_en setup.* in the model' $(READBACK_CASES)/swapped_view.log; echo "case shift_view_swapped: fails, as it must"; \
 	fi; \
 	$(PYTHON) tests/readback/drop_lib_pin.py $$hand/lphy_top/lphy_top_SS.lib test_mode $(READBACK_CASES)/no_pin.lib && \
 	$(call readback_timing_env,revA) READBACK_SIDE=model READBACK_TABLE=$(READBACK_CASES)/no_pin_model.txt \
