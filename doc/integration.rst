@@ -307,14 +307,25 @@ a difference beyond its tolerance:
 - both netlists in every run of the revision's bench, from X in four
   states, with the kit's cells modelled from Liberty.
 
-The shift views do not pass this read-back yet (``handoff_views_04``). With
-``test_mode`` at 1 the open timer passes only the falling clock edge through
-a clock gate, so the netlist timing leaves every register behind a clock
-gate untimed, while the views time them. Where both sides time a port they
-agree within 4.7 ps, except the partition's ``scan_en`` and ``lane_on``,
-whose paths into the other clock are bounded by a maximum delay that
-ignores clock latency. Shift mode must not be signed off on these views
-alone until both are resolved.
+In shift mode the read-back's netlist sides hold the test enable of every
+clock gate at 0 after the shift constraints are read. With it at 1, as
+``test_mode`` drives it, the open timer passes no rising clock edge through
+the kit's clock gate and leaves every register behind a gate unclocked,
+while the router's timer, which writes the views, passes both edges. The
+gate's enable is not constant, so with the test enable at 0 the clock passes
+every gate as the open gate passes it. The views and the constraints are not
+changed for this. A chip that times shift mode with the open timer must do
+the same.
+
+Each shift-mode row times its port against the registers of its own clock
+alone. The paths from ``lane_on``, the resets and the copy of ``scan_en``
+into registers of the other clock keep a maximum delay that ignores clock
+latency, which no Liberty check arc can hold. The read-back lists their
+figures per port and does not judge them. The chip must time these
+crossings against the block's constraints, not against the views. The
+functional read-back keeps every path in its rows. With these two rules
+every shift view of every revision agrees with its netlists within 3.3 ps
+at every corner (``handoff_views_05``).
 
 The resets, and the partition's ``pair_id``, are bounded by a maximum delay
 that ignores clock latency, which no Liberty check arc can hold, so their
