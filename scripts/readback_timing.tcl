@@ -440,8 +440,9 @@ proc port_figures {name clock} {
 }
 
 # The constraints' exceptions, one line each. Removing a cut also removes
-# every exception that shares its start and end points, so the exceptions
-# are compared after the rounds.
+# any exception of the constraints that shares its start and through points
+# (a cut -from a clock -through scan_en took the SDC's bound on scan_en
+# away), so the exceptions are compared after the rounds.
 proc exceptions {} {
     set written [file rootname $::table].exceptions.sdc
     write_sdc -no_timestamp $written
