@@ -153,8 +153,9 @@ What ran
 
 ``make handoff`` (with ``-o`` for the five XOR targets) took 3 minutes. The
 45 shift sessions ran five at a time, single-threaded, in 26 minutes, and
-the two top sessions of revision A at FF ran again afterwards, because a
-change to the script while they started broke them. The functional timing
+the top's hierarchical and model sessions of revision A at FF ran again
+afterwards, because the hierarchical one had started while the script was
+being rewritten and stopped on a syntax error. The functional timing
 and partition parts of revision A ran with the new script, and their 33
 tables and comparison logs are byte-identical to those of
 ``handoff_views_04``. ``make readback-sdc-revA`` passed.
