@@ -155,18 +155,29 @@ What ran
 45 shift sessions ran five at a time, single-threaded, in 26 minutes, and
 the top's hierarchical and model sessions of revision A at FF ran again
 afterwards, because the hierarchical one had started while the script was
-being rewritten and stopped on a syntax error. The functional timing
-and partition parts of revision A ran with the new script, and their 33
-tables and comparison logs are byte-identical to those of
-``handoff_views_04``. ``make readback-sdc-revA`` passed.
+being rewritten and stopped on a syntax error. Then every other part of the
+read-back ran as its own target, with the new script, at most six sessions
+at a time:
+
+==================================  ===========  ===========  ===========
+part                                revA         revB         revC
+==================================  ===========  ===========  ===========
+``readback-pins``                   PASS         PASS         PASS
+``readback-timing``                 PASS         PASS         PASS
+``readback-partition``              PASS         PASS         PASS
+``readback-sdc``                    PASS         PASS         PASS
+``readback-gatesim`` (12 runs)      PASS         PASS         PASS
+``readback-shift``                  PASS         PASS         PASS
+==================================  ===========  ===========  ===========
+
+The functional tables and comparison logs of every revision (33 files a
+revision) are byte-identical to those of ``handoff_views_04``.
 
 Not checked
 -----------
 
-- The whole ``make handoff-readback`` was not run. The pins, SDC and bench
-  parts of revisions B and C, and the functional timing of B and C, did not
-  run here. The script change leaves the functional rows alone, so they
-  were not expected to move.
+- ``make handoff-readback`` was not run as one target, so its closing
+  verdict line was not seen. Its parts were run one by one as above.
 - The project's flat timing in shift mode still leaves the SE pins of the
   clock gates at 1 and so leaves the gated registers unclocked. It needs the
   same case analysis in its own script.
