@@ -30,9 +30,9 @@ passes every gate as the open gate passes it. The views and the SDCs under
 The timer warns that the constraint differs from the propagated value on
 each SE pin, which is the intent.
 
-**Crossing bounds.** In the partition, ``lane_on``, the resets and the copy
-of ``scan_en`` that counts from the other clock reach registers of the
-other clock under a maximum delay that ignores clock latency. No Liberty
+**Crossing bounds.** At both levels the resets and the copy of ``scan_en``
+that counts from the other clock, and in the partition ``lane_on``, reach
+registers of the other clock under a maximum delay that ignores clock latency. No Liberty
 check arc can hold such a bound, and with a 10 ns period a crossing path
 became the worst path of its port. Each shift row now times its port
 against the registers of its own clock alone: the session cuts the paths
