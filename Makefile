@@ -69,6 +69,15 @@ function:
 function-lane_pair:
 	$(SIGNOFF) run signoff/lane_pair.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function-lane_pair
 
+# SHIFT-MODE ENDPOINTS
+# Worst slack of the scan-enable and D pins in shift mode, from each sign-off
+# run's per-endpoint table.
+SHIFT_CLASS_RUNS := lane_pair lane_pair_revb lphy_top lphy_top_revb lphy_top_revc
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	$(PYTHON) scripts/endpoint_classes.py $(foreach run,$(SHIFT_CLASS_RUNS),$(foreach corner,SS FF,build/signoff/$(run)/timing/shift/$(corner)))
+
 # EARLY CONSTRAINT CHECKS
 .PHONY: early
 early: stitch-lane_pair synth-lphy_top
