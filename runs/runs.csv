@@ -57,3 +57,8 @@ release_1_2,2026-12-21,lphy_top_revc,signoff,0.0542,0.0,0.0053,0,0,5095,7 spare 
 release_1_2,2026-12-21,lphy_top,handoff_readback,,,,,,,all three revisions: every view within 3.7 ps at SS TT FF; SDCs read with no message; PASS
 handoff_views_04,2026-12-21,lphy_top,handoff_readback,,,,,,,shift views of all three revisions: FAIL; registers behind clock gates with test_mode at 1 untimed by the open timer; partition scan_en and lane_on setup up to 166 ps; the rest within 4.7 ps
 handoff_views_05,2026-12-21,lphy_top,handoff_readback,,,,,,,shift views of all three revisions: PASS; every judged row within 3.3 ps at SS TT FF; clock gates held open in the read-back; crossing paths listed not judged
+release_1_3,2026-12-21,lane_pair,signoff,0.0769,0.0,-0.0004,0,0,1736,layout as release 1.2; scan_en hold in shift mode 0.4 ps short at one spare flop; SIGNOFF OPEN (pending)
+release_1_3,2026-12-21,lane_pair_revb,signoff,0.0769,0.0,-0.0004,0,0,1736,as release 1.2; same scan_en hold item (0.3 ps at SS); SIGNOFF OPEN (pending)
+release_1_3,2026-12-21,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5095,as release 1.2; scan_en timed in shift mode; SIGNOFF OPEN on levels only
+release_1_3,2026-12-21,lphy_top_revb,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF OPEN on levels only
+release_1_3,2026-12-21,lphy_top_revc,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF OPEN on levels only
