@@ -62,3 +62,4 @@ release_1_3,2026-12-21,lane_pair_revb,signoff,0.0769,0.0,-0.0004,0,0,1736,as rel
 release_1_3,2026-12-21,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5095,as release 1.2; scan_en timed in shift mode; SIGNOFF OPEN on levels only
 release_1_3,2026-12-21,lphy_top_revb,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF OPEN on levels only
 release_1_3,2026-12-21,lphy_top_revc,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF OPEN on levels only
+release_1_3,2026-12-21,lphy_top,handoff_readback,,,,,,,all three revisions: func views within 3.7 ps and shift views within 3.3 ps at SS TT FF; crossing rows listed; SDCs read with no message; PASS
