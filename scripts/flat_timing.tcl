@@ -221,6 +221,116 @@ if {$mode eq "shift"} {
         }
     }
 }
+# PARTITION SCAN-ENABLE BUDGET
+# The partition is signed off alone with a minimum input delay on scan_en,
+# counted from the clock arrival of its own registers. That minimum is taken
+# from the top's distribution of scan_en, so here, with the top's tree driving
+# the pins, scan_en must reach each partition no sooner than that minimum
+# after the mean clock arrival of the partition's registers, for each clock.
+# The arrival is read at the pin's loads inside the partition, whose short
+# wire the partition's own timing counts too.
+proc partition_scan_enable_minimum {path} {
+    set channel [open [readable $path]]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set names {core clk_core rx clk_rx}
+    set minimum {}
+    foreach line $lines {
+        if {[regexp {^set_input_delay \{\*\}\$(\w+) -min (\S+)( -add_delay)? \$scan_enable$} [string trim $line] -> name value]} {
+            if {![dict exists $names $name]} {
+                fail "unparsed scan_en input delay in $path: $line"
+            }
+            dict set minimum [dict get $names $name] $value
+        }
+    }
+    foreach clock {clk_core clk_rx} {
+        if {![dict exists $minimum $clock]} {
+            fail "no minimum scan_en input delay against $clock in $path"
+        }
+    }
+    return $minimum
+}
+proc earliest_arrival {pin clock} {
+    set earliest ""
+    sta::redirect_string_begin
+    set failed [catch {report_arrival $pin} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        fail "no arrival of [get_full_name $pin]: $message"
+    }
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name edge rise_min rise_max fall_min fall_max]} {
+            fail "unparsed arrival of [get_full_name $pin]: $line"
+        }
+        if {$name ne $clock || $edge ne "^"} {
+            continue
+        }
+        foreach value [list $rise_min $fall_min] {
+            # A transition that never arrives reads as dashes.
+            if {[regexp {^-+$} $value]} {
+                continue
+            }
+            if {![string is double -strict $value]} {
+                fail "unparsed arrival of [get_full_name $pin]: $line"
+            }
+            if {$earliest eq "" || $value < $earliest} {
+                set earliest $value
+            }
+        }
+    }
+    if {$earliest eq ""} {
+        fail "scan_en reaches [get_full_name $pin] with no arrival from $clock"
+    }
+    return $earliest
+}
+if {$mode eq "shift"} {
+    set budget [partition_scan_enable_minimum $::env(FLAT_PARTITION_SDC)]
+    set short 0
+    foreach clock {clk_core clk_rx} {
+        set register_clocks [all_registers -clock [get_clocks $clock] -clock_pins]
+        set worst ""
+        for {set pair 0} {$pair < $pairs} {incr pair} {
+            set sum 0.0
+            set count 0
+            foreach pin $register_clocks {
+                if {![string match u_pair$pair/* [get_full_name $pin]]} {
+                    continue
+                }
+                set sum [expr {$sum + [earliest_arrival $pin $clock]}]
+                incr count
+            }
+            if {!$count} {
+                fail "no register of u_pair$pair on $clock"
+            }
+            set mean [expr {$sum / $count}]
+            set loads [get_pins -quiet -of_objects [get_nets -quiet u_pair$pair/scan_en] -filter direction==input]
+            if {![llength $loads]} {
+                fail "u_pair$pair/scan_en reaches no cell"
+            }
+            foreach load $loads {
+                set offset [expr {[earliest_arrival $load $clock] - $mean}]
+                if {$worst eq "" || $offset < $worst} {
+                    set worst $offset
+                    set where u_pair$pair
+                }
+            }
+        }
+        set minimum [dict get $budget $clock]
+        puts [format "flat_timing: %s %s scan_en reaches the partitions %.1f ps after their mean %s arrival at the earliest (%s), against a minimum of %s ps" \
+            $mode $corner $worst $clock $where $minimum]
+        if {$worst < $minimum} {
+            puts "flat_timing: scan_en reaches $where sooner than the partition's minimum input delay against $clock"
+            set short 1
+        }
+    }
+    if {$short} {
+        puts "flat_timing: $mode $corner FAIL"
+        exit 1
+    }
+}
 if {$setup < 0 || $hold < 0} {
     puts "flat_timing: $mode $corner FAIL"
     exit 1

@@ -135,8 +135,8 @@ clock-skew-lane_pair clock-skew-lphy_top: clock-skew-%:
 # Both modes at every corner, one timer session each, on the final layouts
 # of either revision.
 # The top's and the partition's extractions are merged into one flat SPEF
-# first. FLAT_SKIP leaves instances without their SPEF, for the bad-input
-# case.
+# first. FLAT_SKIP leaves instances without their SPEF, and FLAT_SDC_DIR
+# names other constraints, for the bad-input cases.
 FLAT_DIR               ?= $(OWN_DIR)/flat_timing
 FLAT_PARTITION_NETLIST ?= $(LANE_PAIR_DIR)/final.v
 FLAT_PARTITION_SPEF    ?= $(LANE_PAIR_DIR)/final_SS.spef
@@ -145,6 +145,7 @@ FLAT_CORNERS           ?= SS TT FF
 FLAT_MODES             ?= func shift
 FLAT_INSTANCES         := u_pair0 u_pair1 u_pair2 u_pair3 u_pair4 u_pair5 u_pair6 u_pair7
 FLAT_SKIP              ?=
+FLAT_SDC_DIR           ?= flow/sdc
 flat_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 
 own_flat_spef = $(PYTHON) scripts/flat_spef.py --top $(FLAT_TOP_DIR)/final_SS.spef --partition $(FLAT_PARTITION_SPEF) \
@@ -152,7 +153,7 @@ own_flat_spef = $(PYTHON) scripts/flat_spef.py --top $(FLAT_TOP_DIR)/final_SS.sp
 
 # $(call own_flat_timing,MODE,CORNER,SPEF,LOG): runs in the background of the recipe's shell.
 own_flat_timing = $(KIT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call flat_libs,$(2))' \
-	FLAT_SDC=flow/sdc/lphy_top.$(1).sdc FLAT_PARTITION_SDC=flow/sdc/lane_pair.$(1).sdc \
+	FLAT_SDC=$(FLAT_SDC_DIR)/lphy_top.$(1).sdc FLAT_PARTITION_SDC=$(FLAT_SDC_DIR)/lane_pair.$(1).sdc \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' \
 	FLAT_SPEF=$(3) FLAT_REPORT_DIR=$(FLAT_DIR) \
 	sta -no_splash -exit scripts/flat_timing.tcl >$(4) 2>&1 &

@@ -124,6 +124,25 @@ def main():
         print(f"LANE_PAIR_SKEW_DEF={out}")
         print("SKEW_CORNERS=SS")
 
+    # CONSTRAINTS
+    # The partition's minimum scan_en input delay is raised far above what the
+    # top's distribution gives, so flat timing must find scan_en too early.
+    elif args.case == "flat_scan_enable_early":
+        for name in ("lphy_top.shift.sdc", "lane_pair.shift.sdc"):
+            source = Path("flow/sdc") / name
+            if not source.is_file():
+                sys.exit(f"make_own_bad: no {source}")
+        (case_dir / "lphy_top.shift.sdc").write_text((Path("flow/sdc") / "lphy_top.shift.sdc").read_text())
+        text = (Path("flow/sdc") / "lane_pair.shift.sdc").read_text()
+        text, count = re.subn(r"^(set_input_delay \{\*\}\$(core|rx) -min )\S+( -add_delay)? (\$scan_enable)$",
+                              r"\g<1>500\g<3> \g<4>", text, flags=re.MULTILINE)
+        if count != 2:
+            sys.exit(f"make_own_bad: {count} minimum scan_en input delays in lane_pair.shift.sdc, expected 2")
+        (case_dir / "lane_pair.shift.sdc").write_text(text)
+        print(f"FLAT_SDC_DIR={case_dir}")
+        print("FLAT_MODES=shift")
+        print("FLAT_CORNERS=FF")
+
     # MISSING FILES
     elif args.case == "flat_missing":
         print(f"FLAT_PARTITION_NETLIST={case_dir}/missing/final.v")
