@@ -376,3 +376,36 @@ revision C was made for, and rows 24 to 26 are the review's findings.
        drop when it is still ahead, that the rule works from x8 down, and
        that a cycle in which lane 0 reads no word counts too.
      - bench ``test=beat_break`` (LINK_UP within the loss window)
+
+Finding from the sign-off of scan shift
+---------------------------------------
+
+Timing ``scan_en`` as a signal in shift mode changed a budget of the plan,
+which was checked against the top's layout in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - The plan gave ``scan_en`` a minimum input delay of 0 at the
+       partition's pin, as if the test controller's register could stand next
+       to the partition. The pin is driven only through the top's
+       distribution, and its maximum already counted the top's share. In the
+       partition alone, hold at ``spare_4_flop_clk_rx/SE``, which hangs on the
+       input buffer beside the pin and whose ``clk_rx`` leaf is 24 ps late,
+       was 0.4 ps short at SS and TT (release 1.3). In the top the same pin
+       held with at least 71.7 ps at FF.
+     - low
+     - The partition's minimum follows the top's distribution, as its
+       maximum does: 30 ps of the 67.2 ps by which the top brings
+       ``scan_en`` to every partition after that partition's own clocks at
+       FF. The layouts do not change.
+     - ``make flat-timing``, which fails when ``scan_en`` reaches a
+       partition sooner than its minimum (own-check case
+       ``flat_scan_enable_early``), and the sign-off of ``lane_pair``

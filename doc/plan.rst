@@ -673,10 +673,19 @@ for the route from the scan pins at the north centre.
 launches it from a register on the shift clock after the last shift edge of a
 load and takes it back after the capture edge, so every scan-enable pin must
 settle within one shift period of 10 ns in both directions. That register can
-stand next to the block, so the minimum input delay is 0 at both levels. The
-maximum follows the scan ports. The chip's routing gets 2,000 ps to the top's
-pin, the top's own distribution gets 3,000 ps more to the partitions' pins
-(5,000 ps there), and the partition's tree and the flop's setup get the rest.
+stand next to the top, so the minimum input delay at the top's pin is 0. A
+partition's pin is driven only through the top's distribution, so both of
+its figures follow from the top's. The maximum follows the scan ports. The
+chip's routing gets 2,000 ps to the top's pin, the top's own distribution
+gets 3,000 ps more to the partitions' pins (5,000 ps there), and the
+partition's tree and the flop's setup get the rest. The minimum at a
+partition's pin is 30 ps. The top's distribution brings ``scan_en`` to every
+partition at least 67.2 ps after the mean clock arrival of that partition's
+registers at FF, 83.6 ps at TT and 109.6 ps at SS (flat timing on the
+layouts of release 1.3, run ``scan_enable_02``). The partition takes 30 ps
+of it, which leaves the rest to later changes of the top. Flat timing measures this at every corner and revision, and
+fails when ``scan_en`` reaches a partition sooner than the partition's
+minimum.
 ``scan_en`` reaches flops of both clocks, so it gets an input delay against
 each. Clock gates take ``test_mode`` on their test-enable pin, so ``scan_en``
 reaches no clock gate. ``test_mode`` is set before the first load and held

@@ -67,12 +67,17 @@ set_output_delay {*}$rx -min 0 $rx_scan_out
 # SCAN ENABLE
 # The test controller launches scan_en on the shift clock after the last shift
 # edge and after the capture edge, so it must settle within one shift period.
-# It reaches flops of both clocks, so it is timed against each.
+# It reaches flops of both clocks, so it is timed against each. The pin is
+# driven only by the top's distribution of scan_en, so both figures follow
+# the top's: the maximum adds the top's 3000 ps to its 2000 ps, and the
+# minimum is 30 ps of the 67.2 ps by which the top's distribution reaches every
+# partition after the partition's own clocks at FF (at SS 110 ps). Flat timing
+# fails when scan_en reaches a partition sooner than this minimum.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core -max 5000 $scan_enable
-set_input_delay {*}$core -min 0 $scan_enable
+set_input_delay {*}$core -min 30 $scan_enable
 set_input_delay {*}$rx -max 5000 -add_delay $scan_enable
-set_input_delay {*}$rx -min 0 -add_delay $scan_enable
+set_input_delay {*}$rx -min 30 -add_delay $scan_enable
 
 # The two clocks are asynchronous, so the flops of each clock time scan_en
 # against their own clock. The copy that counts from the other clock keeps
