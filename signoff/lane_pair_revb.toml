@@ -55,6 +55,15 @@ output_ns = [0.0, 0.50]
 name = "lane_status*"
 output_ns = [0.0, 0.50]
 
+# scan_en is timed as a signal in shift mode only; func holds it at 0. The
+# pin is driven only through the top's distribution, so its minimum follows
+# the top's as its maximum does: 30 ps of the 67.2 ps by which the top brings
+# scan_en to every partition after the partition's own clocks at FF.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.03, 5.0]
+
 # Scan ports are timed in both modes, because the scan flop's SI setup
 # check holds whatever scan_en is.
 [[timing.port]]
