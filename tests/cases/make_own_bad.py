@@ -17,7 +17,12 @@ def first_flop(report, chain):
 
 def rewire_scan_input(netlist, flop, connection, out):
     text = Path(netlist).read_text()
+    # An instance name with brackets or dots is escaped, a plain one (the
+    # spare flops) is not.
     start = text.find(f"\\{flop} ")
+    if start < 0:
+        match = re.search(rf"(?<![\\\w.]){re.escape(flop)}\s*\(", text)
+        start = match.start() if match else -1
     if start < 0:
         sys.exit(f"make_own_bad: no instance {flop} in {netlist}")
     end = text.find(";", start)
