@@ -63,3 +63,9 @@ release_1_3,2026-12-21,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5095,as release 1.
 release_1_3,2026-12-21,lphy_top_revb,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF OPEN on levels only
 release_1_3,2026-12-21,lphy_top_revc,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF OPEN on levels only
 release_1_3,2026-12-21,lphy_top,handoff_readback,,,,,,,all three revisions: func views within 3.7 ps and shift views within 3.3 ps at SS TT FF; crossing rows listed; SDCs read with no message; PASS
+scan_enable_02,2026-12-21,lane_pair,timing,0.0769,0.0,0.0176,,,1736,release 1.3 layouts with the partition's scan_en minimum of 30 ps; scan_en to SE hold +29.6 ps SS / +31.4 ps FF (B +29.7 / +31.4); timing checks PASS for A and B (--only timing)
+release_1_3_2,2026-12-21,lane_pair,signoff,0.0769,0.0,0.0176,0,0,1736,layout as release 1.2; scan_en minimum 30 ps; shift hold +29.6 ps at SS; SIGNOFF PASS
+release_1_3_2,2026-12-21,lane_pair_revb,signoff,0.0769,0.0,0.0176,0,0,1736,as release 1.2; shift hold +29.7 ps at SS; SIGNOFF PASS
+release_1_3_2,2026-12-21,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF PASS
+release_1_3_2,2026-12-21,lphy_top_revb,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF PASS
+release_1_3_2,2026-12-21,lphy_top_revc,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF PASS

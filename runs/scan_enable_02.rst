@@ -80,3 +80,7 @@ revision B     +4,176.4 / +29.7    +4,539.4 / +31.4
 The worst is still ``spare_4_flop_clk_rx/SE``, 30 ps better than with a
 minimum of 0. The layouts do not change, and the release runs again from a
 clean checkout (``release_1_3_2``).
+
+In the release run (``release_1_3_2``) the own-check self-test's case
+``flat_scan_enable_early`` failed as it must on the release build, and both
+partitions were signed off with this minimum.

@@ -8,7 +8,7 @@ lane_pair,core_area_um2,4352.07
 lane_pair,die_area_um2,4660.93
 lane_pair,excepted_endpoints,8546
 lane_pair,exceptions,25
-lane_pair,hold_slack_ns,-0.000397
+lane_pair,hold_slack_ns,0.017647
 lane_pair,max_delays_ns,11.8
 lane_pair,period_ns,1
 lane_pair,power_mw,22.193
@@ -25,7 +25,7 @@ lane_pair_revb,core_area_um2,4352.07
 lane_pair_revb,die_area_um2,4660.93
 lane_pair_revb,excepted_endpoints,8546
 lane_pair_revb,exceptions,25
-lane_pair_revb,hold_slack_ns,-0.000365
+lane_pair_revb,hold_slack_ns,0.017642
 lane_pair_revb,max_delays_ns,11.8
 lane_pair_revb,period_ns,1
 lane_pair_revb,power_mw,22.1967
