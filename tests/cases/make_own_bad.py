@@ -148,6 +148,55 @@ def main():
         print("FLAT_MODES=shift")
         print("FLAT_CORNERS=FF")
 
+    # CLOCK GATES
+    # Every clock gate of both netlists is renamed to a cell that the timer
+    # reads from a copy of the kit's SS clock gates under that name, so the
+    # timing is the same but no clock gate is found by its name in shift mode.
+    elif args.case == "flat_no_clock_gate":
+        platform = os.environ.get("PLATFORM_DIR", "")
+        libs = sorted(Path(platform, "lib", "NLDM").glob("asap7sc7p5t_SEQ_*_SS_nldm_*.lib"))
+        if not libs:
+            sys.exit(f"make_own_bad: no SS sequential Liberty under {platform}/lib/NLDM")
+        cells = []
+        for lib in libs:
+            text = lib.read_text()
+            for match in re.finditer(r"^  cell \((ICG\w+)\) \{", text, flags=re.MULTILINE):
+                depth, index = 0, text.index("{", match.start())
+                while True:
+                    if text[index] == "{":
+                        depth += 1
+                    elif text[index] == "}":
+                        depth -= 1
+                        if depth == 0:
+                            break
+                    index += 1
+                cells.append(text[match.start():index + 1].replace(match.group(1), "RENAMED_" + match.group(1), 1))
+        header = libs[0].read_text()
+        header = header[:header.index("\n  cell (")]
+        header = re.sub(r"library \(\w+\)", "library (renamed_clock_gates)", header, count=1)
+        (case_dir / "renamed_clock_gates.lib").write_text(header + "\n" + "\n".join(cells) + "\n}\n")
+        top_dir = Path(os.environ.get("LPHY_TOP_DIR", "build/lphy_top"))
+        partition = Path(os.environ.get("LANE_PAIR_NETLIST", "build/lane_pair/final.v"))
+        renamed = 0
+        for source, out in ((top_dir / "final.v", case_dir / "top" / "final.v"), (partition, case_dir / "lane_pair.v")):
+            if not source.is_file():
+                sys.exit(f"make_own_bad: no {source}")
+            out.parent.mkdir(exist_ok=True)
+            text, count = re.subn(r"(?<![\w\\])(ICG\w+_ASAP7_75t_\w+)(?=\s)", r"RENAMED_\1", source.read_text())
+            renamed += count
+            out.write_text(text)
+        if renamed == 0:
+            sys.exit("make_own_bad: no clock gate in the netlists")
+        link = case_dir / "top" / "final_SS.spef"
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        link.symlink_to((top_dir / "final_SS.spef").resolve())
+        print(f"FLAT_TOP_DIR={case_dir}/top")
+        print(f"FLAT_PARTITION_NETLIST={case_dir}/lane_pair.v")
+        print(f"MACRO_LIBS={os.environ.get('MACRO_LIBS', '')} {case_dir}/renamed_clock_gates.lib")
+        print("FLAT_MODES=shift")
+        print("FLAT_CORNERS=SS")
+
     # MISSING FILES
     elif args.case == "flat_missing":
         print(f"FLAT_PARTITION_NETLIST={case_dir}/missing/final.v")
