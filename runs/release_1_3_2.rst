@@ -202,14 +202,38 @@ among them, and two could not make their bad input::
 Both cases break the first flop of the partition's chain 1, which is a
 spare flop since the spares joined the chains, and the case maker looked
 for an escaped instance name only. Commit ``9d56677`` finds a plain name
-too. The two cases then ran alone on the same build and failed as they
-must::
+too. Commit ``1680165`` adds the case ``flat_no_clock_gate``: both netlists
+with every clock gate renamed to a copy of the kit's SS clock gate under a
+new name, so that the design links, its extraction annotates and its
+exceptions apply as in the release run, and flat timing in shift mode finds
+no gate to hold. The whole self-test then ran again at ``1680165`` on the
+same build, from 13:40 to 13:51, and every case failed as it must::
+
+    case scan_broken: failed as expected
+    case scan_inverted: failed as expected
+    case scan_length: failed as expected
+    case xprop_no_reset: failed as expected
+    case rx_latency_slow: failed as expected
+    case slvt_high: failed as expected
+    case clock_skew_early: failed as expected
+    case flat_missing: failed as expected
+    case flat_scan_enable_early: failed as expected
+    case flat_no_clock_gate: failed as expected
+    case flat_no_spef: failed as expected
+    case skew_missing: failed as expected
+    own-checks-selftest: 12 passed, 0 failed
+
+The broken and inverted chains now read::
 
     chain 1: broken, no delay returns the pattern (0 of the last 64 bits unknown)
-    scan-shift-lane_pair: FAIL (see build/own/cases/scan_broken/out/scan_shift/lane_pair/sim.log)
     chain 1: length 338, returns inverted, expected true
-    scan-shift-lane_pair: FAIL (see build/own/cases/scan_inverted/out/scan_shift/lane_pair/sim.log)
-    own-checks-selftest: 2 passed, 0 failed
+
+and the case without clock gates::
+
+    flat_timing: annotation: 10113 drivers without a load and without parasitics, 0 drivers with a load unannotated, 0 partially annotated
+    flat_timing: 76 partition exceptions from flow/sdc/lane_pair.shift.sdc
+    flat_timing: no clock gate found
+    flat_timing: shift SS FAIL
 
 CI
 --
@@ -225,7 +249,5 @@ Not run
 
 - The sign-off's mutant and gate-level checks do not carry the lane gating
   checker (``runs/bench_mutants_04.rst``).
-- The flat timing branch that fails when no clock gate is found has not been
-  seen to fail on a bad input.
-- The whole own-check self-test was not run again after ``9d56677``; only
-  its two chain cases were.
+- CI ran at ``9d56677``, before the case ``flat_no_clock_gate``; CI does
+  not run the own-check self-test, which needs a routed top.
