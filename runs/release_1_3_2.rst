@@ -240,14 +240,14 @@ CI
 
 ``bash .ci/run`` ran on a clean clone of commit ``9d56677`` with an empty
 ``HOME`` and a bare environment, from 12:49 to 13:03 (14 minutes) while the
-read-back shared the machine, and passed. As always, 20 cases of its
-floorplan self-test failed as they must and the 6 cases of the top's
-floorplan were not run, as CI places no top.
+read-back shared the machine, and passed. It ran again on commit
+``d9d1d67``, with nothing else running, from 13:52 to 14:07, and passed.
+Both times 20 cases of its floorplan self-test failed as they must and the
+6 cases of the top's floorplan were not run, as CI places no top.
 
 Not run
 -------
 
 - The sign-off's mutant and gate-level checks do not carry the lane gating
   checker (``runs/bench_mutants_04.rst``).
-- CI ran at ``9d56677``, before the case ``flat_no_clock_gate``; CI does
-  not run the own-check self-test, which needs a routed top.
+- CI does not run the own-check self-test, which needs a routed top.
