@@ -20,8 +20,9 @@ library_flags=$(printf -- '--lib %s ' "$@")
 gatesyn ref --top "$top" $library_flags --remove-port scan_out --findings "$out/reference.findings" \
     -o "$out/in/reference.v" $(grep -v '^#' "$file_list")
 # The scan outputs are compared by the shift simulation, not here: drop them
-# from the netlist's port list as the reference drops them.
-sed -e '/^module '"$top"' *(/,/);/{s/\bscan_out\b,\?//}' \
+# from the netlist's port list as the reference drops them, also where they
+# close the list, as in a netlist straight from synthesis.
+sed -e '/^module '"$top"' *(/,/);/{s/, *scan_out *)/)/;s/\bscan_out\b,\?//}' \
     -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
     "$netlist" > "$out/in/netlist.v"
 cp -r "$hints" "$out/in/stages"
