@@ -13,6 +13,7 @@ include model/model.mk
 include eco/lane_pair_revb.mk
 include eco/lphy_top_revb.mk
 include eco/lphy_top_revc.mk
+include revd/revd.mk
 include flow/handoff/handoff.mk
 include flow/handoff/readback.mk
 

@@ -1,0 +1,171 @@
+# REVISION D
+# Revision D is a full-layer stepping. Its sources are a copy of revision A's
+# with two patches: the roll-up of revisions B and C as plain RTL, then the
+# fixes with their bench cases. Both levels are laid out by revision A's rules
+# and scripts, which make runs again with revision D's file lists and build
+# folders.
+REVD_DIR          ?= build/revd
+REVD_SRC          := $(REVD_DIR)/src
+REVD_ROLLUP_PATCH := revd/rollup.patch
+REVD_PATCHES      := $(REVD_ROLLUP_PATCH)
+REVD_BASE_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) model/lphy_ref.sv
+REVD_LANE_PAIR_DIR := $(REVD_DIR)/lane_pair
+REVD_TOP_DIR      := $(REVD_DIR)/lphy_top
+REVD_LANE_PAIR_FILES := $(REVD_DIR)/lane_pair.f
+REVD_TOP_FILES    := $(REVD_DIR)/lphy_top.f
+REVD_LANE_PAIR_DESIGN := designs/lane_pair_revd.json
+REVD_TOP_DESIGN   := designs/lphy_top_revd.json
+
+# $(call revd_tree,DIR,PATCHES): a copy of the RTL, bench and model with the
+# patches applied in order.
+revd_tree = rm -rf $(1) && mkdir -p $(1)/model && cp -r rtl tb $(1)/ && cp model/lphy_ref.sv $(1)/model/ && \
+	for patch in $(2); do \
+		patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch >/dev/null || exit 1; \
+	done
+
+$(REVD_SRC)/.stamp: $(REVD_PATCHES) $(REVD_BASE_SOURCES)
+	$(call revd_tree,$(REVD_SRC),$(REVD_PATCHES))
+	touch $@
+
+$(REVD_LANE_PAIR_FILES): $(LANE_PAIR_FLOW)/rtl.f $(REVD_SRC)/.stamp
+	sed 's|^rtl/|$(REVD_SRC)/rtl/|' $< > $@
+	@if grep -qv '^$(REVD_SRC)/rtl/' $@; then echo "$@ names files outside $(REVD_SRC)"; rm $@; exit 1; fi
+
+$(REVD_TOP_FILES): $(LPHY_TOP_FLOW)/rtl.f $(REVD_SRC)/.stamp
+	sed 's|^rtl/|$(REVD_SRC)/rtl/|' $< > $@
+	@if grep -qv '^$(REVD_SRC)/rtl/' $@; then echo "$@ names files outside $(REVD_SRC)"; rm $@; exit 1; fi
+
+# The design files name the patched sources, and revision C's bench runs with
+# +revision=D.
+$(REVD_LANE_PAIR_DESIGN): designs/lane_pair.json designs/lphy_top_revc.json scripts/revd_design.py $(REVD_SRC)/.stamp
+	$(PYTHON) scripts/revd_design.py designs/lane_pair.json $(REVD_SRC) designs/lphy_top_revc.json $@
+
+$(REVD_TOP_DESIGN): design.json designs/lphy_top_revc.json scripts/revd_design.py $(REVD_SRC)/.stamp
+	$(PYTHON) scripts/revd_design.py design.json $(REVD_SRC) designs/lphy_top_revc.json $@
+
+# CONSTRAINTS
+# The partition's constraints are revision A's, with rx_state_error in the
+# group of outputs to the top, under the same budget.
+REVD_SDC_DIR       := $(REVD_DIR)/sdc
+REVD_LANE_PAIR_SDC := $(REVD_SDC_DIR)/lane_pair.flow.sdc
+
+$(REVD_SDC_DIR)/lane_pair.%.sdc: flow/sdc/lane_pair.%.sdc
+	@mkdir -p $(@D)
+	sed 's/^set top_outputs \[get_ports {rx_type\* \(.*\)}\]$$/set top_outputs [get_ports {rx_type* rx_state_error* \1}]/' $< > $@
+	@test $$(grep -c 'rx_state_error' $@) -eq 1 || { echo "$@: the group of outputs to the top was not found once"; rm $@; exit 1; }
+
+.PHONY: rtl-revd
+rtl-revd: $(REVD_LANE_PAIR_FILES) $(REVD_TOP_FILES) $(REVD_LANE_PAIR_DESIGN) $(REVD_TOP_DESIGN) \
+	$(REVD_SDC_DIR)/lane_pair.flow.sdc $(REVD_SDC_DIR)/lane_pair.func.sdc $(REVD_SDC_DIR)/lane_pair.shift.sdc
+
+# BENCH
+REVD_SIM_DIR  := $(REVD_DIR)/sim
+REVD_BENCH_F  := $(REVD_DIR)/bench.f
+REVD_RUNS      = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(REVD_TOP_DESIGN)"))["bench"]["plusargs"]))')
+
+$(REVD_BENCH_F): $(REVD_TOP_DESIGN) tb/models.f
+	{ $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
+		$(REVD_TOP_DESIGN) && cat tb/models.f; } > $@
+
+.PHONY: sim-revd
+sim-revd: $(REVD_BENCH_F)
+	@mkdir -p $(REVD_SIM_DIR)
+	@runs="$(REVD_RUNS)"; test -n "$$runs" || { echo "no bench runs in $(REVD_TOP_DESIGN)"; exit 1; }; \
+	failed=0; for run in $$runs; do \
+		case $$run in *+revision=D*) ;; *) echo "$$run: no +revision=D"; failed=1; continue;; esac; \
+		log=$(REVD_SIM_DIR)/$$run.log; \
+		$(call simulate,$(REVD_BENCH_F),lphy_tb,1,$$(echo $$run | tr ',' ' ') +period_ns=1,$$log); code=$$?; \
+		last=$$(tail -n 1 $$log); echo "$$run: $$last (exit $$code)"; \
+		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# LAYOUT
+# Revision A's stages, run by a second make with revision D's inputs and
+# folders. The top's GDS rule brings the partition up to date first.
+REVD_LAYOUT_VARS := LANE_PAIR_DIR=$(REVD_LANE_PAIR_DIR) LANE_PAIR_FILES=$(REVD_LANE_PAIR_FILES) \
+	LANE_PAIR_SDC=$(REVD_LANE_PAIR_SDC) LPHY_TOP_DIR=$(REVD_TOP_DIR) LPHY_TOP_FILES=$(REVD_TOP_FILES)
+REVD_LAYOUT_INPUTS := $(REVD_LANE_PAIR_FILES) $(REVD_TOP_FILES) $(REVD_LANE_PAIR_SDC)
+
+.PHONY: synth-lane_pair-revd final-lane_pair-revd views-lane_pair-revd synth-lphy_top-revd place-lphy_top-revd final-lphy_top-revd
+synth-lane_pair-revd: $(REVD_LAYOUT_INPUTS)
+	$(MAKE) synth-lane_pair $(REVD_LAYOUT_VARS)
+
+final-lane_pair-revd: $(REVD_LAYOUT_INPUTS)
+	$(MAKE) final-lane_pair $(REVD_LAYOUT_VARS)
+
+views-lane_pair-revd: $(REVD_LAYOUT_INPUTS)
+	$(MAKE) views-lane_pair $(REVD_LAYOUT_VARS)
+
+synth-lphy_top-revd: $(REVD_LAYOUT_INPUTS)
+	$(MAKE) synth-lphy_top $(REVD_LAYOUT_VARS)
+
+place-lphy_top-revd: $(REVD_LAYOUT_INPUTS)
+	$(MAKE) place-lphy_top $(REVD_LAYOUT_VARS)
+
+final-lphy_top-revd: $(REVD_LAYOUT_INPUTS)
+	$(MAKE) final-lphy_top $(REVD_LAYOUT_VARS)
+
+# SIGN-OFF
+signoff-lane_pair-revd: final-lane_pair-revd views-lane_pair-revd $(REVD_LANE_PAIR_DESIGN)
+	$(SIGNOFF) run signoff/lane_pair_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-lphy_top-revd: final-lphy_top-revd $(REVD_TOP_DESIGN)
+	$(SIGNOFF) run signoff/lphy_top_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-lane_pair-revd signoff-lphy_top-revd
+
+# ROLL-UP PROOF
+# Revisions B and C as plain RTL, without the fixes, synthesized and proved
+# equal to revision B's patched partition and revision C's patched top.
+REVD_ROLLUP_DIR := $(REVD_DIR)/rollup
+REVD_ROLLUP_SRC := $(REVD_ROLLUP_DIR)/src
+
+$(REVD_ROLLUP_SRC)/.stamp: $(REVD_ROLLUP_PATCH) $(REVD_BASE_SOURCES)
+	$(call revd_tree,$(REVD_ROLLUP_SRC),$(REVD_ROLLUP_PATCH))
+	touch $@
+
+$(REVD_ROLLUP_DIR)/lane_pair.f: $(LANE_PAIR_FLOW)/rtl.f $(REVD_ROLLUP_SRC)/.stamp
+	sed 's|^rtl/|$(REVD_ROLLUP_SRC)/rtl/|' $< > $@
+
+$(REVD_ROLLUP_DIR)/lphy_top.f: $(LPHY_TOP_FLOW)/rtl.f $(REVD_ROLLUP_SRC)/.stamp
+	sed 's|^rtl/|$(REVD_ROLLUP_SRC)/rtl/|' $< > $@
+
+$(REVD_ROLLUP_DIR)/lane_pair/.stamp: $(REVD_ROLLUP_DIR)/lane_pair.f FORCE
+	@mkdir -p $(@D)
+	$(call stamped,$@,$(SYNTH_SCRIPT) $< $(REVD_ROLLUP_SRC)/.stamp $(LANE_PAIR_SDC) $(SLOW_LIBS) $(MACRO_LIBS),\
+		$(lane_pair_env) NETLIST='$(@D)/lane_pair.v' RUN_DIR='$(@D)' \
+		$(call synthesize,lane_pair,$<,$(LANE_PAIR_SDC),$(@D),,$(@D)/synth.log))
+
+$(REVD_ROLLUP_DIR)/lphy_top/.stamp: $(REVD_ROLLUP_DIR)/lphy_top.f FORCE
+	@mkdir -p $(@D)
+	$(call stamped,$@,$(SYNTH_SCRIPT) $< $(REVD_ROLLUP_SRC)/.stamp $(LPHY_TOP_SDC) $(SLOW_LIBS) $(MACRO_LIBS),\
+		$(lphy_top_env) NETLIST='$(@D)/lphy_top.v' RUN_DIR='$(@D)' \
+		$(call synthesize,lphy_top,$<,$(LPHY_TOP_SDC),$(@D),lane_pair,$(@D)/synth.log))
+
+.PHONY: equiv-revd-rollup equiv-revd-rollup-lane_pair equiv-revd-rollup-lphy_top equiv-revd-rollup-selftest
+equiv-revd-rollup: equiv-revd-rollup-lane_pair equiv-revd-rollup-lphy_top
+
+equiv-revd-rollup-lane_pair: $(REVD_ROLLUP_DIR)/lane_pair/.stamp $(REVB_LANE_PAIR_FILES)
+	$(call prove_netlist,lane_pair,$(REVB_LANE_PAIR_FILES),$(REVD_ROLLUP_DIR)/lane_pair/lane_pair.v,\
+		$(REVD_ROLLUP_DIR)/lane_pair/stages,$(REVD_ROLLUP_DIR)/equiv_lane_pair,$(SLOW_LIBS) $(MACRO_LIBS))
+
+equiv-revd-rollup-lphy_top: $(REVD_ROLLUP_DIR)/lphy_top/.stamp $(REVC_TOP_EQUIV_FILES)
+	$(call prove_netlist,lphy_top,$(REVC_TOP_EQUIV_FILES),$(REVD_ROLLUP_DIR)/lphy_top/lphy_top.v,\
+		$(REVD_ROLLUP_DIR)/lphy_top/stages,$(REVD_ROLLUP_DIR)/equiv_lphy_top,$(SLOW_LIBS) $(MACRO_LIBS))
+
+# Revision A's netlists differ from revisions B and C, so the same proofs must
+# fail on them.
+equiv-revd-rollup-selftest: $(REVB_LANE_PAIR_FILES) $(REVC_TOP_EQUIV_FILES) synth-lane_pair synth-lphy_top
+	@failed=0; \
+	if ( $(call prove_netlist,lane_pair,$(REVB_LANE_PAIR_FILES),$(LANE_PAIR_NET),\
+		$(LANE_PAIR_DIR)/synth/stages,$(REVD_ROLLUP_DIR)/selftest_lane_pair,$(SLOW_LIBS) $(MACRO_LIBS)) ) >/dev/null; then \
+		echo "revision A's partition netlist proved equal to revision B's RTL"; failed=1; \
+	else \
+		echo "revision A's partition netlist differs from revision B's RTL, as it must"; \
+	fi; \
+	if ( $(call prove_netlist,lphy_top,$(REVC_TOP_EQUIV_FILES),$(LPHY_TOP_NET),\
+		$(LPHY_TOP_DIR)/synth/stages,$(REVD_ROLLUP_DIR)/selftest_lphy_top,$(SLOW_LIBS) $(MACRO_LIBS)) ) >/dev/null; then \
+		echo "revision A's top netlist proved equal to revision C's RTL"; failed=1; \
+	else \
+		echo "revision A's top netlist differs from revision C's RTL, as it must"; \
+	fi; exit $$failed
