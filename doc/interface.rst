@@ -20,7 +20,7 @@ name               value    meaning
                             flit boundary at which the next one is due
 ``EB_DEPTH``       64       elastic-buffer words per lane
 ``EB_MID``         32       elastic-buffer fill at which reading starts
-``EB_BAND``        1        add/drop band around ``EB_MID`` (revision B: 2)
+``EB_BAND``        1        add/drop band around ``EB_MID`` (revisions B to D: 2)
 ``MAX_SKEW``       8        largest lane-to-lane skew, in words
 =================  =======  ==================================================
 
@@ -240,7 +240,9 @@ Deskew. The receive lanes are deskewed at a SKP ordered set:
   corrupted SKP_END. It takes the link down in the same way at every width,
   x1 included, where no second lane can disagree. A run after an EIEOS is not
   checked, because a SKP_END lost there leaves the lanes in step. No partial
-  beat around a lone word is delivered.
+  beat around a lone word is delivered. Revision D also checks a run that
+  follows a WMARK, because a width marker is followed by data or by a whole
+  SKP ordered set.
 - Revision C: a word other than a data word on lane 0 (an ordered-set word,
   or no word at all) while the link is up and a beat is part-assembled takes
   the link down in the same way. Every ordered set starts at a beat boundary
@@ -251,6 +253,25 @@ Deskew. The receive lanes are deskewed at a SKP ordered set:
   B read as one more word of that set, dropping the partial beat with the
   link up. The lanes then hold at that same set when it is still ahead, so
   LINK_UP can follow within a few cycles.
+- Revision D: a SKP_END carries the scrambler state that its lane's next
+  DATA word starts from, and a lane that is in step holds that state
+  already. While the link is up, a SKP_END on a deskewed reading lane whose
+  state differs from the lane's own is counted as a deskew failure on that
+  lane alone, takes the link down and sets deskew mode. No other lane is
+  counted for that SKP_END, even where the lockstep check fires with it. A
+  SKP_END that carries the lane's reset state (``23'h0F0F0F ^ l``) follows a
+  core reset of the far end, whose flit stream restarted: it takes the link
+  down in the same way, and nothing is counted. While the link is down the
+  carried state is loaded unchecked, because a lane may have skipped words
+  or loaded a corrupted state. The lane loads the carried state in every
+  case.
+- Revision D: while the link is up, a run of EIEOS words on lane 0 that ends
+  in a word other than a SKP or a SKP_END, and a run of WMARK words on lane 0
+  whose length is not a multiple of four, take the link down and set deskew
+  mode, with no deskew failure counted. A cycle in which lane 0 reads no
+  word neither ends nor lengthens a run. The link goes down in the cycle
+  that ends the run, before any beat that starts after the stray word is
+  complete.
 
 Joining lanes. The reading lanes that are already deskewed are the data lanes.
 A lane that reads but is not yet deskewed with them is joining, for example a
@@ -298,6 +319,65 @@ Beat assembly. After every ordered set the next data word starts a beat. At
 width ``W`` a beat is complete after ``16 / W`` data cycles. A beat that an
 ordered set cuts short is not delivered, and in revision C it also takes the
 link down (see Deskew).
+
+Corrupted data words. A data word that arrives corrupted into an ordered-set
+word is caught by the rules of Deskew as the table shows. Once the link is
+down, no beat that holds the word or starts after it is delivered. The
+lanes are deskewed at the next SKP ordered set, and LINK_UP follows as after
+any other drop, so the link is back within one SKP interval and one flit of
+the word. Only the first case of the table counts a deskew failure, and the
+second where the lockstep check fires.
+
+===============================  ==================================  ==================================
+corrupted into                   x1                                  x2 to x16
+===============================  ==================================  ==================================
+SKP_END with a scrambler state   revision D: state check, a deskew   revision D: state check, a deskew
+other than the lane's            failure on lane 0                   failure on that lane alone
+                                                                     (revisions A to C: the class
+                                                                     check, and a deskew failure on
+                                                                     every other lane)
+SKP_END with the lane's own      not caught (see below)              class check, and a deskew failure
+state                                                                on every other lane
+SKP                              a SKP run that follows a data word  class check
+                                 or a SKP_END (revision D: or a
+                                 WMARK) and ends in a data word
+EIEOS_0 or EIEOS_1               revision D: EIEOS run on lane 0     class check
+WMARK of the current width       revision D: WMARK run on lane 0     class check
+WMARK or SKP_END of another      the receive width changes, and its  class check
+width                            lanes are not all deskewed
+===============================  ==================================  ==================================
+
+In the middle of a beat, from x8 down, revision C's rule also catches every
+row. At beat position 0 at x1, revisions A to C catch only the SKP row and
+a width change. While the link is up, the state check also catches a
+genuine SKP_END whose state bytes arrive corrupted, which revisions A to C
+load, so that the lane's data are descrambled wrongly with the link up
+until its next SKP_END. It also takes the link down after a core reset of
+the far end, which revisions A to C keep up, so that the flit layer pairs
+the first half of the flit that the reset cut with the next one.
+
+Two cases stay open in revision D. A retimer or the elastic buffer may thin
+a SKP ordered set to its SKP_END, so a SKP_END straight after a data word is
+legal. A data word corrupted into a SKP_END that carries exactly the lane's
+running state (one such word in 2^23) is therefore read as a thinned set.
+At x1 at beat position 0 the lane then slips by one word, and beats that are
+misframed and descrambled with the wrong state are delivered with the link
+up until the next ordered set, which finds a beat part-assembled and takes
+the link down (revision C's rule), at most one SKP interval and one flit
+later. If that set is thinned to its SKP_END, the state check fires with
+it and lane 0 also counts a deskew failure. Second, the SKP_END at which the
+lanes are deskewed is loaded unchecked, so where its state bytes arrive
+corrupted the link comes up with that lane's data descrambled wrongly, until
+the state check at the lane's next SKP_END takes the link down, again at
+most one SKP interval and one flit later.
+
+While returning lanes are aligned but not yet deskewed, deskew mode is on
+with the link up, and the data lanes hold at their next SKP_END. A data word
+corrupted into a SKP_END in that window makes its lane hold early, and the
+state check takes the link down with a deskew failure on that lane. The
+round then ends by the ``MAX_SKEW`` limit, which also counts the returning
+lanes that had not stopped. The counts are the only fault, and the link is
+back at the next SKP ordered set.
 
 Width. The receive width is set from lane 0 by every width marker and by every
 SKP_END that is read, from their width codes, and applies to the data after
@@ -469,6 +549,11 @@ switch                                          the next boundary; revisions B a
 x1 data word corrupted into a SKP word right    revisions A and B drop the partial beat and keep
 ahead of a SKP ordered set                      the link up; revision C takes the link down, and
                                                 LINK_UP follows
+x1 data word at beat position 0 corrupted      revisions A to C deliver misframed beats until
+into an EIEOS, WMARK or SKP_END word of x1      the next ordered set; revision D takes the link
+                                                down, and LINK_UP follows
+data word corrupted into a SKP_END on one lane  revisions A to C count a deskew failure on every
+at x2 to x16                                    other lane; revision D counts one on that lane
 counter cleared in the cycle it counts          the clear wins; the counter reads 0
 two status events of one kind pending           one packet
 WIDTH before LANES_READY                        refused, no change, unless it names a width no
@@ -532,6 +617,8 @@ port                          dir  clock     meaning
 ``rx_fill[5:0]``              out  clk_core  per lane, signed band report -3 to +3 (3 bits)
 ``rx_reading[1:0]``           out  clk_core  read side started
 ``rx_empty[1:0]``             out  clk_core  elastic buffer empty
+``rx_state_error[1:0]``       out  clk_core  revision D: with ``rx_type`` SKP_END, its carried
+                                             scrambler state differs from the lane's own
 ``deskew_mode``               in   clk_core  hold after the next SKP_END
 ``deskew_release``            in   clk_core  one-cycle pulse: holding lanes resume
 ``skp_adjust[2:0]``           in   clk_core  signed add (negative) or drop (positive) count

@@ -865,6 +865,70 @@ The RTL and bench change is one patch in ``eco/``, applied after revision B's
 patches to a copy of the sources, and ``flow/lphy_top/eco_revc.tcl`` makes the
 layout change on revision B's final database.
 
+Revision D (full layer)
+-----------------------
+
+Revision D is the next stepping of the chip, with new base layers, so it
+takes revisions B and C into the RTL and fixes what metal could not:
+Douala-LPHY design review, rows 24 and 25. Both levels are laid out anew from
+revision D's RTL with revision A's flow, floorplan, power grid, pin plan,
+clock structure, scan and spare scripts. Revisions A, B and C stay as
+released, and one checkout builds all four.
+
+- Partition, read side of each lane: a SKP_END carries the scrambler state
+  that the lane's next data word starts from, and a lane that is in step
+  already holds that state. The read side compares the two and reports a
+  SKP_END that carries another state on the new output ``rx_state_error``,
+  in the same cycle as its ``rx_type``. The lane loads the carried state, as
+  before.
+- Top, deskew control: while the link is up, a SKP_END with
+  ``rx_state_error`` on a deskewed reading lane counts a deskew failure on
+  that lane alone, takes the link down and sets deskew mode. The lockstep
+  check then counts nothing on the other lanes. While the link is down the
+  flag is ignored, because the lanes skip words to re-centre and a lane may
+  hold a state that a corrupted SKP_END loaded. A SKP_END that carries the
+  lane's reset state follows a core reset of the far end: the link goes
+  down and nothing is counted. The top compares the state bytes of
+  ``rx_word`` with each lane's reset state for this.
+- Top, deskew control, lane 0: while the link is up, a run of EIEOS words
+  that ends in a word other than a SKP or a SKP_END, and a run of WMARK
+  words whose length is not a multiple of four, take the link down and set
+  deskew mode, with no deskew failure counted. A cycle in which lane 0 reads
+  no word neither ends nor lengthens a run. A run of SKP words that follows
+  a WMARK and ends in a data word takes the link down as one that follows a
+  data word does.
+
+Together with the rules of revision C these catch every class of row 24. A
+data word corrupted into a SKP_END that happens to carry the lane's running
+state (one in 2^23 of such words) is still taken for a SKP ordered set that
+was thinned to its SKP_END, which the interface allows. That is the bound
+that remains: misframed beats until the next ordered set, which revision C's
+rule then stops, at most one SKP interval. The SKP_END at which the lanes
+are deskewed is loaded unchecked, so a corrupted state there is caught only
+at the next SKP_END, again within one SKP interval.
+
+The partition gains two output pins, ``rx_state_error[1:0]``. Revision A's
+pin script places ports that belong to no lane group in the middle of the
+north edge beside the shared pins, so the script does not change. The north pins
+keep their order, spread evenly over the same edge. The top's ports,
+outline and pins stay exactly revision A's, so a chip that integrated
+revision A takes revision D unchanged.
+
+Sources. Revision D is built from a copy of the sources, as revisions B and
+C are, with two patches in ``revd/``: the roll-up of revisions B and C,
+written as plain RTL (``EB_BAND`` of 2 in the package, no revision notes),
+and the fixes with their bench cases. Revision A's RTL and scripts are then
+untouched, so its databases and figures, and B's and C's that are built on
+them, can only change with the tools. The roll-up is proved equal to
+revision C's patched RTL (the top) and revision B's (the partition) before
+the fixes are applied, by ``make equiv-revd-rollup``.
+
+Verification. Revision D's bench is revision C's twelve runs with cases for
+each corrupted-word class added to them, at x1 and at a wider width, and a
+self-test runs those cases on revision C's RTL, where each must fail. The
+coverage and mutant draws, the scan shift simulation through every chain and
+the four-state reset run are repeated on revision D.
+
 RTL freeze
 ----------
 
