@@ -169,3 +169,42 @@ equiv-revd-rollup-selftest: $(REVB_LANE_PAIR_FILES) $(REVC_TOP_EQUIV_FILES) synt
 	else \
 		echo "revision A's top netlist differs from revision C's RTL, as it must"; \
 	fi; exit $$failed
+
+# TOP PINS
+# Revision D's top must keep revision A's outline and pins, so that a chip
+# built around revision A takes it unchanged. The SS view session writes each
+# top's LEF, as in the hand-off.
+REVD_TOP_LEF := $(REVD_TOP_DIR)/views/lphy_top.lef
+
+$(LPHY_TOP_DIR)/views/lphy_top.lef: $(LPHY_TOP_DIR)/.15_final $(LANE_PAIR_VIEWS)/.stamp
+	@mkdir -p $(@D)
+	$(call top_view,$(LPHY_TOP_DIR),$(@D),$(LANE_PAIR_VIEWS),SS)
+
+.PHONY: views-lphy_top-revd check-lphy_top-revd-pins check-lphy_top-revd-pins-selftest
+views-lphy_top-revd: final-lphy_top-revd views-lane_pair-revd
+	@mkdir -p $(REVD_TOP_DIR)/views
+	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(REVD_TOP_DIR),$(REVD_TOP_DIR)/views,$(REVD_LANE_PAIR_DIR)/views,$(corner)) &&) true
+
+check-lphy_top-revd-pins: $(LPHY_TOP_DIR)/views/lphy_top.lef
+	@test -f $(REVD_TOP_LEF) || { echo "no $(REVD_TOP_LEF): make views-lphy_top-revd first"; exit 1; }
+	$(PYTHON) scripts/lef_compare.py $(LPHY_TOP_DIR)/views/lphy_top.lef $(REVD_TOP_LEF)
+
+# Copies of revision D's LEF with one pin renamed, one pin shape moved by one
+# M5 track and the outline grown by one site must each fail.
+REVD_PIN_CASES := $(REVD_DIR)/pin_cases
+
+check-lphy_top-revd-pins-selftest: $(LPHY_TOP_DIR)/views/lphy_top.lef
+	@test -f $(REVD_TOP_LEF) || { echo "no $(REVD_TOP_LEF): make views-lphy_top-revd first"; exit 1; }
+	@rm -rf $(REVD_PIN_CASES) && mkdir -p $(REVD_PIN_CASES)
+	sed '0,/^  PIN tx_beat_ready$$/s//  PIN tx_beat_readyx/; s/^  END tx_beat_ready$$/  END tx_beat_readyx/' $(REVD_TOP_LEF) > $(REVD_PIN_CASES)/renamed.lef
+	awk '/^  PIN rx_beat_valid$$/ {inside = 1} inside && /^ *RECT / && !done {$$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); done = 1} {print}' \
+		$(REVD_TOP_LEF) > $(REVD_PIN_CASES)/moved.lef
+	sed 's/^  SIZE \([0-9.]*\) BY /  SIZE 519.318 BY /' $(REVD_TOP_LEF) > $(REVD_PIN_CASES)/outline.lef
+	@failed=0; for case in renamed moved outline; do \
+		if cmp -s $(REVD_TOP_LEF) $(REVD_PIN_CASES)/$$case.lef; then echo "$$case: the bad copy equals the LEF"; failed=1; \
+		elif $(PYTHON) scripts/lef_compare.py $(LPHY_TOP_DIR)/views/lphy_top.lef $(REVD_PIN_CASES)/$$case.lef > $(REVD_PIN_CASES)/$$case.log 2>&1; then \
+			echo "$$case: passed, but must fail"; failed=1; \
+		else \
+			echo "$$case: fails, as it must: $$(head -n 1 $(REVD_PIN_CASES)/$$case.log)"; \
+		fi; \
+	done; exit $$failed
