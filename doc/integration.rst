@@ -192,13 +192,38 @@ ports                                    clock                 external delay
   beats only at flit boundaries. There is no receive ready, so the flit layer
   must accept a beat in every cycle in which ``rx_beat_valid`` is high.
 
+Revision D
+----------
+
+Revision D is a full-layer stepping: both levels are laid out anew from
+revision D's RTL, so every view of it is new, but the chip sees the same
+block. Between revisions C and D nothing changes at the top's pins:
+
+- The top's outline, pin names, directions, layers and pin shapes are
+  revision A's, which ``make check-lphy_top-revd-pins`` checks on the two
+  tops' LEFs, so a chip that integrated revision A or C takes revision D in
+  the same place with the same wiring.
+- The ports, their budgets and the constraints of the top are revision C's.
+  The func and shift SDCs of the top are the same files.
+- The receive link goes down in more cases of a corrupted word, and the
+  deskew-failure counters of the status packet count the lane that received
+  a corrupted SKP_END (Douala-LPHY interface, Corrupted data words). The
+  flit layer sees these as any other link drop, with LINK_UP before the
+  first beat after it.
+
+The partition gains the output ``rx_state_error[1:0]``, which only the top
+reads. Its constraints are revision A's, with that output in the group of
+outputs to the top.
+
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of every revision into ``build/handoff``,
 one folder a revision and one below it for each level. Revision C changes
 the top only, so its ``lane_pair`` folder holds revision B's partition, and
-its top's views were written with revision B's partition views. Each revision folder
+its top's views were written with revision B's partition views. Revision D's
+folder holds its two patches in ``sources/``, in the order of
+``patch_order.txt``, in place of an ECO record. Each revision folder
 ends with ``SHA256SUMS``, which the read-back checks first. Every file is
 taken from the current build, so the run records give the figures of one
 build only. The views of release 1.2 come from the build of
@@ -213,25 +238,26 @@ extraction.
 ===========================  =========  ==========  =================================================
 file                         revision   corner      made by
 ===========================  =========  ==========  =================================================
-``final.gds``                A, B, C    none        ``stream.py`` of the level, after ``15_final``
-                                                    (A) or the ECO (B, C)
-``final.v``                  A, B, C    none        ``15_final`` (A), ``eco_revb.tcl`` (B),
+``final.gds``                A to D     none        ``stream.py`` of the level, after ``15_final``
+                                                    (A, D) or the ECO (B, C)
+``final.v``                  A to D     none        ``15_final`` (A, D), ``eco_revb.tcl`` (B),
                                                     ``eco_revc.tcl`` (C's top)
-``final_rc_nominal.spef``    A, B, C    nominal RC  the extraction in ``15_final`` (A) or the ECO
+``final_rc_nominal.spef``    A to D     nominal RC  the extraction in ``15_final`` (A, D) or the ECO
                                                     (B, C)
-``lane_pair.lef``            A, B, C    none        ``partition_views.tcl``, SS session
-``lane_pair_SS.lib``         A, B, C    SS          ``partition_views.tcl``, one session a corner
-``lane_pair_TT.lib``         A, B, C    TT          as above
-``lane_pair_FF.lib``         A, B, C    FF          as above
-``lphy_top.lef``             A, B, C    none        ``top_views.tcl``, SS session
-``lphy_top_SS.lib``          A, B, C    SS          ``top_views.tcl``, one session a corner
-``lphy_top_TT.lib``          A, B, C    TT          as above
-``lphy_top_FF.lib``          A, B, C    FF          as above
-``lane_pair_shift_SS.lib``,  A, B, C    SS, TT, FF  ``shift_views.tcl`` of the hand-off, one session
+``lane_pair.lef``            A to D     none        ``partition_views.tcl``, SS session
+``lane_pair_SS.lib``         A to D     SS          ``partition_views.tcl``, one session a corner
+``lane_pair_TT.lib``         A to D     TT          as above
+``lane_pair_FF.lib``         A to D     FF          as above
+``lphy_top.lef``             A to D     none        ``top_views.tcl``, SS session
+``lphy_top_SS.lib``          A to D     SS          ``top_views.tcl``, one session a corner
+``lphy_top_TT.lib``          A to D     TT          as above
+``lphy_top_FF.lib``          A to D     FF          as above
+``lane_pair_shift_SS.lib``,  A to D     SS, TT, FF  ``shift_views.tcl`` of the hand-off, one session
 ``_TT.lib``, ``_FF.lib``                            a corner
-``lphy_top_shift_SS.lib``,   A, B, C    SS, TT, FF  as above, with the partition's shift views
+``lphy_top_shift_SS.lib``,   A to D     SS, TT, FF  as above, with the partition's shift views
 ``_TT.lib``, ``_FF.lib``
-``*.func.sdc``,              A, B, C    all         committed sign-off constraints
+``*.func.sdc``,              A to D     all         committed sign-off constraints (D's partition:
+                                                    revision A's, with ``rx_state_error``)
 ``*.shift.sdc``
 ``eco/*.patch``              B, C       none        committed RTL and bench patches. Revision C's
                                                     apply in the order of ``patch_order.txt``
@@ -241,6 +267,9 @@ file                         revision   corner      made by
                                                     against revisions B and A
 ``eco/*_frozen.txt``         B, C       none        the frozen check of the revision's sign-off run,
                                                     whose folder it names
+``sources/*.patch``          D          none        committed roll-up and fix patches, applied to
+                                                    revision A's sources in the order of
+                                                    ``patch_order.txt``
 ===========================  =========  ==========  =================================================
 
 Each level has one Liberty view a mode and corner. The chip times each mode

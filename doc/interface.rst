@@ -317,8 +317,8 @@ followed by LINK_UP.
 
 Beat assembly. After every ordered set the next data word starts a beat. At
 width ``W`` a beat is complete after ``16 / W`` data cycles. A beat that an
-ordered set cuts short is not delivered, and in revision C it also takes the
-link down (see Deskew).
+ordered set cuts short is not delivered, and from revision C on it also
+takes the link down (see Deskew).
 
 Corrupted data words. A data word that arrives corrupted into an ordered-set
 word is caught by the rules of Deskew as the table shows. Once the link is
@@ -544,12 +544,12 @@ back-to-back configuration beats                each is taken at its own flit bo
 status packet against a saturated receive       the status packet waits for a cycle without a
 stream                                          data beat (at x16 the next ordered set)
 SKP due at the same boundary as a width         revision A sends the marker first and the SKP at
-switch                                          the next boundary; revisions B and C send the
+switch                                          the next boundary; revisions B to D send the
                                                 SKP first and the marker after it
 x1 data word corrupted into a SKP word right    revisions A and B drop the partial beat and keep
-ahead of a SKP ordered set                      the link up; revision C takes the link down, and
+ahead of a SKP ordered set                      the link up; revisions C and D take the link down, and
                                                 LINK_UP follows
-x1 data word at beat position 0 corrupted      revisions A to C deliver misframed beats until
+x1 data word at beat position 0 corrupted       revisions A to C deliver misframed beats until
 into an EIEOS, WMARK or SKP_END word of x1      the next ordered set; revision D takes the link
                                                 down, and LINK_UP follows
 data word corrupted into a SKP_END on one lane  revisions A to C count a deskew failure on every

@@ -874,6 +874,8 @@ Douala-LPHY design review, rows 24 and 25. Both levels are laid out anew from
 revision D's RTL with revision A's flow, floorplan, power grid, pin plan,
 clock structure, scan and spare scripts. Revisions A, B and C stay as
 released, and one checkout builds all four.
+Where Douala-LPHY interface names a rule of revision B or C, revision D
+follows it.
 
 - Partition, read side of each lane: a SKP_END carries the scrambler state
   that the lane's next data word starts from, and a lane that is in step
