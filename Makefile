@@ -98,7 +98,8 @@ ci: function function-lane_pair stitch-lane_pair equiv-lane_pair early check-flo
 # does not stop the others. The partitions are judged first, because the
 # top's sign-off reads theirs. A top's sign-off peaks near 23 GB, so no more
 # than two run side by side, and revision C's shares the machine with the
-# XORs instead. The whole run records its figures.
+# XORs. Revision D's partition and then its top run alone last. The whole run
+# records its figures.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-builds signoff-lane_pair signoff-lphy_top
@@ -109,7 +110,8 @@ signoff-lphy_top: final-lphy_top
 	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-builds: final-lane_pair views-lane_pair final-lphy_top final-lane_pair-revb views-lane_pair-revb \
-	synth-lane_pair-revb final-lphy_top-revb synth-lphy_top-revb final-lphy_top-revc synth-lphy_top-revc rtl-lphy_top-revc
+	synth-lane_pair-revb final-lphy_top-revb synth-lphy_top-revb final-lphy_top-revc synth-lphy_top-revc rtl-lphy_top-revc \
+	rtl-revd final-lane_pair-revd views-lane_pair-revd final-lphy_top-revd
 
 signoff:
 	@status=0; \
@@ -118,7 +120,11 @@ signoff:
 	$(MAKE) -k -j 2 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record signoff-lphy_top signoff-lphy_top-revb || status=1; \
 	$(MAKE) -k -j 5 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-lphy_top-revc \
 		xor-lane_pair-revb xor-lphy_top-revb xor-lphy_top-revc-b xor-lphy_top-revc-a || status=1; \
+	$(MAKE) SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-lane_pair-revd || status=1; \
+	$(MAKE) SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-lphy_top-revd || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-revd || status=1; \
+	$(MAKE) views-lphy_top-revd check-lphy_top-revd-pins || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final-utilization || status=1; \
 	$(MAKE) hold-cells || status=1; \

@@ -208,3 +208,15 @@ check-lphy_top-revd-pins-selftest: $(LPHY_TOP_DIR)/views/lphy_top.lef
 			echo "$$case: fails, as it must: $$(head -n 1 $(REVD_PIN_CASES)/$$case.log)"; \
 		fi; \
 	done; exit $$failed
+
+# OWN CHECKS
+# The project's scripts as for revision A, on revision D's RTL, layouts and
+# partition constraints.
+REVD_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REVD_TOP_DESIGN)"))["files"]))' 2>/dev/null)
+REVD_OWN_CHECKS := scan-shift-lane_pair scan-shift-lphy_top xprop slvt-share rx-latency clock-skew-lane_pair \
+	clock-skew-lphy_top flat-timing check-floorplan check-final-utilization hold-cells
+
+.PHONY: own-checks-revd
+own-checks-revd: rtl-revd
+	$(MAKE) -k --no-print-directory $(REVD_OWN_CHECKS) $(REVD_LAYOUT_VARS) OWN_DIR=build/own/revd CHECK_DIR=build/checks/revd \
+		RTL_FILES='$(REVD_RTL_FILES)' SKEW_PARTITION_SDC_DIR=$(REVD_SDC_DIR) FLAT_PARTITION_SDC_DIR=$(REVD_SDC_DIR)

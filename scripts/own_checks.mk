@@ -109,6 +109,7 @@ slvt-share:
 # stage with parasitics estimated from placement.
 SKEW_DIR     := $(OWN_DIR)/clock_skew
 SKEW_CORNERS ?= SS FF
+SKEW_PARTITION_SDC_DIR ?= flow/sdc
 skew_libs     = $(if $(filter FF,$(1)),$(subst _SS_,_FF_,$(SLOW_LIBS)),$(SLOW_LIBS))
 LANE_PAIR_SKEW_DEF ?= $(firstword $(wildcard $(LANE_PAIR_DIR)/final.def $(LANE_PAIR_DIR)/11_cts.def))
 LPHY_TOP_SKEW_DEF  ?= $(firstword $(wildcard $(LPHY_TOP_DIR)/final.def $(LPHY_TOP_DIR)/11_cts.def))
@@ -116,7 +117,7 @@ LPHY_TOP_SKEW_DEF  ?= $(firstword $(wildcard $(LPHY_TOP_DIR)/final.def $(LPHY_TO
 # $(call own_clock_skew,LEVEL,DEF,CORNER)
 own_clock_skew = def='$(2)'; spef=; case "$$def" in *final.def) spef=$${def%final.def}final_$(3).spef;; esac; \
 	$(KIT_ENV) SKEW_LEVEL=$(1) SKEW_CORNER=$(3) SKEW_LIBS='$(call skew_libs,$(3))' SKEW_DEF="$$def" SKEW_SPEF="$$spef" \
-	SKEW_SDC=flow/sdc/$(1).func.sdc PARTITION_LEF='$(LANE_PAIR_LEF)' PARTITION_LIB='$(LANE_PAIR_VIEWS)/lane_pair_$(3).lib' \
+	SKEW_SDC=$(if $(filter lane_pair,$(1)),$(SKEW_PARTITION_SDC_DIR),flow/sdc)/$(1).func.sdc PARTITION_LEF='$(LANE_PAIR_LEF)' PARTITION_LIB='$(LANE_PAIR_VIEWS)/lane_pair_$(3).lib' \
 	openroad -exit -no_splash -threads $(OWN_THREADS) scripts/clock_skew.tcl >$(SKEW_DIR)/$(1)_$(3).log 2>&1; \
 	code=$$?; grep '^clock_skew' $(SKEW_DIR)/$(1)_$(3).log | grep -v ': PASS$$' | grep -v ': FAIL$$'; \
 	grep -q '^clock_skew: PASS$$' $(SKEW_DIR)/$(1)_$(3).log && [ $$code -eq 0 ] || \
@@ -146,6 +147,7 @@ FLAT_MODES             ?= func shift
 FLAT_INSTANCES         := u_pair0 u_pair1 u_pair2 u_pair3 u_pair4 u_pair5 u_pair6 u_pair7
 FLAT_SKIP              ?=
 FLAT_SDC_DIR           ?= flow/sdc
+FLAT_PARTITION_SDC_DIR ?= $(FLAT_SDC_DIR)
 flat_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 
 own_flat_spef = $(PYTHON) scripts/flat_spef.py --top $(FLAT_TOP_DIR)/final_SS.spef --partition $(FLAT_PARTITION_SPEF) \
@@ -153,7 +155,7 @@ own_flat_spef = $(PYTHON) scripts/flat_spef.py --top $(FLAT_TOP_DIR)/final_SS.sp
 
 # $(call own_flat_timing,MODE,CORNER,SPEF,LOG): runs in the background of the recipe's shell.
 own_flat_timing = $(KIT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call flat_libs,$(2))' \
-	FLAT_SDC=$(FLAT_SDC_DIR)/lphy_top.$(1).sdc FLAT_PARTITION_SDC=$(FLAT_SDC_DIR)/lane_pair.$(1).sdc \
+	FLAT_SDC=$(FLAT_SDC_DIR)/lphy_top.$(1).sdc FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC_DIR)/lane_pair.$(1).sdc \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' \
 	FLAT_SPEF=$(3) FLAT_REPORT_DIR=$(FLAT_DIR) \
 	sta -no_splash -exit scripts/flat_timing.tcl >$(4) 2>&1 &

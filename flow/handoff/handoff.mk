@@ -35,28 +35,29 @@ top_view = FLOW_THREADS=$(FLOW_THREADS) SDC='flow/sdc/lphy_top.func.sdc' RUN_DIR
 # The top's views read the partition's shift views of their corner.
 HANDOFF_VIEW_FLAGS = $(subst -threads $(FLOW_THREADS),-threads 1,$(PNR_FLAGS))
 
-# $(call shift_view,LEVEL,RUN_DIR,PARTITION_VIEWS,PARTITION_SHIFT_VIEWS): the
-# corner is the shell's $$corner.
+# $(call shift_view,LEVEL,RUN_DIR,PARTITION_VIEWS,PARTITION_SHIFT_VIEWS,SDC_DIR):
+# the corner is the shell's $$corner, and the SDC folder is flow/sdc unless
+# given.
 shift_view = VIEW_LEVEL=$(1) RUN_DIR='$(2)' VIEW_DIR='$(2)/shift_views' VIEW_CORNER=$$corner \
-	SDC='flow/sdc/$(1).shift.sdc' VIEW_SPEF='$(2)/final_SS.spef' VIEW_HOOKS='$(VIEW_HOOKS)' \
+	SDC='$(or $(5),flow/sdc)/$(1).shift.sdc' VIEW_SPEF='$(2)/final_SS.spef' VIEW_HOOKS='$(VIEW_HOOKS)' \
 	TIMING_LIBS="$(call handoff_libs,$${corner})" $(KIT_ENV) \
 	$(if $(3),PARTITION_LEF='$(3)/lane_pair.lef' PARTITION_LIB="$(4)/lane_pair_shift_$${corner}.lib") \
 	$(PNR) $(HANDOFF_VIEW_FLAGS) flow/handoff/shift_views.tcl >$(2)/shift_views/$(1)_shift_$$corner.log 2>&1
 
-# $(call shift_views,LEVEL,RUN_DIR,PARTITION_VIEWS,PARTITION_SHIFT_VIEWS)
+# $(call shift_views,LEVEL,RUN_DIR,PARTITION_VIEWS,PARTITION_SHIFT_VIEWS,SDC_DIR)
 shift_views = mkdir -p $(2)/shift_views && rm -f $(2)/shift_views/$(1)_shift_*.lib && pids= && \
-	for corner in $(HANDOFF_CORNERS); do { $(call shift_view,$(1),$(2),$(3),$(4)); } & pids="$$pids $$!"; done; \
+	for corner in $(HANDOFF_CORNERS); do { $(call shift_view,$(1),$(2),$(3),$(4),$(5)); } & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for corner in $(HANDOFF_CORNERS); do \
 		grep -q "^VIEWS $(1)_shift_$$corner$$" $(2)/shift_views/$(1)_shift_$$corner.log || \
 			{ echo "no shift view, see $(2)/shift_views/$(1)_shift_$$corner.log"; status=1; }; \
 	done; [ $$status -eq 0 ] && echo "shift views of $(1) in $(2)/shift_views"
 
-# $(call collect,LEVEL,RUN_DIR,VIEWS,OUT,SHIFT_VIEWS)
+# $(call collect,LEVEL,RUN_DIR,VIEWS,OUT,SHIFT_VIEWS,SDC_DIR)
 collect = $(call one_extraction,$(2)) && rm -rf $(4) && mkdir -p $(4) && \
 	cp $(2)/final.gds $(2)/final.v $(4)/ && cp $(2)/final_SS.spef $(4)/final_rc_$(HANDOFF_RC_CORNER).spef && \
 	for corner in $(HANDOFF_CORNERS); do cp $(3)/$(1)_$$corner.lib $(5)/$(1)_shift_$$corner.lib $(4)/ || exit 1; done && \
-	cp $(3)/$(1).lef flow/sdc/$(1).func.sdc flow/sdc/$(1).shift.sdc $(4)/
+	cp $(3)/$(1).lef $(or $(6),flow/sdc)/$(1).func.sdc $(or $(6),flow/sdc)/$(1).shift.sdc $(4)/
 
 # $(call checksums,DIR)
 checksums = (cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS)
@@ -121,4 +122,19 @@ handoff-revC: handoff-revB xor-lphy_top-revc
 	$(call checksums,$(HANDOFF_DIR)/revC)
 	@ls -R $(HANDOFF_DIR)/revC
 
-handoff: handoff-revC
+# Revision D is a full-layer stepping with both levels laid out anew, so it has
+# no ECO record. Its partition takes its own constraints, and its top must
+# keep revision A's outline and pins.
+handoff-revD: handoff-revC views-lphy_top-revd rtl-revd
+	$(MAKE) --no-print-directory check-lphy_top-revd-pins
+	@$(call shift_views,lane_pair,$(REVD_LANE_PAIR_DIR),,,$(REVD_SDC_DIR))
+	@$(call shift_views,lphy_top,$(REVD_TOP_DIR),$(REVD_LANE_PAIR_DIR)/views,$(REVD_LANE_PAIR_DIR)/shift_views)
+	$(call collect,lane_pair,$(REVD_LANE_PAIR_DIR),$(REVD_LANE_PAIR_DIR)/views,$(HANDOFF_DIR)/revD/lane_pair,$(REVD_LANE_PAIR_DIR)/shift_views,$(REVD_SDC_DIR))
+	$(call collect,lphy_top,$(REVD_TOP_DIR),$(REVD_TOP_DIR)/views,$(HANDOFF_DIR)/revD/lphy_top,$(REVD_TOP_DIR)/shift_views)
+	rm -rf $(HANDOFF_DIR)/revD/sources && mkdir -p $(HANDOFF_DIR)/revD/sources && cp $(REVD_PATCHES) $(HANDOFF_DIR)/revD/sources/
+	printf '%s\n' $(notdir $(REVD_PATCHES)) > $(HANDOFF_DIR)/revD/sources/patch_order.txt
+	$(call checksums,$(HANDOFF_DIR)/revD)
+	@ls -R $(HANDOFF_DIR)/revD
+
+.PHONY: handoff-revD
+handoff: handoff-revD

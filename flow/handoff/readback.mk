@@ -5,7 +5,7 @@
 # SDCs on the netlists, and the netlists in the bench. Each part fails on a
 # difference beyond its tolerance.
 READBACK_DIR       ?= build/readback
-READBACK_REVISIONS ?= revA revB revC
+READBACK_REVISIONS ?= revA revB revC revD
 PYTHON             ?= python3
 
 # Pin shapes may differ by one LEF database unit. Port timing may differ by
@@ -25,18 +25,20 @@ READBACK_TIMING_EXEMPT ?= rst_core_n rst_rx_n
 
 READBACK_PARTITIONS := u_pair0 u_pair1 u_pair2 u_pair3 u_pair4 u_pair5 u_pair6 u_pair7
 
-readback_design = $(if $(filter revB,$(1)),$(REVB_TOP_DESIGN),$(if $(filter revC,$(1)),$(REVC_TOP_DESIGN),design.json))
+readback_design = $(if $(filter revB,$(1)),$(REVB_TOP_DESIGN),$(if $(filter revC,$(1)),$(REVC_TOP_DESIGN),$(if \
+	$(filter revD,$(1)),$(REVD_TOP_DESIGN),design.json)))
 readback_runs   = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(r.replace(" ", ",") for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) 2>/dev/null)
 
 # INTACT HAND-OFF
 # The folder must hold what its checksums list, and its GDS must be the
 # build's, or the read-back would judge files that are no longer current.
 # Revision C's partition is revision B's.
-readback_source = $(if $(filter revB revC,$(1)),$(if $(filter lane_pair,$(2)),$(REVB_LANE_PAIR_DIR),$(if \
-	$(filter revC,$(1)),$(REVC_TOP_DIR),$(REVB_TOP_DIR))),$(if $(filter lane_pair,$(2)),$(LANE_PAIR_DIR),$(LPHY_TOP_DIR)))
+readback_source = $(if $(filter revD,$(1)),$(if $(filter lane_pair,$(2)),$(REVD_LANE_PAIR_DIR),$(REVD_TOP_DIR)),$(if \
+	$(filter revB revC,$(1)),$(if $(filter lane_pair,$(2)),$(REVB_LANE_PAIR_DIR),$(if \
+	$(filter revC,$(1)),$(REVC_TOP_DIR),$(REVB_TOP_DIR))),$(if $(filter lane_pair,$(2)),$(LANE_PAIR_DIR),$(LPHY_TOP_DIR))))
 
-.PHONY: readback-intact-revA readback-intact-revB readback-intact-revC
-readback-intact-revA readback-intact-revB readback-intact-revC: readback-intact-%:
+.PHONY: readback-intact-revA readback-intact-revB readback-intact-revC readback-intact-revD
+readback-intact-revA readback-intact-revB readback-intact-revC readback-intact-revD: readback-intact-%:
 	@mkdir -p $(READBACK_DIR)/$*
 	@test -f $(HANDOFF_DIR)/$*/SHA256SUMS || { echo "readback: no $(HANDOFF_DIR)/$*/SHA256SUMS, run make handoff"; exit 1; }
 	@(cd $(HANDOFF_DIR)/$* && sha256sum --quiet -c SHA256SUMS) || { echo "readback: $(HANDOFF_DIR)/$* differs from its checksums"; exit 1; }
@@ -46,8 +48,8 @@ readback-intact-revA readback-intact-revB readback-intact-revC: readback-intact-
 	@echo "readback: $* intact, $$(wc -l < $(HANDOFF_DIR)/$*/SHA256SUMS) files"
 
 # LEF AGAINST GDS PINS
-.PHONY: readback-pins-revA readback-pins-revB readback-pins-revC
-readback-pins-revA readback-pins-revB readback-pins-revC: readback-pins-%: readback-intact-%
+.PHONY: readback-pins-revA readback-pins-revB readback-pins-revC readback-pins-revD
+readback-pins-revA readback-pins-revB readback-pins-revC readback-pins-revD: readback-pins-%: readback-intact-%
 	@status=0; for level in lane_pair lphy_top; do \
 		$(KIT_ENV) READBACK_LEF=$(HANDOFF_DIR)/$*/$$level/$$level.lef READBACK_GDS=$(HANDOFF_DIR)/$*/$$level/final.gds \
 		READBACK_CELL=$$level READBACK_PIN_TOLERANCE_UM=$(READBACK_PIN_TOLERANCE_UM) \
@@ -62,7 +64,8 @@ readback-pins-revA readback-pins-revB readback-pins-revC: readback-pins-%: readb
 # all of its wire.
 READBACK_FLAT_SPEF = $(READBACK_DIR)/$(1)/flat_rc_$(HANDOFF_RC_CORNER).spef
 
-$(call READBACK_FLAT_SPEF,revA) $(call READBACK_FLAT_SPEF,revB) $(call READBACK_FLAT_SPEF,revC): \
+$(call READBACK_FLAT_SPEF,revA) $(call READBACK_FLAT_SPEF,revB) $(call READBACK_FLAT_SPEF,revC) \
+		$(call READBACK_FLAT_SPEF,revD): \
 		$(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef: scripts/flat_spef.py $(HANDOFF_DIR)/%/SHA256SUMS
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/flat_spef.py --top $(HANDOFF_DIR)/$*/lphy_top/final_rc_$(HANDOFF_RC_CORNER).spef \
@@ -96,8 +99,8 @@ readback_judge = $(PYTHON) scripts/readback_compare.py --flat $(READBACK_DIR)/$(
 	>$(READBACK_DIR)/$(1)/timing_compare_$(3)_$(2).log; code=$$?; \
 	grep -v '  ' $(READBACK_DIR)/$(1)/timing_compare_$(3)_$(2).log | head -n 40; [ $$code -eq 0 ]
 
-.PHONY: readback-timing-revA readback-timing-revB readback-timing-revC
-readback-timing-revA readback-timing-revB readback-timing-revC: readback-timing-%: readback-intact-% $(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef
+.PHONY: readback-timing-revA readback-timing-revB readback-timing-revC readback-timing-revD
+readback-timing-revA readback-timing-revB readback-timing-revC readback-timing-revD: readback-timing-%: readback-intact-% $(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef
 	@hand=$(HANDOFF_DIR)/$*; status=0; for corner in $(READBACK_CORNERS); do \
 		libs=$$(echo '$(SLOW_LIBS)' | sed "s/_SS_/_$${corner}_/g"); \
 		$(call readback_side,$*,$$corner,hierarchical,READBACK_LIBS="$$libs $$hand/lane_pair/lane_pair_$$corner.lib" \
@@ -129,8 +132,8 @@ readback_partition_side = $(call readback_partition_env,$(1)) READBACK_SIDE=$(3)
 	grep '^readback_timing' $(READBACK_DIR)/$(1)/partition_$(3)_$(2).log | tail -2 | sed "s/^/  $(2) /"; \
 	grep -q '^readback_timing: $(3) PASS' $(READBACK_DIR)/$(1)/partition_$(3)_$(2).log
 
-.PHONY: readback-partition-revA readback-partition-revB readback-partition-revC
-readback-partition-revA readback-partition-revB readback-partition-revC: readback-partition-%: readback-intact-%
+.PHONY: readback-partition-revA readback-partition-revB readback-partition-revC readback-partition-revD
+readback-partition-revA readback-partition-revB readback-partition-revC readback-partition-revD: readback-partition-%: readback-intact-%
 	@hand=$(HANDOFF_DIR)/$*; out=$(READBACK_DIR)/$*; status=0; for corner in $(READBACK_CORNERS); do \
 		libs=$$(echo '$(SLOW_LIBS)' | sed "s/_SS_/_$${corner}_/g"); \
 		$(call readback_partition_side,$*,$$corner,flat,READBACK_LIBS="$$libs" READBACK_NETLISTS=$$hand/lane_pair/final.v \
@@ -203,21 +206,21 @@ shift_judge = out=$(READBACK_DIR)/$(1)/shift; \
 		grep -v '  ' $$out/compare_$(2)_$(4)_$(3).log | head -n 40; [ $$code -eq 0 ] || status=1; \
 	fi
 
-.PHONY: readback-shift-sessions-revA readback-shift-sessions-revB readback-shift-sessions-revC
-readback-shift-sessions-revA readback-shift-sessions-revB readback-shift-sessions-revC: readback-shift-sessions-%: readback-intact-% \
+.PHONY: readback-shift-sessions-revA readback-shift-sessions-revB readback-shift-sessions-revC readback-shift-sessions-revD
+readback-shift-sessions-revA readback-shift-sessions-revB readback-shift-sessions-revC readback-shift-sessions-revD: readback-shift-sessions-%: readback-intact-% \
 		$(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef
 	@$(MAKE) --no-print-directory -k -j$(READBACK_JOBS) $(call readback_shift_tables,$*)
 
-.PHONY: readback-shift-judge-revA readback-shift-judge-revB readback-shift-judge-revC
-readback-shift-judge-revA readback-shift-judge-revB readback-shift-judge-revC: readback-shift-judge-%:
+.PHONY: readback-shift-judge-revA readback-shift-judge-revB readback-shift-judge-revC readback-shift-judge-revD
+readback-shift-judge-revA readback-shift-judge-revB readback-shift-judge-revC readback-shift-judge-revD: readback-shift-judge-%:
 	@status=0; for corner in $(READBACK_CORNERS); do \
 		$(call shift_judge,$*,lphy_top,$$corner,hierarchical,top_hierarchical,top_model,$(READBACK_TIMING_EXEMPT)); \
 		$(call shift_judge,$*,lphy_top,$$corner,flat,top_flat,top_model,$(READBACK_TIMING_EXEMPT)); \
 		$(call shift_judge,$*,lane_pair,$$corner,netlist,partition_flat,partition_model,$(READBACK_PARTITION_EXEMPT)); \
 	done; exit $$status
 
-.PHONY: readback-shift-revA readback-shift-revB readback-shift-revC
-readback-shift-revA readback-shift-revB readback-shift-revC: readback-shift-%: readback-intact-% \
+.PHONY: readback-shift-revA readback-shift-revB readback-shift-revC readback-shift-revD
+readback-shift-revA readback-shift-revB readback-shift-revC readback-shift-revD: readback-shift-%: readback-intact-% \
 		$(READBACK_DIR)/%/flat_rc_$(HANDOFF_RC_CORNER).spef
 	@rm -rf $(READBACK_DIR)/$*/shift
 	@$(MAKE) --no-print-directory readback-shift-sessions-$* || true
@@ -237,8 +240,8 @@ readback_sdc_run = hand=$(HANDOFF_DIR)/$(1); $(KIT_ENV) READBACK_SIDE=sdc READBA
 	sta -no_splash -exit scripts/readback_timing.tcl >$(4).log 2>&1; code=$$?; \
 	grep '^readback_timing' $(4).log; grep -q '^readback_timing: sdc PASS$$' $(4).log && [ $$code -eq 0 ]
 
-.PHONY: readback-sdc-revA readback-sdc-revB readback-sdc-revC
-readback-sdc-revA readback-sdc-revB readback-sdc-revC: readback-sdc-%: readback-intact-%
+.PHONY: readback-sdc-revA readback-sdc-revB readback-sdc-revC readback-sdc-revD
+readback-sdc-revA readback-sdc-revB readback-sdc-revC readback-sdc-revD: readback-sdc-%: readback-intact-%
 	@status=0; for level in lane_pair lphy_top; do for mode in $(READBACK_SDC_MODES); do \
 		$(call readback_sdc_run,$*,$$level,$(HANDOFF_DIR)/$*/$$level/$$level.$$mode.sdc,$(READBACK_DIR)/$*/sdc_$${level}_$$mode) || \
 			status=1; \
@@ -251,10 +254,11 @@ readback-sdc-revA readback-sdc-revB readback-sdc-revC: readback-sdc-%: readback-
 readback_files = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	print("\n".join(sys.argv[2:] + [f for f in design["files"] if f.endswith("_pkg.sv")] + design["bench"]["files"]))'
 
-.PHONY: readback-gatesim-revA readback-gatesim-revB readback-gatesim-revC
+.PHONY: readback-gatesim-revA readback-gatesim-revB readback-gatesim-revC readback-gatesim-revD
 readback-gatesim-revB: $(REVB_TOP_DESIGN) $(REVB_TOP_DIR)/.rtl
 readback-gatesim-revC: $(REVC_TOP_DESIGN) $(REVC_TOP_DIR)/.rtl
-readback-gatesim-revA readback-gatesim-revB readback-gatesim-revC: readback-gatesim-%: readback-intact-%
+readback-gatesim-revD: $(REVD_TOP_DESIGN) $(REVD_SRC)/.stamp
+readback-gatesim-revA readback-gatesim-revB readback-gatesim-revC readback-gatesim-revD: readback-gatesim-%: readback-intact-%
 	@hand=$(HANDOFF_DIR)/$*; out=$(READBACK_DIR)/$*/gatesim; design=$(call readback_design,$*); mkdir -p $$out; \
 	$(PYTHON) scripts/cell_models.py --liberty $(SLOW_LIBS) --netlist $$hand/lphy_top/final.v $$hand/lane_pair/final.v \
 		--known fakeregfile_64x64 lane_pair --output $$out/cells.v >$$out/cells.log 2>&1 || { cat $$out/cells.log; exit 1; }; \
