@@ -14,6 +14,7 @@ include eco/lane_pair_revb.mk
 include eco/lphy_top_revb.mk
 include eco/lphy_top_revc.mk
 include revd/revd.mk
+include revd/bench.mk
 include flow/handoff/handoff.mk
 include flow/handoff/readback.mk
 

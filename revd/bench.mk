@@ -1,0 +1,67 @@
+# REVISION D BENCH CASES
+# The corrupted-word cases of revision D's bench, each alone. The width runs
+# carry all of them at -5,600, 0 and +5,600 ppm, so these targets only split
+# them up: on revision D's RTL every case must pass, and on revision C's every
+# case that revision D's rules catch must fail.
+REVD_BENCH_PATCH := revd/bench.patch
+
+# Cases that only revision D's rules catch, and cases of the class check,
+# which revision C already has.
+REVD_CASES_NEW   := x16_skp_end x16_state x16_reset x4_skp_end x1_after_marker \
+	x1_eieos_0 x1_eieos_1 x1_wmark x1_skp_end x1_state x1_reset
+REVD_CASES_CLASS := x16_own_state x16_eieos x16_wmark x4_eieos x4_wmark
+REVD_CASE_OFFSETS := -5600 5600
+
+.PHONY: sim-revd-cases sim-revd-selftest
+
+sim-revd-cases: $(REVD_BENCH_F)
+	@mkdir -p $(REVD_SIM_DIR)
+	@failed=0; for name in $(REVD_CASES_NEW) $(REVD_CASES_CLASS); do \
+		log=$(REVD_SIM_DIR)/case_$$name.log; \
+		$(call simulate,$(REVD_BENCH_F),lphy_tb,1,+test=corrupt_words +case=$$name +revision=D +period_ns=1,$$log); code=$$?; \
+		last=$$(tail -n 1 $$log); echo "$$name: $$last (exit $$code)"; \
+		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	for ppm in $(REVD_CASE_OFFSETS); do \
+		log=$(REVD_SIM_DIR)/cases_$$ppm.log; \
+		$(call simulate,$(REVD_BENCH_F),lphy_tb,1,+test=corrupt_words +ppm=$$ppm +revision=D +period_ns=1,$$log); code=$$?; \
+		last=$$(tail -n 1 $$log); echo "every case at $$ppm ppm: $$last (exit $$code)"; \
+		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# SELF-TEST
+# Revision D's bench on revision C's RTL, that is the roll-up and the bench
+# patch without the fixes.
+REVD_SELFTEST_DIR := $(REVD_DIR)/selftest
+REVD_SELFTEST_SRC := $(REVD_SELFTEST_DIR)/src
+
+$(REVD_SELFTEST_SRC)/.stamp: $(REVD_ROLLUP_PATCH) $(REVD_BENCH_PATCH) $(REVD_BASE_SOURCES)
+	$(call revd_tree,$(REVD_SELFTEST_SRC),$(REVD_ROLLUP_PATCH) $(REVD_BENCH_PATCH))
+	touch $@
+
+$(REVD_SELFTEST_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_SELFTEST_SRC)/.stamp
+	sed 's|^$(REVD_SRC)/|$(REVD_SELFTEST_SRC)/|' $< > $@
+	@if grep -q '^$(REVD_SRC)/' $@; then echo "$@ still names revision D's sources"; rm $@; exit 1; fi
+
+# A case of the class check must pass there too, or the bench is wrong.
+sim-revd-selftest: $(REVD_SELFTEST_DIR)/bench.f
+	@failed=0; for name in $(REVD_CASES_NEW); do \
+		log=$(REVD_SELFTEST_DIR)/$$name.log; \
+		if $(call simulate,$<,lphy_tb,1,+test=corrupt_words +case=$$name +revision=D +period_ns=1,$$log) && \
+			[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "$$name: revision C's RTL passed"; failed=1; \
+		elif ! grep -q '^ERROR' $$log; then \
+			echo "$$name: revision C's RTL failed without an ERROR line: $$(tail -n 1 $$log)"; failed=1; \
+		else \
+			echo "$$name: revision C's RTL fails, as it must: $$(grep -m1 '^ERROR' $$log)"; \
+		fi; \
+	done; \
+	for name in $(REVD_CASES_CLASS); do \
+		log=$(REVD_SELFTEST_DIR)/$$name.log; \
+		if $(call simulate,$<,lphy_tb,1,+test=corrupt_words +case=$$name +revision=D +period_ns=1,$$log) && \
+			[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "$$name: revision C's RTL passes, as its class check catches the word"; \
+		else \
+			echo "$$name: revision C's RTL fails a case of its own class check: $$(grep -m1 '^ERROR' $$log)"; failed=1; \
+		fi; \
+	done; exit $$failed
