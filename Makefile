@@ -87,11 +87,21 @@ early: stitch-lane_pair synth-lphy_top
 	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) --early $(LPHY_TOP_NET) --out build/signoff/early-lphy_top
 
 # CONTINUOUS INTEGRATION
-# The function checks of both levels, the lane_pair flow through detailed
-# placement, the equivalence proof of its stitched netlist, both levels'
-# constraints and the floorplan targets.
-.PHONY: ci
-ci: function function-lane_pair stitch-lane_pair equiv-lane_pair early check-floorplan check-floorplan-selftest
+# Revision D is the design that changes, so CI runs its function checks of
+# both levels, its lane_pair flow through detailed placement, the equivalence
+# proof of its stitched netlist, both levels' constraints and the floorplan
+# targets. Revision A's RTL is frozen, so its mutant and coverage figures
+# cannot move, and of its function checks only the bench runs, beside
+# revision D's. Revision A's flow is revision D's scripts on revision A's
+# RTL and constraints.
+.PHONY: ci ci-function function-bench
+function-bench:
+	$(SIGNOFF) run signoff/lphy_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function-bench
+
+ci-function: rtl-revd
+	$(MAKE) --no-print-directory -k -j 3 SIGNOFF_JOBS=5 function-revd function-lane_pair-revd function-bench
+
+ci: ci-function early-revd
 
 # WHOLE SIGN-OFF
 # Every level from RTL to GDS, every revision, the sign-off command on each,

@@ -257,3 +257,22 @@ $(REVD_TOP_ECO_DIR)/.gds: $(REVD_TOP_ECO_DIR)/.eco FORCE
 .PHONY: eco-lphy_top-revd
 eco-lphy_top-revd: final-lphy_top-revd
 	$(MAKE) --no-print-directory $(REVD_TOP_ECO_DIR)/.gds
+
+# CONTINUOUS INTEGRATION
+# Revision D's function checks of both levels, its partition's flow through
+# detailed placement with the floorplan checks and the equivalence proof of
+# the stitched netlist, and both levels' early constraint checks.
+.PHONY: function-revd function-lane_pair-revd ci-layout-revd early-revd
+function-revd: rtl-revd
+	$(SIGNOFF) run signoff/lphy_top_revd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function-revd
+
+function-lane_pair-revd: rtl-revd
+	$(SIGNOFF) run signoff/lane_pair_revd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function-lane_pair-revd
+
+ci-layout-revd: $(REVD_LAYOUT_INPUTS)
+	$(MAKE) --no-print-directory stitch-lane_pair equiv-lane_pair check-floorplan check-floorplan-selftest synth-lphy_top \
+		$(REVD_LAYOUT_VARS) CHECK_DIR=build/checks/revd
+
+early-revd: ci-layout-revd $(REVD_LANE_PAIR_DESIGN) $(REVD_TOP_DESIGN)
+	$(SIGNOFF) run signoff/lane_pair_revd.toml -j $(SIGNOFF_JOBS) --early $(REVD_LANE_PAIR_DIR)/8_scan_stitch.def --out build/signoff/early-lane_pair-revd
+	$(SIGNOFF) run signoff/lphy_top_revd.toml -j $(SIGNOFF_JOBS) --early $(REVD_TOP_DIR)/synth/lphy_top.v --out build/signoff/early-lphy_top-revd
