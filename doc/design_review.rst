@@ -350,23 +350,32 @@ revision C was made for, and rows 24 to 26 are the review's findings.
        descrambler and beat assembly slip by one word, and misframed beats
        are delivered with the link up until the next ordered set.
      - high
-     - Not fixed. Revision C bounds the damage to one SKP interval, because
-       the next ordered set finds a beat part-assembled and takes the link
-       down. Catching the word itself needs a register of lane 0's last word
-       class and a count of marker words, and a SKP_END straight after a data
-       word is legal where the retimer thins a set to its SKP_END. Listed
-       open for a full-layer stepping.
-     - none in the bench. Seen in a copy of the bench: beats from 64 cycles
-       after the corrupted word matched no beat sent, until the next set
+     - Revisions A to C: not fixed. Revision C bounds the damage to one SKP
+       interval, because the next ordered set finds a beat part-assembled
+       and takes the link down. Revision D: a run of EIEOS words on lane 0
+       that ends in a word other than a SKP or SKP_END, and a run of WMARK
+       words whose length is not a multiple of four, take the link down, and
+       a SKP_END whose scrambler state is not the lane's own is caught by the
+       state check. A corrupted SKP_END that carries exactly the lane's state
+       (one in 2^23) stays open, bounded by revision C's rule (Douala-LPHY
+       interface, Corrupted data words).
+     - revision D's bench, cases ``x1_eieos_0``, ``x1_eieos_1``,
+       ``x1_wmark`` and ``x1_skp_end`` in the width runs at 0, -5,600 and
+       +5,600 ppm, each failing on revision C's RTL
+       (``make sim-revd-selftest``)
    * - 25
      - At x2 to x16, a data word corrupted into a SKP_END on one lane counts
        a deskew failure on every other lane and none on that lane, because
        the lockstep SKP_END check fires with the class check.
      - low
-     - Not fixed: status counters only, and the link recovers as the
-       interface says. Leaving out the lockstep check while the class check
-       fires would change the counters of every revision. Listed open.
-     - none
+     - Revisions A to C: not fixed, status counters only. Revision D: the
+       state check counts the deskew failure on the lane whose SKP_END
+       carries another state, and the lockstep check counts nothing for that
+       SKP_END. A corrupted SKP_END with the lane's own state still counts
+       the other lanes.
+     - revision D's bench, cases ``x16_skp_end`` and ``x4_skp_end`` in the
+       width runs at 0, -5,600 and +5,600 ppm, each failing on revision C's
+       RTL; ``x16_own_state`` for the open case
    * - 26
      - Revision C's first text said the link comes back at the next SKP
        ordered set, that the rule holds at every width, and not that a cycle
@@ -409,3 +418,87 @@ which was checked against the top's layout in the same way.
      - ``make flat-timing``, which fails when ``scan_en`` reaches a
        partition sooner than its minimum (own-check case
        ``flat_scan_enable_early``), and the sign-off of ``lane_pair``
+
+Review of revision D
+--------------------
+
+Revision D's plan and its interface rules were reviewed as the plan was: the
+reviewer had no part in the change and had the requirements and the change's
+plan only. Row 28 was found while the plan was written, rows 29 to 33 by the
+review, and row 34 while row 30 was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - A genuine SKP_END whose state bytes arrive corrupted, with the link
+       up, is loaded by its lane. Revisions A to C then descramble that
+       lane's data wrongly and deliver the beats with the link up until the
+       lane's next SKP_END.
+     - high
+     - Revision D: the state check takes the link down and counts a deskew
+       failure on that lane.
+     - revision D's bench, cases ``x16_state`` and ``x1_state`` in the width
+       runs at 0, -5,600 and +5,600 ppm, each failing on revision C's RTL
+   * - 29
+     - At x1 the first data word after a width marker, corrupted into a SKP
+       word, makes a run of SKP words after a WMARK that ends in a data
+       word. The plan checked runs after a data word or a SKP_END only, so
+       the beat slips by one word with the link up.
+     - high
+     - A run of SKP words that follows a WMARK counts as one that follows a
+       data word. A width marker is followed by data or by a whole SKP
+       ordered set, so no legal stream fires it.
+     - revision D's bench, case ``x1_after_marker``, failing on revision C's
+       RTL
+   * - 30
+     - The plan ignored the state check in deskew mode. Deskew mode is also
+       on with the link up, while returning lanes are aligned but not yet
+       deskewed, so a corrupted state in that round was loaded with the link
+       up (for example at x8 while lanes 8 to 15 return).
+     - high
+     - The state check is judged whenever the link is up, in deskew mode
+       too, and ignored only while the link is down.
+     - none: the bench has no case in that window (``runs/bench_revd_cases.rst``,
+       not checked)
+   * - 31
+     - The SKP_END at which the lanes are deskewed is loaded unchecked, after
+       any link drop and after either reset, so a corrupted state there
+       brings the link up with that lane's data descrambled wrongly.
+     - high
+     - Not fixed: at that set no lane holds a state that can be trusted. The
+       state check at the lane's next SKP_END takes the link down, within
+       one SKP interval and one flit. The interface states this bound.
+     - none: the model accepts no wrong beat with the link up
+   * - 32
+     - After a core reset of the far end alone, every lane's SKP_END carries
+       its reset state, and the state check counted a deskew failure on
+       every lane.
+     - low
+     - A SKP_END that carries the lane's reset state takes the link down
+       and counts nothing. The drop is kept, so that the flit layer drops
+       the flit that the reset cut.
+     - revision D's bench, cases ``x16_reset`` and ``x1_reset`` (one set with
+       the reset state, not a whole restarted stream)
+   * - 33
+     - The plan's open case said misframed beats only, where they are also
+       descrambled with a wrong state, and said that only the first row of
+       the table counts, where a thinned set fires the state check too.
+     - low
+     - The interface's text was corrected.
+     - none (text)
+   * - 34
+     - While returning lanes are aligned but not deskewed, a data word
+       corrupted into a SKP_END makes a data lane hold early. The state
+       check takes the link down and counts that lane, and the round then
+       ends by the ``MAX_SKEW`` limit, which also counts the returning lanes.
+     - low
+     - Not fixed: counters only, and the link is back at the next SKP ordered
+       set. The interface states it.
+     - none
