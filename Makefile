@@ -74,7 +74,7 @@ function-lane_pair:
 # SHIFT-MODE ENDPOINTS
 # Worst slack of the scan-enable and D pins in shift mode, from each sign-off
 # run's per-endpoint table.
-SHIFT_CLASS_RUNS := lane_pair lane_pair_revb lphy_top lphy_top_revb lphy_top_revc
+SHIFT_CLASS_RUNS := lane_pair lane_pair_revb lane_pair_revd lphy_top lphy_top_revb lphy_top_revc lphy_top_revd
 
 .PHONY: endpoint-classes
 endpoint-classes:

@@ -291,8 +291,9 @@ functional views, and its shift views with the partition's shift views.
 
 Every view is written from its mode's sign-off constraints, without the
 driving cells and without clock uncertainty, one session a corner. The
-top's views and both levels' shift views are timed one gate input at a
-time. The views follow one derate convention:
+top's views, both levels' shift views and revision D's partition views are
+timed one gate input at a time. Revisions A to C's functional partition
+views are not, as released. The views follow one derate convention:
 
 - Delay arcs are nominal. This covers clock-to-output, combinational and
   clock-tree arcs. The chip applies the block's 5% to them with

@@ -925,11 +925,25 @@ them, can only change with the tools. The roll-up is proved equal to
 revision C's patched RTL (the top) and revision B's (the partition) before
 the fixes are applied, by ``make equiv-revd-rollup``.
 
+Layout. Revision A's stages run again with revision D's file lists and
+build folders, and revision D's partition constraints are revision A's with
+``rx_state_error`` in the group of outputs to the top. The top's PIPE
+receive flops nearest the notch on the east side then held only 1 ps at FF
+in the sign-off and fell short in flat timing, so a scripted ECO on the
+routed top (``flow/lphy_top/eco_port_hold.tcl``) gives each receive flop
+under 12 ps at FF a delay cell, timed with the sign-off constraints at FF
+alone. Revision D's partition views are written one gate input at a time,
+as the top's are: written as revision A's, their hold arc of
+``count_clear`` read 10.7 ps from the partition's own timing at SS, beyond
+the read-back's 5 ps.
+
 Verification. Revision D's bench is revision C's twelve runs with cases for
 each corrupted-word class added to them, at x1 and at a wider width, and a
 self-test runs those cases on revision C's RTL, where each must fail. The
 coverage and mutant draws, the scan shift simulation through every chain and
-the four-state reset run are repeated on revision D.
+the four-state reset run are repeated on revision D. The Murphi models
+check the L0p exchange and the beat-accept loop, which revision D does not
+change, so they were not run again for it.
 
 RTL freeze
 ----------

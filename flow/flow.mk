@@ -170,7 +170,12 @@ lphy_top_env = FLOW_THREADS=$(FLOW_THREADS) SYNTH_LIBS='$(SLOW_LIBS)' DONT_USE='
 	PARTITION_LEFS='$(LANE_PAIR_LEF)' PARTITION_LIBS='$(LANE_PAIR_SLOW_LIB)' \
 	FLOW_DIR='$(LPHY_TOP_FLOW)' RUN_DIR='$(LPHY_TOP_DIR)' PNR_HOOKS='$(PNR_HOOKS)' $(KIT_ENV)
 
-lane_pair_views_env = FLOW_THREADS=$(FLOW_THREADS) SDC='$(LANE_PAIR_SDC)' \
+# Revisions A to C write the partition's views without the view hooks, as
+# released. Revision D names them, so that its views time one gate input at a
+# time, as the top's do.
+LANE_PAIR_VIEW_HOOKS ?=
+
+lane_pair_views_env = FLOW_THREADS=$(FLOW_THREADS) SDC='$(LANE_PAIR_SDC)' $(if $(LANE_PAIR_VIEW_HOOKS),VIEW_HOOKS='$(LANE_PAIR_VIEW_HOOKS)') \
 	RUN_DIR='$(LANE_PAIR_DIR)' VIEW_STAGE=$(LANE_PAIR_VIEW_STAGE) VIEW_DIR='$(LANE_PAIR_VIEWS)' $(KIT_ENV)
 
 # $(call lane_pair_view,CORNER,LIBERTY)
@@ -188,7 +193,7 @@ $(LPHY_TOP_DIR)/synth/.stamp: FORCE
 # clock-to-output, which hides hold at the top.
 $(LANE_PAIR_VIEWS)/.stamp: $(LANE_PAIR_VIEW_STAMP) FORCE
 	@mkdir -p $(@D)
-	$(call stamped,$@,$(LPHY_TOP_FLOW)/partition_views.tcl $(LANE_PAIR_SDC) $(SLOW_LIBS) $(LANE_PAIR_TYPICAL_LIBS) \
+	$(call stamped,$@,$(LPHY_TOP_FLOW)/partition_views.tcl $(LANE_PAIR_VIEW_HOOKS) $(LANE_PAIR_SDC) $(SLOW_LIBS) $(LANE_PAIR_TYPICAL_LIBS) \
 		$(LANE_PAIR_FAST_LIBS) $(MACRO_LIBS) $(LANE_PAIR_DIR)/$(LANE_PAIR_VIEW_STAGE).odb,\
 		$(call lane_pair_view,SS,$(SLOW_LIBS)) && $(call lane_pair_view,TT,$(LANE_PAIR_TYPICAL_LIBS)) && \
 		$(call lane_pair_view,FF,$(LANE_PAIR_FAST_LIBS)))

@@ -84,7 +84,8 @@ sim-revd: $(REVD_BENCH_F)
 # Revision A's stages, run by a second make with revision D's inputs and
 # folders. The top's GDS rule brings the partition up to date first.
 REVD_LAYOUT_VARS := LANE_PAIR_DIR=$(REVD_LANE_PAIR_DIR) LANE_PAIR_FILES=$(REVD_LANE_PAIR_FILES) \
-	LANE_PAIR_SDC=$(REVD_LANE_PAIR_SDC) LPHY_TOP_DIR=$(REVD_TOP_DIR) LPHY_TOP_FILES=$(REVD_TOP_FILES)
+	LANE_PAIR_SDC=$(REVD_LANE_PAIR_SDC) LANE_PAIR_VIEW_HOOKS=$(VIEW_HOOKS) LPHY_TOP_DIR=$(REVD_TOP_DIR) \
+	LPHY_TOP_FILES=$(REVD_TOP_FILES)
 REVD_LAYOUT_INPUTS := $(REVD_LANE_PAIR_FILES) $(REVD_TOP_FILES) $(REVD_LANE_PAIR_SDC)
 
 .PHONY: synth-lane_pair-revd final-lane_pair-revd views-lane_pair-revd synth-lphy_top-revd place-lphy_top-revd final-lphy_top-revd

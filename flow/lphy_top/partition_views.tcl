@@ -134,6 +134,11 @@ proc merge_pin_stubs {lef} {
     puts "VIEWS [dict size $moved] obstructions moved into the pins they touch"
 }
 
+# Settings of the router's own for the views, where the build names them.
+if {[info exists ::env(VIEW_HOOKS)] && $::env(VIEW_HOOKS) ne ""} {
+    source $::env(VIEW_HOOKS)
+}
+
 # VIEWS
 # The abstract is the same at every corner and is written once.
 if {$corner eq "SS"} {
