@@ -69,3 +69,14 @@ release_1_3_2,2026-12-21,lane_pair_revb,signoff,0.0769,0.0,0.0176,0,0,1736,as re
 release_1_3_2,2026-12-21,lphy_top,signoff,0.0864,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF PASS
 release_1_3_2,2026-12-21,lphy_top_revb,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF PASS
 release_1_3_2,2026-12-21,lphy_top_revc,signoff,0.0542,0.0,0.0053,0,0,5095,as release 1.2; SIGNOFF PASS
+revd_layout_01,2026-12-21,lane_pair_revd,global_place,,,,,,,stopped: rx_state_error[0] and [1] unconstrained in revision A's constraints
+revd_layout_02,2026-12-21,lane_pair_revd,final,0.0683,0.0,0.0120,0,0,2239,revision A's stages; constraints with rx_state_error
+revd_layout_02,2026-12-21,lphy_top_revd,final,0.0721,0.0,0.0064,0,0,42726,revision A's stages; top LEF equal to revision A's
+revd_signoff_nofunc,2026-12-21,lane_pair_revd,signoff,0.0698,0.0,0.0126,0,0,1740,every check run passes but record; no function group
+revd_signoff_nofunc,2026-12-21,lphy_top_revd,signoff,0.0811,0.0,0.0012,0,,5184,no function group or DRC; pipe_rx_data[537] hold +1.2 ps at FF; flat hold -2.4 ps at FF
+revd_eco_01,2026-12-21,lphy_top_revd,eco_port_hold,,,0.0065,0,0,,144 delay cells on receive flops of lanes 8 to 10; flat hold +6.5 ps at FF in both modes
+revd_signoff_01,2026-12-21,lane_pair_revd,signoff,0.0698,0.0,0.0126,0,0,1740,SIGNOFF PASS (28 passed)
+release_2_0_try,2026-12-21,all,build,,,,,,,clean build at 6b6b66a; revision D top after the ECO equal to the work tree's; stopped in the partitions' sign-off
+revd_layout_03,2026-12-21,lphy_top_revd,final,0.0811,0.0,0.0062,0,0,42711,partition views one gate input at a time; top stages again; partition unchanged
+revd_eco_02,2026-12-21,lphy_top_revd,eco_port_hold,,,0.0050,0,0,,10 delay cells on receive flops of lanes 13 and 14; flat hold +5.0 ps at FF
+revd_signoff_01,2026-12-21,lphy_top_revd,signoff,0.0902,0.0,0.0055,0,0,5169,SIGNOFF PASS (29 passed); IR 1.84% / 2.26%
