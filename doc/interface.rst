@@ -261,7 +261,7 @@ Deskew. The receive lanes are deskewed at a SKP ordered set:
   counted for that SKP_END, even where the lockstep check fires with it. A
   SKP_END that carries the lane's reset state (``23'h0F0F0F ^ l``) follows a
   core reset of the far end, whose flit stream restarted: it takes the link
-  down in the same way, and nothing is counted. While the link is down the
+  down in the same way, and nothing is counted on any lane. While the link is down the
   carried state is loaded unchecked, because a lane may have skipped words
   or loaded a corrupted state. The lane loads the carried state in every
   case.
@@ -324,8 +324,10 @@ Corrupted data words. A data word that arrives corrupted into an ordered-set
 word is caught by the rules of Deskew as the table shows. Once the link is
 down, no beat that holds the word or starts after it is delivered. The
 lanes are deskewed at the next SKP ordered set, and LINK_UP follows as after
-any other drop, so the link is back within one SKP interval and one flit of
-the word. Only the first case of the table counts a deskew failure, and the
+any other drop. The sender's next SKP ordered set, with an EIEOS ahead of it
+where one is due, starts within one SKP interval and one flit of the word,
+and LINK_UP follows its SKP_END by the receive path (the elastic buffer at
+``EB_MID``, the deskew hold of up to ``MAX_SKEW`` and the read pipeline). Only the first case of the table counts a deskew failure, and the
 second where the lockstep check fires.
 
 ===============================  ==================================  ==================================
