@@ -197,6 +197,12 @@ A sign-off of the top's second layout, started before the partition views
 were changed, passed every check it reached, LVS and IR included, and was
 stopped before its DRC and mutants, because that layout was replaced.
 
+``make handoff-revD`` (with revision C's hand-off taken as made) and every
+part of revision D's read-back (pins, timing, partition, SDCs, gate-level
+bench, shift mode) then passed on this build. The views agree with their
+netlists' timing within 2.3 ps in both modes at SS, TT and FF, and the
+partition's ``count_clear`` hold within 0.1 ps.
+
 Revision A (``release_1_3_2``) against revision D (``revd_signoff_01``):
 
 ==========================  ============  ============  ============  ============
