@@ -422,10 +422,10 @@ which was checked against the top's layout in the same way.
 Review of revision D
 --------------------
 
-Revision D's plan and its interface rules were reviewed as the plan was: the
-reviewer had no part in the change and had the requirements and the change's
-plan only. Row 28 was found while the plan was written, rows 29 to 33 by the
-review, and row 34 while row 30 was fixed.
+Revision D's plan and its interface rules were reviewed in the same way as
+the plan, independently of the change and from the requirements and the
+change's plan alone. Row 28 was found while the plan was written, rows 29 to
+33 in the review, and row 34 while row 30 was fixed.
 
 .. list-table::
    :header-rows: 1
