@@ -223,6 +223,7 @@ REVD_OWN_CHECKS := scan-shift-lane_pair scan-shift-lphy_top xprop slvt-share rx-
 # the flow's placed top.
 own-checks-revd: rtl-revd eco-lphy_top-revd
 	$(MAKE) -k --no-print-directory $(REVD_OWN_CHECKS) $(REVD_LAYOUT_VARS) OWN_DIR=build/own/revd CHECK_DIR=build/checks/revd \
+		CHECK_RTL_DIR=$(REVD_SRC)/rtl \
 		RTL_FILES='$(REVD_RTL_FILES)' SKEW_PARTITION_SDC_DIR=$(REVD_SDC_DIR) FLAT_PARTITION_SDC_DIR=$(REVD_SDC_DIR) \
 		FLAT_TOP_DIR=$(REVD_TOP_ECO_DIR) LPHY_TOP_LAYOUT=$(REVD_TOP_ECO_DIR)/final.def \
 		LPHY_TOP_SKEW_DEF=$(REVD_TOP_ECO_DIR)/final.def HOLD_DEF=$(REVD_TOP_ECO_DIR)/final.def
@@ -272,7 +273,7 @@ function-lane_pair-revd: rtl-revd
 
 ci-layout-revd: $(REVD_LAYOUT_INPUTS)
 	$(MAKE) --no-print-directory stitch-lane_pair equiv-lane_pair check-floorplan check-floorplan-selftest synth-lphy_top \
-		$(REVD_LAYOUT_VARS) CHECK_DIR=build/checks/revd
+		$(REVD_LAYOUT_VARS) CHECK_DIR=build/checks/revd CHECK_RTL_DIR=$(REVD_SRC)/rtl
 
 early-revd: ci-layout-revd $(REVD_LANE_PAIR_DESIGN) $(REVD_TOP_DESIGN)
 	$(SIGNOFF) run signoff/lane_pair_revd.toml -j $(SIGNOFF_JOBS) --early $(REVD_LANE_PAIR_DIR)/8_scan_stitch.def --out build/signoff/early-lane_pair-revd

@@ -236,6 +236,15 @@ Not run
   ``build/``, and its revision D top after the ECO was the same DEF as the
   work tree's. It was stopped during the partitions' sign-off, because the
   partition views were about to change.
-- CI's new composition (revision D's function checks, partition flow and
-  early checks, with revision A's bench) has not been timed from a clean
-  clone.
+
+CI
+--
+
+``bash .ci/run`` from a clean clone of ``32ed8b4`` with an empty ``HOME``
+and an empty ``build/`` passed in 963 s: revision D's function checks of both
+levels beside revision A's bench (the top's mutants took 653 s), then
+revision D's partition through detailed placement with the floorplan and
+spare checks and their bad inputs, the proof of its stitched netlist and the
+early checks of both levels. That run's floorplan check still read revision
+A's RTL for the synchronizers' names, which revision D does not change.
+Revision D's checks now read its own RTL (``CHECK_RTL_DIR``).

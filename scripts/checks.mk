@@ -9,7 +9,8 @@ PARTITION_LEF ?= $(LANE_PAIR_DIR)/views/lane_pair.lef
 LPHY_TOP_DEF ?= $(firstword $(wildcard $(LPHY_TOP_DIR)/*_detail_place.def) $(wildcard $(LPHY_TOP_DIR)/*_global_place.def))
 LPHY_TOP_CHECK_OPTIONS ?= $(if $(findstring global_place,$(LPHY_TOP_DEF)),CHECK_STAGE=global CHECK_BEFORE_STITCH=1,CHECK_STAGE=detailed)
 
-check_env = $(KIT_ENV) CHECK_FLOW_DIR=flow CHECK_RTL_DIR=rtl PARTITION_LEF='$(PARTITION_LEF)' CHECK_THREADS=$(CHECK_THREADS)
+CHECK_RTL_DIR ?= rtl
+check_env = $(KIT_ENV) CHECK_FLOW_DIR=flow CHECK_RTL_DIR=$(CHECK_RTL_DIR) PARTITION_LEF='$(PARTITION_LEF)' CHECK_THREADS=$(CHECK_THREADS)
 
 # $(call run_check,SCRIPT,NAME,SETTINGS): prints the check's own lines and
 # leaves its status in the shell's status variable.
