@@ -464,9 +464,14 @@ change's plan alone. Row 28 was found while the plan was written, rows 29 to
        up (for example at x8 while lanes 8 to 15 return).
      - high
      - The state check is judged whenever the link is up, in deskew mode
-       too, and ignored only while the link is down.
+       too, and ignored only while the link is down. The lane counts a
+       deskew failure and the link drops, but that round deskews the lanes
+       at this same set, so the link comes back up at its release with the
+       corrupted state loaded, and the bound of row 31 applies. Keeping the
+       lane out of that release needs one more register a lane, left for
+       a later change.
      - none: the bench has no case in that window (``runs/bench_revd_cases.rst``,
-       not checked)
+       not checked), and its model accepts no wrong beat with the link up
    * - 31
      - The SKP_END at which the lanes are deskewed is loaded unchecked, after
        any link drop and after either reset, so a corrupted state there

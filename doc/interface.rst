@@ -371,7 +371,10 @@ it and lane 0 also counts a deskew failure. Second, the SKP_END at which the
 lanes are deskewed is loaded unchecked, so where its state bytes arrive
 corrupted the link comes up with that lane's data descrambled wrongly, until
 the state check at the lane's next SKP_END takes the link down, again at
-most one SKP interval and one flit later.
+most one SKP interval and one flit later. The same holds where the check
+fires in a round that deskews the lanes while the link is up (returning
+lanes aligned but not yet deskewed): the lane counts a deskew failure and
+the link drops, but it comes back up at that round's release.
 
 While returning lanes are aligned but not yet deskewed, deskew mode is on
 with the link up, and the data lanes hold at their next SKP_END. A data word
