@@ -248,3 +248,8 @@ spare checks and their bad inputs, the proof of its stitched netlist and the
 early checks of both levels. That run's floorplan check still read revision
 A's RTL for the synchronizers' names, which revision D does not change.
 Revision D's checks now read its own RTL (``CHECK_RTL_DIR``).
+
+The own scripts' make rules gained settings for revision D's partition
+constraints, whose defaults are revision A's. ``make own-checks-selftest``
+on revision A's build then gave ``12 passed, 0 failed``: every case failed
+as it must.
