@@ -91,9 +91,10 @@ Transmit beat link
 Ready falls so that a taken beat never waits: a data beat taken at edge ``t``
 reaches the lanes at x16 in the word of ``pipe_tx_data`` that leaves its
 output register at edge ``t + 5``. At x16 the latency from the sampling edge
-to the first PIPE word is 5 cycles for every beat. At narrower widths a beat
-takes ``16 / width`` cycles on the lanes and ready is high at most once in that
-many cycles.
+to the first PIPE word is 5 cycles for every beat. At narrower widths a data
+beat takes ``16 / width`` cycles on the lanes, so data beats are taken at most
+once in that many cycles. A slot without a data beat takes only its 4-word
+ordered set, after which ready can rise again.
 
 Lane stream
 -----------
@@ -484,8 +485,8 @@ Status packets
 ~~~~~~~~~~~~~~
 
 A status packet is a beat with ``rx_beat_status`` high. It is sent in a cycle
-in which no data beat is delivered. Received data always win, so against a
-saturated x16 stream a packet waits for the next ordered set. Events that are
+in which no data word is received, so against a saturated stream at any width
+it waits for the next received ordered set. Events that are
 still pending are kept, one per kind, until they are sent. LINK_UP goes first
 and the others follow in code order. Two events of one kind before it is sent
 give one packet. Its fields are sampled when it is sent.
@@ -524,8 +525,9 @@ bits            field
 87:80           opcode of the last refused packet
 127:88          0
 128+32l+31:     lane ``l`` status: bits 7:0 deskew failures, 15:8 elastic-buffer
-128+32l         errors (over- or underflow), 23:16 alignment gains, 24 aligned,
-                25 reading, 26 precoding, 31:27 0
+128+32l         errors (an overflow, or an underflow while words still arrive),
+                23:16 alignment gains, 24 aligned, 25 reading, 26 precoding,
+                31:27 0
 1023:640        0
 ==============  ==============================================================
 
@@ -547,7 +549,8 @@ back-to-back configuration beats                each is taken at its own flit bo
                                                 slot becomes a SKP ordered set (or the marker),
                                                 in order
 status packet against a saturated receive       the status packet waits for a cycle without a
-stream                                          data beat (at x16 the next ordered set)
+stream                                          received data word (the next received ordered
+                                                set)
 SKP due at the same boundary as a width         revision A sends the marker first and the SKP at
 switch                                          the next boundary; revisions B to D send the
                                                 SKP first and the marker after it

@@ -186,9 +186,11 @@ Exchange rules that the contract leaves open:
 
 - POWER_UP during a narrowing keeps a draining lane powered. It goes from
   IDLE to FILLER and counts as restarted.
-- An accepted WIDTH during a power-up keeps the returning lanes above the new
-  width, so every POWER_UP is answered by exactly one LANES_READY. After
-  LANES_READY, an accepted WIDTH idles the FILLER lanes above it.
+- An accepted WIDTH during a power-up ends it. The returning lanes above the
+  new width leave with the marker, and no LANES_READY follows unless one was
+  already raised. The model keeps those lanes returning instead, so this case
+  is not model-checked. After LANES_READY, an accepted WIDTH idles the FILLER
+  lanes above it.
 - A POWER_UP naming a width not wider than the transmit width is answered by
   LANES_READY at once.
 - A WIDTH is refused by lane state, not by whether LANES_READY has been

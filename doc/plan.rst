@@ -203,8 +203,9 @@ entry is needed only when ready reacts to a stall after the fact. It would also
 add a 2:1 mux on 1,024 bits in front of the beat register, on the most crowded
 path of the design.
 
-At narrower widths a beat takes ``16 / width`` cycles on the lanes, and ready
-is high at most once in that many cycles.
+At narrower widths a data beat takes ``16 / width`` cycles on the lanes, so
+data beats are taken at most once in that many cycles. A slot without a data
+beat takes only its 4-word ordered set, after which ready can rise again.
 
 Receive pipeline
 ----------------
@@ -213,8 +214,8 @@ Out of deskew mode the lanes are read in lockstep, one word per lane per cycle.
 The partition descrambles the word and registers it, the top registers it again
 in the north strip, and ``rx_destripe`` builds the beat in the receive beat
 register, which drives the port. There is no receive ready. A status packet is
-sent in a cycle without a data beat, which against a saturated x16 stream is
-the next ordered set.
+sent in a cycle in which no data word is received, which against a saturated
+stream at any width is the next received ordered set.
 
 ===================================  =====
 receive stage at x16                 edge
