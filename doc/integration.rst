@@ -101,6 +101,11 @@ pin             where                                             notes
 - ``clk_rx`` is one clock from the PHY for all 16 lanes, asynchronous to
   ``clk_core``. Its offset from ``clk_core`` may be up to 5,600 ppm either way,
   and the lane-to-lane skew of the received data up to 8 words.
+- On a powered lane ``pipe_rx_valid`` may be low only in electrical idle, or
+  in runs of at most 7 ``clk_rx`` cycles spread so that the words of every
+  SKP interval stay within 5,600 ppm of ``clk_core``. The elastic buffers take
+  up at most 3 words per SKP ordered set, so random gaps at the same average
+  rate can still overflow or drain them.
 - Both resets may be asserted and released at any time, because each is
   synchronized inside. Hold a reset low for at least 3 cycles of both clocks,
   with the clocks running, because all flops other than the synchronizers reset

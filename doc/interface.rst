@@ -81,10 +81,10 @@ Transmit beat link
 - Every flit slot in which no data beat is taken, because a configuration beat
   took it or because ``tx_beat_valid`` was low while ready was high, is filled
   on the lanes by a SKP ordered set. The SKP schedule then restarts.
-- A second half that does not come (valid low in the cycle after a first half
-  was taken, while ready is high) is a protocol error. It is counted, and the
-  missing slot is filled by a SKP ordered set. The lone first half is still
-  sent and received as a beat.
+- A second half that does not come (valid low at the next edge at which
+  ready is high after a first half was taken, which at x16 is the next cycle)
+  is a protocol error. It is counted, and the missing slot is filled by a SKP
+  ordered set. The lone first half is still sent and received as a beat.
 - A configuration beat that arrives where a second half is due is a protocol
   error. It is counted and otherwise ignored, and its slot is filled by a SKP.
 
@@ -155,20 +155,27 @@ Precoding
 
 When a lane's precoding bit is set, every word it sends, ordered sets
 included, is precoded: ``y[i] = x[i] ^ y[i-1]``, bit 0 first, with ``y[-1]``
-being bit 63 of the lane's previous sent word (0 after reset). The PHY undoes
-it, so the receive port sees plain words. Precoding is off after reset.
+being bit 63 of the lane's previous sent word (0 after reset and after
+electrical idle). The PHY undoes it, so the receive port sees plain words.
+Precoding is off after reset.
 
 Transmit sequence
 ~~~~~~~~~~~~~~~~~
 
+- From the core reset until the start-up EIEOS every lane is in electrical
+  idle with data 0. It is in P0, except that ``pipe_tx_powerdown`` shows P1 on
+  every lane in the one cycle that starts 5 edges before the EIEOS.
 - After the core reset ends, every lane sends an EIEOS, then a SKP ordered
-  set, and then data at x16. Ready rises so that the first beat meets the
-  first free slot.
+  set, and then data at x16. The first EIEOS word leaves the PIPE output
+  register by the 9th rising edge of ``clk_core`` after ``rst_core_n`` rises.
+  Ready rises so that the first beat meets the first free slot.
 - A SKP ordered set is due once ``SKP_INTERVAL`` cycles have passed since the
   end of the previous one, and starts at the next flit boundary. At x16 that
   gives 512 beats in 516 cycles.
-- Every ``EIEOS_INTERVAL``-th scheduled SKP ordered set is preceded by an
-  EIEOS. So is the first scheduled one after a power-up completes.
+- Scheduled SKP ordered sets are counted from the core reset, and the one
+  whose number is a multiple of ``EIEOS_INTERVAL`` is preceded by an EIEOS.
+  So is the first scheduled one after a power-up's ``POWERUP_TIME``. Neither
+  a new interval nor a power-up EIEOS restarts the count.
 - Only scheduled SKP ordered sets count toward ``EIEOS_INTERVAL``. The SKP
   ordered sets that fill empty slots restart the schedule, so a flit layer
   that leaves a slot empty more often than every ``SKP_INTERVAL`` cycles
@@ -404,12 +411,19 @@ marker and its elastic buffer is empty.
 Widening (two packets). A POWER_UP packet names the target width. The lanes
 between the current and the target width go to P0 and send FILLER. After
 ``POWERUP_TIME`` cycles the next scheduled SKP ordered set is preceded by an
-EIEOS on every powered lane. When every returning receive lane is aligned,
-reading and deskewed with the data lanes and the receive link is up, a
-LANES_READY status packet is sent. A WIDTH packet naming
+EIEOS on every powered lane. When that EIEOS has been sent, every returning
+receive lane is aligned, reading and deskewed with the data lanes and the
+receive link is up, a LANES_READY status packet is sent. A WIDTH packet naming
 the target width then switches as for narrowing. A WIDTH packet that names a
 width whose lanes are not ready is refused with a REFUSED status packet and
 changes nothing.
+
+A POWER_UP during a power-up replaces its target and restarts
+``POWERUP_TIME``, and LANES_READY follows once the new target's lanes are
+ready. A LANES_READY already raised for the old target is still sent, and
+once it is sent a WIDTH to the new target is accepted even though the new
+EIEOS may not have gone out. A flit layer therefore sends a second POWER_UP
+only after the first one's LANES_READY.
 
 A WIDTH that is accepted while a power-up is under way ends the power-up. No
 LANES_READY follows it (one already raised is still sent), and its EIEOS is
@@ -421,17 +435,18 @@ took them in.
 Revision A switches at the handshake's own slot. Revision B does the same
 unless a scheduled SKP ordered set is due within the next flit or the
 marker's four words, whichever is longer, in which case the slot carries the
-SKP ordered set and the marker follows at the next flit boundary. The look-ahead
-is therefore 4 cycles at x16 and x8, 8 at x4, 16 at x2 and 32 at x1, counted
-from the end of the last SKP ordered set to the start of the slot (at x16 a
-slot that starts 508 cycles after it carries the SKP). A deferred SKP
-ordered set counts as scheduled.
+SKP ordered set and the marker follows at the next flit boundary. The
+look-ahead follows the transmit width in force at the slot: 4 cycles at x16
+and x8, 8 at x4, 16 at x2 and 32 at x1, counted from the end of the last SKP
+ordered set to the start of the slot (at x16 a slot that starts 508 cycles
+after it carries the SKP). A deferred SKP ordered set counts as scheduled.
 
 An EIEOS that is due at the slot (a periodic one, or a power-up request that is
-up in that cycle) keeps revision A's order in revision B: the marker goes
-first, and the EIEOS and SKP follow at the next flit boundary. The deferred
-set cannot carry an EIEOS. The SKP then follows the marker, as it always does
-in revision A, and no EIEOS is lost or delayed.
+up in that cycle) keeps revision A's order in revision B, because the deferred
+set cannot carry an EIEOS. The marker goes first, and a periodic EIEOS and the
+SKP follow at the next flit boundary. A power-up request that is up at the
+slot of an accepted WIDTH is withdrawn with the power-up, and its EIEOS is not
+sent.
 
 An EIEOS cannot fall due during a deferred set. A periodic EIEOS is decided
 at the slot and nothing changes the count before the set ends, because every
@@ -458,7 +473,9 @@ code  name      fields
 ====  ========  =============================================
 
 Any other opcode, or a width code outside ``0`` to ``log2(16 / MIN_WIDTH)``,
-is refused (REFUSED status packet) and counted as a protocol error.
+is refused (REFUSED status packet) and counted as a protocol error. Bits
+outside a packet's fields are ignored. A refused WRITE and a WIDTH refused
+because its lanes are not ready are not counted as protocol errors.
 
 Registers
 ~~~~~~~~~
@@ -473,8 +490,9 @@ address  name               reset    meaning
                                      lanes' EIEOS
 =======  =================  =======  ==========================================
 
-A WRITE to any other address is refused. A written value takes effect at the
-next flit boundary.
+A WRITE to any other address is refused. The WRITE's own slot is sent with
+the old values, and a new value applies from the next flit boundary after it.
+A power-up under way keeps the ``POWERUP_TIME`` of its POWER_UP.
 
 The periodic EIEOS is what lets the far receiver regain block alignment after
 its own receive reset, without any help from this side. With
@@ -533,7 +551,14 @@ bits            field
 
 Counters are 8 bits wide (the protocol error count 16 bits) and saturate.
 CLEAR sets every counter to 0; a count in the same cycle as a clear is lost,
-so the counter reads 0.
+so the counter reads 0. An alignment gain is a change from unaligned to
+aligned, so a lock that moves to another offset does not count.
+
+Bits 10:8 change with the width marker. Where the marker's last word leaves
+the PIPE output register at edge ``m``, a packet that leaves the receive beat
+register at edge ``m - 4`` or later carries the new code. A packet sent in the cycle in which
+the link comes up may show bit 48 at 1 up to 2 cycles ahead of the LINK_UP
+packet, which still goes ahead of every data beat.
 
 Outcomes where requests meet
 ----------------------------
@@ -582,9 +607,10 @@ reset                         effect
 ============================  ================================================
 ``rst_core_n`` alone          transmit side, L0p state, registers and counters
                               restart: ready low, width x16, all lanes on,
-                              EIEOS and SKP on every lane before data. Both
-                              sides of every elastic buffer restart, so the
-                              receive link drops until realigned.
+                              EIEOS and SKP on every lane before data. Block
+                              alignment and both sides of every elastic
+                              buffer restart, so the receive link returns at
+                              the far end's next EIEOS, as for ``rst_rx_n``.
 ``rst_rx_n`` alone            block alignment and both sides of every elastic
                               buffer restart; the receive link drops until the
                               lanes realign on the far end's next EIEOS (at
@@ -592,6 +618,13 @@ reset                         effect
                               away) and deskew. The receive width follows the
                               first SKP_END, and LINK_UP is sent when the link
                               is up. Transmit, registers and counters stay.
+                              A LANES_READY already sent stays in force, so a
+                              WIDTH to its target is still accepted. Data beats
+                              stop within 3 cycles of ``rst_rx_n`` falling.
+                              An EIEOS may not count as an alignment gain
+                              if ``rst_rx_n`` falls less than 3 ``clk_rx``
+                              cycles after the edge that takes the end of its
+                              first EIEOS_1 from ``pipe_rx_data``.
 ============================  ================================================
 
 Both resets are asserted asynchronously and released through synchronizers,
