@@ -50,7 +50,9 @@
       "build/revd/src/tb/link_model.sv",
       "build/revd/src/tb/lphy_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/revd/src/tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

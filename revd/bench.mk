@@ -65,3 +65,62 @@ sim-revd-selftest: $(REVD_SELFTEST_DIR)/bench.f
 			echo "$$name: revision C's RTL fails a case of its own class check: $$(grep -m1 '^ERROR' $$log)"; failed=1; \
 		fi; \
 	done; exit $$failed
+
+# RECEIVE-SIDE AND L0P CASES
+# Each case of revd/bench_rx_l0p.patch alone, then every case of each set in
+# turn. On revision D's RTL every run must pass, and on its RTL without
+# revd/rx_l0p.patch every case must fail with an ERROR line.
+REVD_RX_CASES  := thinned_skp far_idle drain_join width_drop skew_join skew_start skp_burst
+REVD_L0P_CASES := marker_on_left_lanes narrow_before_widen_read left_before_reading,+skew=2 \
+	left_during_power_up,+skew=2 ready_rearmed joins_in_a_row,+ppm=5572 ready_behind_status,+ppm=5600
+REVD_RX_L0P_CASES := $(foreach case,$(REVD_RX_CASES),faults_rx:$(case)) $(foreach case,$(REVD_L0P_CASES),faults_l0p:$(case))
+REVD_RX_L0P_RUNS  := +test=faults_rx,+revision=D +test=faults_l0p,+ppm=5600,+revision=D
+
+
+.PHONY: sim-revd-rx-l0p sim-revd-rx-l0p-selftest
+
+sim-revd-rx-l0p: $(REVD_BENCH_F)
+	@mkdir -p $(REVD_SIM_DIR)
+	@failed=0; for item in $(REVD_RX_L0P_CASES); do \
+		name=$$(echo $$item | tr ':,+=' '____'); log=$(REVD_SIM_DIR)/$$name.log; \
+		test=$${item%%:*}; rest=$${item#*:}; \
+		$(call simulate,$(REVD_BENCH_F),lphy_tb,1,+test=$$test +case=$$(echo $$rest | tr ',' ' ') +revision=D +period_ns=1,$$log); code=$$?; \
+		last=$$(tail -n 1 $$log); echo "$$item: $$last (exit $$code)"; \
+		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	for run in $(REVD_RX_L0P_RUNS); do \
+		for seed in 1 2 3; do \
+			log=$(REVD_SIM_DIR)/$$(echo $$run | tr ',+=' '___')_seed$$seed.log; \
+			$(call simulate,$(REVD_BENCH_F),lphy_tb,$$seed,$$(echo $$run | tr ',' ' ') +seed=$$seed +period_ns=1,$$log); code=$$?; \
+			last=$$(tail -n 1 $$log); echo "$$run seed $$seed: $$last (exit $$code)"; \
+			[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+		done; \
+	done; exit $$failed
+
+# SELF-TEST OF THE CASES
+# Revision D's bench on its RTL without the receive-side and L0p mends.
+REVD_RX_L0P_SELFTEST_DIR := $(REVD_DIR)/rx_l0p_selftest
+REVD_RX_L0P_SELFTEST_SRC := $(REVD_RX_L0P_SELFTEST_DIR)/src
+REVD_RX_L0P_SELFTEST_PATCHES := $(REVD_ROLLUP_PATCH) revd/rtl.patch revd/bench.patch revd/bench_rx_l0p.patch
+
+$(REVD_RX_L0P_SELFTEST_SRC)/.stamp: $(REVD_RX_L0P_SELFTEST_PATCHES) $(REVD_BASE_SOURCES)
+	$(call revd_tree,$(REVD_RX_L0P_SELFTEST_SRC),$(REVD_RX_L0P_SELFTEST_PATCHES))
+	touch $@
+
+$(REVD_RX_L0P_SELFTEST_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_RX_L0P_SELFTEST_SRC)/.stamp
+	sed 's|^$(REVD_SRC)/|$(REVD_RX_L0P_SELFTEST_SRC)/|' $< > $@
+	@if grep -q '^$(REVD_SRC)/' $@; then echo "$@ still names revision D's sources"; rm $@; exit 1; fi
+
+sim-revd-rx-l0p-selftest: $(REVD_RX_L0P_SELFTEST_DIR)/bench.f
+	@failed=0; for item in $(REVD_RX_L0P_CASES); do \
+		name=$$(echo $$item | tr ':,+=' '____'); log=$(REVD_RX_L0P_SELFTEST_DIR)/$$name.log; \
+		test=$${item%%:*}; rest=$${item#*:}; \
+		if $(call simulate,$<,lphy_tb,1,+test=$$test +case=$$(echo $$rest | tr ',' ' ') +revision=D +period_ns=1,$$log) && \
+			[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "$$item: the RTL without the mends passed"; failed=1; \
+		elif ! grep -q '^ERROR' $$log; then \
+			echo "$$item: the RTL without the mends failed without an ERROR line: $$(tail -n 1 $$log)"; failed=1; \
+		else \
+			echo "$$item: fails without the mends, as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
+		fi; \
+	done; exit $$failed

@@ -32,6 +32,9 @@ if not runs or any(not run.endswith(" +revision=C") for run in runs):
     sys.exit(f"{runs_from} has no runs, or a run without +revision=C")
 design["bench"]["plusargs"] = [run.removesuffix(" +revision=C") + " +revision=D" for run in runs]
 
+# The bench includes the files of revision D's receive-side and L0p cases.
+design["bench"]["inc"] = [os.path.join(patched_dir, "tb")]
+
 with open(target, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
