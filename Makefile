@@ -88,9 +88,9 @@ early: stitch-lane_pair synth-lphy_top
 
 # CONTINUOUS INTEGRATION
 # Revision D is the design that changes, so CI runs its function checks of
-# both levels, its lane_pair flow through detailed placement, the equivalence
-# proof of its stitched netlist, both levels' constraints and the floorplan
-# targets. Revision A's RTL is frozen, so its mutant and coverage figures
+# both levels, its receive-side and L0p cases with their self-test, its
+# lane_pair flow through detailed placement, the equivalence proof of its
+# stitched netlist, both levels' constraints and the floorplan targets. Revision A's RTL is frozen, so its mutant and coverage figures
 # cannot move, and of its function checks only the bench runs, beside
 # revision D's. Revision A's flow is revision D's scripts on revision A's
 # RTL and constraints.
@@ -100,6 +100,7 @@ function-bench:
 
 ci-function: rtl-revd
 	$(MAKE) --no-print-directory -k -j 3 SIGNOFF_JOBS=5 function-revd function-lane_pair-revd function-bench
+	$(MAKE) --no-print-directory sim-revd-rx-l0p sim-revd-rx-l0p-selftest
 
 ci: ci-function early-revd
 
@@ -122,7 +123,7 @@ signoff-lphy_top: final-lphy_top
 
 signoff-builds: final-lane_pair views-lane_pair final-lphy_top final-lane_pair-revb views-lane_pair-revb \
 	synth-lane_pair-revb final-lphy_top-revb synth-lphy_top-revb final-lphy_top-revc synth-lphy_top-revc rtl-lphy_top-revc \
-	rtl-revd final-lane_pair-revd views-lane_pair-revd final-lphy_top-revd eco-lphy_top-revd
+	rtl-revd final-lane_pair-revd views-lane_pair-revd final-lphy_top-revd
 
 signoff:
 	@status=0; \
@@ -135,6 +136,7 @@ signoff:
 	$(MAKE) SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-lphy_top-revd || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-revd || status=1; \
+	$(MAKE) sim-revd-rx-l0p sim-revd-rx-l0p-selftest || status=1; \
 	$(MAKE) views-lphy_top-revd check-lphy_top-revd-pins || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final-utilization || status=1; \

@@ -12,6 +12,7 @@ REVD_BASE_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) model/lphy_ref.sv
 REVD_LANE_PAIR_DIR := $(REVD_DIR)/lane_pair
 REVD_TOP_DIR      := $(REVD_DIR)/lphy_top
 REVD_TOP_ECO_DIR  := $(REVD_DIR)/lphy_top_eco
+REVD_TOP_FINAL_DIR := $(REVD_TOP_DIR)
 REVD_LANE_PAIR_FILES := $(REVD_DIR)/lane_pair.f
 REVD_TOP_FILES    := $(REVD_DIR)/lphy_top.f
 REVD_LANE_PAIR_DESIGN := designs/lane_pair_revd.json
@@ -111,7 +112,7 @@ final-lphy_top-revd: $(REVD_LAYOUT_INPUTS)
 signoff-lane_pair-revd: final-lane_pair-revd views-lane_pair-revd $(REVD_LANE_PAIR_DESIGN)
 	$(SIGNOFF) run signoff/lane_pair_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-lphy_top-revd: eco-lphy_top-revd $(REVD_TOP_DESIGN)
+signoff-lphy_top-revd: final-lphy_top-revd $(REVD_TOP_DESIGN)
 	$(SIGNOFF) run signoff/lphy_top_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-lane_pair-revd signoff-lphy_top-revd
@@ -176,16 +177,16 @@ equiv-revd-rollup-selftest: $(REVB_LANE_PAIR_FILES) $(REVC_TOP_EQUIV_FILES) synt
 # Revision D's top must keep revision A's outline and pins, so that a chip
 # built around revision A takes it unchanged. The SS view session writes each
 # top's LEF, as in the hand-off.
-REVD_TOP_LEF := $(REVD_TOP_ECO_DIR)/views/lphy_top.lef
+REVD_TOP_LEF := $(REVD_TOP_FINAL_DIR)/views/lphy_top.lef
 
 $(LPHY_TOP_DIR)/views/lphy_top.lef: $(LPHY_TOP_DIR)/.15_final $(LANE_PAIR_VIEWS)/.stamp
 	@mkdir -p $(@D)
 	$(call top_view,$(LPHY_TOP_DIR),$(@D),$(LANE_PAIR_VIEWS),SS)
 
 .PHONY: views-lphy_top-revd check-lphy_top-revd-pins check-lphy_top-revd-pins-selftest
-views-lphy_top-revd: eco-lphy_top-revd views-lane_pair-revd
-	@mkdir -p $(REVD_TOP_ECO_DIR)/views
-	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(REVD_TOP_ECO_DIR),$(REVD_TOP_ECO_DIR)/views,$(REVD_LANE_PAIR_DIR)/views,$(corner)) &&) true
+views-lphy_top-revd: final-lphy_top-revd views-lane_pair-revd
+	@mkdir -p $(REVD_TOP_FINAL_DIR)/views
+	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(REVD_TOP_FINAL_DIR),$(REVD_TOP_FINAL_DIR)/views,$(REVD_LANE_PAIR_DIR)/views,$(corner)) &&) true
 
 check-lphy_top-revd-pins: $(LPHY_TOP_DIR)/views/lphy_top.lef
 	@test -f $(REVD_TOP_LEF) || { echo "no $(REVD_TOP_LEF): make views-lphy_top-revd first"; exit 1; }
@@ -219,19 +220,16 @@ REVD_OWN_CHECKS := scan-shift-lane_pair scan-shift-lphy_top xprop slvt-share rx-
 	clock-skew-lphy_top flat-timing check-floorplan check-final-utilization hold-cells
 
 .PHONY: own-checks-revd
-# The top's final layout is the port hold ECO's. Its placement checks read
-# the flow's placed top.
-own-checks-revd: rtl-revd eco-lphy_top-revd
+own-checks-revd: rtl-revd final-lphy_top-revd
 	$(MAKE) -k --no-print-directory $(REVD_OWN_CHECKS) $(REVD_LAYOUT_VARS) OWN_DIR=build/own/revd CHECK_DIR=build/checks/revd \
 		CHECK_RTL_DIR=$(REVD_SRC)/rtl \
-		RTL_FILES='$(REVD_RTL_FILES)' SKEW_PARTITION_SDC_DIR=$(REVD_SDC_DIR) FLAT_PARTITION_SDC_DIR=$(REVD_SDC_DIR) \
-		FLAT_TOP_DIR=$(REVD_TOP_ECO_DIR) LPHY_TOP_LAYOUT=$(REVD_TOP_ECO_DIR)/final.def \
-		LPHY_TOP_SKEW_DEF=$(REVD_TOP_ECO_DIR)/final.def HOLD_DEF=$(REVD_TOP_ECO_DIR)/final.def
+		RTL_FILES='$(REVD_RTL_FILES)' SKEW_PARTITION_SDC_DIR=$(REVD_SDC_DIR) FLAT_PARTITION_SDC_DIR=$(REVD_SDC_DIR)
 
 # PORT HOLD ECO
 # The top's PIPE receive flops are padded for hold on the routed database,
 # timed with the sign-off constraints (flow/lphy_top/eco_port_hold.tcl). The
-# result is revision D's final top.
+# layout of revision D's receive-side and L0p changes holds without it, so
+# make signoff and CI leave it out. It stays for the layout it was made for.
 
 # The session holds the FF corner alone, as the sign-off's hold timing does.
 revd_top_eco_env = $(lphy_top_env) SDC='flow/sdc/lphy_top.func.sdc' RUN_DIR='$(REVD_TOP_ECO_DIR)' \

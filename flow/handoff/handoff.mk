@@ -123,14 +123,14 @@ handoff-revC: handoff-revB xor-lphy_top-revc
 	@ls -R $(HANDOFF_DIR)/revC
 
 # Revision D is a full-layer stepping with both levels laid out anew, so it has
-# no ECO record. Its partition takes its own constraints, its top is the port
-# hold ECO's layout, and that top must keep revision A's outline and pins.
+# no ECO record. Its partition takes its own constraints, and its top must
+# keep revision A's outline and pins.
 handoff-revD: handoff-revC views-lphy_top-revd rtl-revd
 	$(MAKE) --no-print-directory check-lphy_top-revd-pins
 	@$(call shift_views,lane_pair,$(REVD_LANE_PAIR_DIR),,,$(REVD_SDC_DIR))
-	@$(call shift_views,lphy_top,$(REVD_TOP_ECO_DIR),$(REVD_LANE_PAIR_DIR)/views,$(REVD_LANE_PAIR_DIR)/shift_views)
+	@$(call shift_views,lphy_top,$(REVD_TOP_FINAL_DIR),$(REVD_LANE_PAIR_DIR)/views,$(REVD_LANE_PAIR_DIR)/shift_views)
 	$(call collect,lane_pair,$(REVD_LANE_PAIR_DIR),$(REVD_LANE_PAIR_DIR)/views,$(HANDOFF_DIR)/revD/lane_pair,$(REVD_LANE_PAIR_DIR)/shift_views,$(REVD_SDC_DIR))
-	$(call collect,lphy_top,$(REVD_TOP_ECO_DIR),$(REVD_TOP_ECO_DIR)/views,$(HANDOFF_DIR)/revD/lphy_top,$(REVD_TOP_ECO_DIR)/shift_views)
+	$(call collect,lphy_top,$(REVD_TOP_FINAL_DIR),$(REVD_TOP_FINAL_DIR)/views,$(HANDOFF_DIR)/revD/lphy_top,$(REVD_TOP_FINAL_DIR)/shift_views)
 	rm -rf $(HANDOFF_DIR)/revD/sources && mkdir -p $(HANDOFF_DIR)/revD/sources && cp $(REVD_PATCHES) $(HANDOFF_DIR)/revD/sources/
 	printf '%s\n' $(notdir $(REVD_PATCHES)) > $(HANDOFF_DIR)/revD/sources/patch_order.txt
 	$(call checksums,$(HANDOFF_DIR)/revD)

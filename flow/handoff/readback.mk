@@ -33,7 +33,7 @@ readback_runs   = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(r.repla
 # The folder must hold what its checksums list, and its GDS must be the
 # build's, or the read-back would judge files that are no longer current.
 # Revision C's partition is revision B's.
-readback_source = $(if $(filter revD,$(1)),$(if $(filter lane_pair,$(2)),$(REVD_LANE_PAIR_DIR),$(REVD_TOP_ECO_DIR)),$(if \
+readback_source = $(if $(filter revD,$(1)),$(if $(filter lane_pair,$(2)),$(REVD_LANE_PAIR_DIR),$(REVD_TOP_FINAL_DIR)),$(if \
 	$(filter revB revC,$(1)),$(if $(filter lane_pair,$(2)),$(REVB_LANE_PAIR_DIR),$(if \
 	$(filter revC,$(1)),$(REVC_TOP_DIR),$(REVB_TOP_DIR))),$(if $(filter lane_pair,$(2)),$(LANE_PAIR_DIR),$(LPHY_TOP_DIR))))
 
