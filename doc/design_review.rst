@@ -463,13 +463,10 @@ change's plan alone. Row 28 was found while the plan was written, rows 29 to
        deskewed, so a corrupted state in that round was loaded with the link
        up (for example at x8 while lanes 8 to 15 return).
      - high
-     - The state check is judged whenever the link is up, in deskew mode
-       too, and ignored only while the link is down. The lane counts a
-       deskew failure and the link drops, but that round deskews the lanes
-       at this same set, so the link comes back up at its release with the
-       corrupted state loaded, and the bound of row 31 applies. Keeping the
-       lane out of that release needs one more register a lane, left for
-       a later change.
+     - The state check is judged whenever the link is up and ignored only
+       while the link is down. Lanes now join a link that is up without
+       deskew mode, and such a join never brings the link up, so the link
+       stays down until the lanes are deskewed at the next SKP ordered set.
      - none: the bench has no case in that window (``runs/bench_revd_cases.rst``,
        not checked), and its model accepts no wrong beat with the link up
    * - 31
@@ -504,6 +501,7 @@ change's plan alone. Row 28 was found while the plan was written, rows 29 to
        check takes the link down and counts that lane, and the round then
        ends by the ``MAX_SKEW`` limit, which also counts the returning lanes.
      - low
-     - Not fixed: counters only, and the link is back at the next SKP ordered
-       set. The interface states it.
+     - Deskew mode is off while the link is up, so no data lane holds
+       early. The state check counts that lane alone, no lane joins at that
+       SKP_END, and the lanes join at the next SKP ordered set.
      - none

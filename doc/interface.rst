@@ -220,11 +220,18 @@ EIEOS_1 at any byte offset, and locks to that offset. A later EIEOS at another
 offset moves the lock. Before the first lock nothing is written into the
 elastic buffer. A lane in P1 takes no word, whatever ``pipe_rx_valid`` shows,
 counts nothing, and starts its block alignment afresh when it is powered up.
+In revision D a lane whose ``pipe_rx_valid`` stays low for 8 ``clk_rx``
+cycles in a row is in electrical idle. It drops its lock and writes nothing
+until the next EIEOS, which counts as an alignment gain. It still counts as
+aligned (status bit 24) while it reads the words from before, and the
+underflow after them is not counted.
 
 Elastic buffer. Aligned words with ``pipe_rx_valid`` high are written on
 ``clk_rx``, each with its word class. The read side on ``clk_core`` starts
 reading a lane once its fill reaches ``EB_MID`` and then reads one word in
-every cycle, except for deskew holds and SKP additions.
+every cycle, except for deskew holds and SKP additions. In revision D a lane
+that starts while the receive link is up is a joining lane and starts at a
+fill of 12 words (see Joining lanes).
 
 Deskew. The receive lanes are deskewed at a SKP ordered set:
 
@@ -232,12 +239,18 @@ Deskew. The receive lanes are deskewed at a SKP ordered set:
   every reading lane has stopped, all resume in the same cycle, and the link
   leaves deskew mode. If ``MAX_SKEW`` cycles pass after the first lane stopped
   and some have not, those are counted as deskew failures, all resume, and
-  deskew mode stays on for the next SKP ordered set.
+  deskew mode stays on for the next SKP ordered set. Revision D waits
+  ``MAX_SKEW + EB_BAND + 5`` cycles, which also covers a lane that starts at
+  ``EB_MID`` against data lanes at the bottom of the band, and the clock
+  crossing.
 - Deskew mode is on after reset, whenever a lane becomes aligned or starts
-  reading, and after a mismatch.
-- Out of deskew mode the lanes read in lockstep. Every reading lane must read
-  its SKP_END in the same cycle. A lane that does not, while another does, is
-  counted as a deskew failure, the link goes down and deskew mode is set.
+  reading, and after a mismatch. In revision D it is on exactly while the
+  receive link is down, however the link went down, and lanes join a link
+  that is up without it (see Joining lanes).
+- Out of deskew mode the lanes read in lockstep. Every reading lane (revision
+  D: every data lane) must read its SKP_END in the same cycle. A lane that
+  does not, while another does, is counted as a deskew failure, the link goes
+  down and deskew mode is set.
 - While the link is up, the lanes of the receive width must also read words of
   one class in every cycle. A lane that reads another class (a data word that
   arrived corrupted into an ordered-set word, say) takes the link down and sets
@@ -297,6 +310,23 @@ returning lane after a POWER_UP. Joining lanes follow these rules:
 - A joining lane becomes a data lane at the release of a round in which it
   stopped and was not counted as a deskew failure.
 
+Revision D joins lanes while the link is up without stopping the data lanes,
+so their buffers gain no words:
+
+- The deskew set is every powered lane. A lane that the transmit side has
+  left stays in it while it still receives.
+- A lane that starts while the link is up starts reading at a fill of 12
+  words. Its SKP_END then comes ahead of the data lanes' at any skew up to
+  ``MAX_SKEW`` and any offset up to 5,600 ppm.
+- It reads three more words after its SKP_END and stops there.
+- Three cycles after the data lanes read their SKP_END, every joining lane
+  that has stopped so resumes and reads the next word with them. It is a data
+  lane from then on, and nothing is counted.
+- A joining lane whose SKP_END comes after the data lanes' waits for the next
+  SKP ordered set. Should its buffer overflow, that is an elastic-buffer
+  error and the lane starts again.
+- The rules above apply while the link is down, in deskew mode.
+
 Add and drop. Each reading lane compares its fill with ``EB_MID`` and reports
 0 inside the band ``EB_MID +/- EB_BAND``, or else the distance from
 ``EB_MID``, clipped to -3 and +3. The lowest report of the data lanes decides
@@ -311,8 +341,15 @@ already sent the width marker that removes them. Before any lane is deskewed
 every reading lane takes part. This keeps every lane in lockstep and covers
 plus and minus 5,600 ppm between ``clk_rx`` and ``clk_core``.
 
+Revision D also adds SKP words to a set that a retimer thinned to its SKP_END,
+ahead of the SKP_END. The report trails the read pointer by three cycles, so
+no set is adjusted in the three cycles after a SKP_END, an add or a drop. Of
+SKP ordered sets that come back to back, the one right after an adjusted set
+is therefore read as it comes.
+
 Re-centring. At +5,600 ppm the drops only just keep up with the drift, so the
-words that each deskew hold adds to every buffer stay there, and an ordered
+words that each deskew hold adds to every buffer stay there (in revision D
+only holds while the link is down), and an ordered
 set thinned to one SKP word lets the fill rise further. Each time the receive
 link goes down, the reading lanes therefore skip data words, one extra word in
 each cycle and all lanes at once, until the lowest report of the deciding
@@ -335,8 +372,11 @@ lanes are deskewed at the next SKP ordered set, and LINK_UP follows as after
 any other drop. The sender's next SKP ordered set, with an EIEOS ahead of it
 where one is due, starts within one SKP interval and one flit of the word,
 and LINK_UP follows its SKP_END by the receive path (the elastic buffer at
-``EB_MID``, the deskew hold of up to ``MAX_SKEW`` and the read pipeline). Only the first case of the table counts a deskew failure, and the
-second where the lockstep check fires.
+``EB_MID``, the deskew hold of up to ``MAX_SKEW``, in revision D
+``MAX_SKEW + EB_BAND + 5``, and the read pipeline). Only the first case of the table counts a deskew failure, and the second
+where the lockstep check fires. At x1 revisions A to C never deskew the lanes
+after a width-changing word of the last row, because it leaves deskew mode
+off, and the link stays down until a POWER_UP or a reset.
 
 ===============================  ==================================  ==================================
 corrupted into                   x1                                  x2 to x16
@@ -379,24 +419,20 @@ it and lane 0 also counts a deskew failure. Second, the SKP_END at which the
 lanes are deskewed is loaded unchecked, so where its state bytes arrive
 corrupted the link comes up with that lane's data descrambled wrongly, until
 the state check at the lane's next SKP_END takes the link down, again at
-most one SKP interval and one flit later. The same holds where the check
-fires in a round that deskews the lanes while the link is up (returning
-lanes aligned but not yet deskewed): the lane counts a deskew failure and
-the link drops, but it comes back up at that round's release.
+most one SKP interval and one flit later.
 
-While returning lanes are aligned but not yet deskewed, deskew mode is on
-with the link up, and the data lanes hold at their next SKP_END. A data word
-corrupted into a SKP_END in that window makes its lane hold early, and the
-state check takes the link down with a deskew failure on that lane. The
-round then ends by the ``MAX_SKEW`` limit, which also counts the returning
-lanes that had not stopped. The counts are the only fault, and the link is
-back at the next SKP ordered set.
+While lanes join with the link up, a data word corrupted into a SKP_END on a
+data lane is caught by the state check or the lockstep check as at any other
+time. The link goes down, and no lane joins at that SKP_END. The joining
+lanes are deskewed with the data lanes at the next SKP ordered set, where
+the link comes back.
 
 Width. The receive width is set from lane 0 by every width marker and by every
 SKP_END that is read, from their width codes, and applies to the data after
 them. After a receive reset, or where a marker was lost, the receive width is
 therefore the sender's again at the first SKP ordered set, before the lanes
-are deskewed. Deskew and the link state take the lanes of that width.
+are deskewed. Deskew and the link state take the lanes of that width, except
+that deskew in revision D takes every powered lane.
 
 L0p width control
 -----------------
@@ -406,7 +442,9 @@ handshake. Its flit slot carries a width marker on every powered lane in
 place of a SKP, and data continues at the new width from the next flit
 boundary. The lanes above the new width then go to electrical idle. Each
 such lane is powered down (P1) once the receive side has also read the
-marker and its elastic buffer is empty.
+marker and its elastic buffer is empty. In revision D a lane keeps its power
+until its four marker words are out, and a lane whose buffer never started
+reading is powered down without waiting for it to empty.
 
 Widening (two packets). A POWER_UP packet names the target width. The lanes
 between the current and the target width go to P0 and send FILLER. After
@@ -416,17 +454,22 @@ receive lane is aligned, reading and deskewed with the data lanes and the
 receive link is up, a LANES_READY status packet is sent. A WIDTH packet naming
 the target width then switches as for narrowing. A WIDTH packet that names a
 width whose lanes are not ready is refused with a REFUSED status packet and
-changes nothing.
+changes nothing. Revision D accepts a WIDTH to the target from the moment
+LANES_READY is raised, whether or not its packet has gone out. Revisions A
+to C accept it once the packet has gone out.
 
 A POWER_UP during a power-up replaces its target and restarts
 ``POWERUP_TIME``, and LANES_READY follows once the new target's lanes are
-ready. A LANES_READY already raised for the old target is still sent, and
-once it is sent a WIDTH to the new target is accepted even though the new
-EIEOS may not have gone out. A flit layer therefore sends a second POWER_UP
-only after the first one's LANES_READY.
+ready. A LANES_READY already raised for the old target is still sent. In
+revisions A to C a WIDTH to the new target is accepted once that packet is
+sent, even though the new EIEOS may not have gone out, so a flit layer sends
+a second POWER_UP only after the first one's LANES_READY. In revision D the
+packet accepts nothing, and a WIDTH to the new target waits for the new
+target's lanes.
 
 A WIDTH that is accepted while a power-up is under way ends the power-up. No
-LANES_READY follows it (one already raised is still sent), and its EIEOS is
+LANES_READY follows it (one already raised is still sent, and from revision D
+it accepts nothing), and its EIEOS is
 not sent unless a scheduled SKP ordered set took it ahead of the WIDTH's slot.
 The returning lanes above the new width leave with the marker, and they may
 reach P1 before their marker words are out, because the receive side never
@@ -505,9 +548,11 @@ Status packets
 A status packet is a beat with ``rx_beat_status`` high. It is sent in a cycle
 in which no data word is received, so against a saturated stream at any width
 it waits for the next received ordered set. Events that are
-still pending are kept, one per kind, until they are sent. LINK_UP goes first
-and the others follow in code order. Two events of one kind before it is sent
-give one packet. Its fields are sampled when it is sent.
+still pending are kept, one per kind, until they are sent. LINK_UP goes
+first. The others follow in code order in revisions A to C, and in the order
+they were raised in revision D, where events raised in the same cycle go in
+code order. Two events of one kind before it is sent give one packet. Its
+fields are sampled when it is sent.
 
 Answers follow the packets as below. WRITE, CLEAR and an accepted POWER_UP get
 no answer of their own (LANES_READY follows a POWER_UP once the lanes are
@@ -591,13 +636,56 @@ counter cleared in the cycle it counts          the clear wins; the counter read
 two status events of one kind pending           one packet
 WIDTH before LANES_READY                        refused, no change, unless it names a width no
                                                 wider than the transmit width: then accepted,
-                                                and it ends the power-up
+                                                and it ends the power-up; revision D accepts a
+                                                WIDTH to the target once LANES_READY is raised,
+                                                before its packet has gone out
 LINK_UP pending with other events               LINK_UP is sent first
+several other events pending                    revisions A to C send them in code order,
+                                                revision D in the order they were raised
 configuration packet while the receive link     answered as usual; the status packet leaves
 is down                                         in the next cycle without a data beat
 ``rst_rx_n`` while a width marker is in the     the marker is lost; the receive width follows
 elastic buffers                                 the first SKP_END read after the reset
 ==============================================  ===============================================
+
+Limits of revisions A to C
+--------------------------
+
+Revisions A to C are released as they are and break rules of this document
+with legal input in the cases below, which revision D meets.
+
+- A SKP ordered set that a retimer thinned to its SKP_END gets no added SKP
+  words. Where most sets arrive so and the offset needs adds of about
+  2,800 ppm or more, the buffers drift until lanes count elastic-buffer
+  errors and the link drops, again and again.
+- Lanes that the far end leaves in electrical idle stay aligned and in the
+  deskew set. Each SKP ordered set holds the data lanes for the ``MAX_SKEW``
+  limit and counts a deskew failure on each such lane, and the data lanes'
+  buffers climb until the link drops. Lanes that drain through an electrical
+  idle before a POWER_UP count deskew failures, and some elastic-buffer
+  errors, at the join.
+- Where the far end narrowed first, a narrowing WIDTH sends only the first
+  word of the width marker on the lanes it leaves.
+- At x1 a data word corrupted into a WMARK or SKP_END of another width takes
+  the link down until a POWER_UP or a reset (see Corrupted data words).
+- A narrowing WIDTH taken within about 30 cycles of a widening one, before
+  the receive side has read the widening marker, drops the link, and LINK_UP
+  follows.
+- Lanes that a WIDTH leaves before their buffers started reading stay in P0,
+  aligned and not reading, and the start-up round counts a deskew failure on
+  each.
+- Skew near 8 words at an offset of some thousand ppm can count a deskew
+  failure at a join, which then takes a second SKP ordered set, and at
+  -5,600 ppm a start-up can miss the first SKP ordered set.
+- A LANES_READY sent after a WIDTH ended the power-up lets a later WIDTH to
+  the old target switch onto lanes in P1.
+- Joins in a row at more than about +5,300 ppm add the words of each deskew
+  hold to the data lanes' buffers until they overflow.
+- A pending LANES_READY, SWITCHED or REFUSED waits as long as STATUS packets
+  keep raising STATUS_REPLY events, because the events leave in code order.
+- SKP ordered sets that come back to back at a positive offset can take the
+  buffers several words below the band, and a join right after them can
+  count deskew failures.
 
 Resets
 ------

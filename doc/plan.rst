@@ -901,6 +901,40 @@ follows it.
   a WMARK and ends in a data word takes the link down as one that follows a
   data word does.
 
+Revision D also changes the receive side and the L0p control where revisions
+A to C break rules of Douala-LPHY interface with legal input:
+
+- Partition, write side: a lane whose ``pipe_rx_valid`` stays low for 8
+  ``clk_rx`` cycles drops its block lock, because its next words need a new
+  one, and counts as idle, so the underflow after its last word is not an
+  error. Its status keeps it aligned while it still reads.
+- Partition, read side: a set that arrives as a lone SKP_END gets its added
+  SKP words ahead of the SKP_END. No set is adjusted in the three cycles
+  after a SKP_END, an add or a drop, which is the lag of the band report
+  through ``rx_fill``, ``skp_adjust`` and the partition's input register.
+- Partition, read side, joins: a lane that starts while deskew mode is off
+  starts at a fill of 12 words (``EB_MID - EB_BAND - 3 - MAX_SKEW - 7``). Until
+  a round releases it, it reads three words past each SKP_END and stops. A
+  release takes it once it has read at least two of those words, and a
+  deskew failure on the lane clears that state.
+- Top, deskew control: deskew mode is on whenever the link is down and off
+  while it is up. While it is up, a joining lane that has stopped is
+  released three cycles after the data lanes read their SKP_END, so the data
+  lanes never stop and their buffers gain nothing at a join. For three cycles
+  after a release the class and lockstep checks ignore a lane that shows no
+  word. Link-down rounds wait ``MAX_SKEW + EB_BAND + 5`` cycles. The deskew
+  set is every powered lane.
+- Top, L0p control: a lane keeps its power for three cycles after it leaves
+  the transmit lane set, until its last marker word is out, and goes to P1
+  once the receive width has left it and its buffer is empty or not reading.
+  A wider WIDTH is accepted from the LANES_READY event, and pending status
+  events leave in the order they were raised, kept in a 4 x 4 age matrix,
+  with LINK_UP first.
+
+A join then costs the data lanes nothing, and LANES_READY waits for the next
+cycle without a received data word, which against a saturated stream is the
+next received ordered set.
+
 Together with the rules of revision C these catch every class of row 24. A
 data word corrupted into a SKP_END that happens to carry the lane's running
 state (one in 2^23 of such words) is still taken for a SKP ordered set that
@@ -918,9 +952,10 @@ outline and pins stay exactly revision A's, so a chip that integrated
 revision A takes revision D unchanged.
 
 Sources. Revision D is built from a copy of the sources, as revisions B and
-C are, with two patches in ``revd/``: the roll-up of revisions B and C,
-written as plain RTL (``EB_BAND`` of 2 in the package, no revision notes),
-and the fixes with their bench cases. Revision A's RTL and scripts are then
+C are, with patches in ``revd/``: the roll-up of revisions B and C, written
+as plain RTL (``EB_BAND`` of 2 in the package, no revision notes), the fixes
+of the state and run checks, the receive-side and L0p changes
+(``revd/rx_l0p.patch``), and the bench cases of each. Revision A's RTL and scripts are then
 untouched, so its databases and figures, and B's and C's that are built on
 them, can only change with the tools. The roll-up is proved equal to
 revision C's patched RTL (the top) and revision B's (the partition) before
@@ -940,11 +975,16 @@ the read-back's 5 ps.
 
 Verification. Revision D's bench is revision C's twelve runs with cases for
 each corrupted-word class added to them, at x1 and at a wider width, and a
-self-test runs those cases on revision C's RTL, where each must fail. The
+self-test runs those cases on revision C's RTL, where each must fail. Two
+more sets of cases, one for the receive side and one for the L0p control,
+drive each broken rule from the ports (``make sim-revd-rx-l0p``), and their
+self-test runs them on revision D's RTL without ``revd/rx_l0p.patch``, where
+each must fail. The sign-off takes at most twelve bench runs, so these sets
+are not among them, and its coverage and mutant draws do not use them. The
 coverage and mutant draws, the scan shift simulation through every chain and
 the four-state reset run are repeated on revision D. The Murphi models
-check the L0p exchange and the beat-accept loop, which revision D does not
-change, so they were not run again for it.
+check the L0p exchange and the beat-accept loop. They were not changed for
+revision D and were not run again for it.
 
 RTL freeze
 ----------
