@@ -80,3 +80,8 @@ release_2_0_try,2026-12-21,all,build,,,,,,,clean build at 6b6b66a; revision D to
 revd_layout_03,2026-12-21,lphy_top_revd,final,0.0811,0.0,0.0062,0,0,42711,partition views one gate input at a time; top stages again; partition unchanged
 revd_eco_02,2026-12-21,lphy_top_revd,eco_port_hold,,,0.0050,0,0,,10 delay cells on receive flops of lanes 13 and 14; flat hold +5.0 ps at FF
 revd_signoff_01,2026-12-21,lphy_top_revd,signoff,0.0902,0.0,0.0055,0,0,5169,SIGNOFF PASS (29 passed); IR 1.84% / 2.26%
+revd_layout_04,2026-12-22,lane_pair_revd,global_route,,,,1,,,receive-side and L0p mends without the idle rule; one gcell edge over the adjusted M2 capacity; stopped by the flow
+revd_layout_05,2026-12-22,lane_pair_revd,final,0.0602,0.0,0.0151,0,0,2268,receive-side and L0p mends; revision A's stages
+revd_layout_05,2026-12-22,lphy_top_revd,final,0.0406,0.0,0.0062,0,0,42788,no port hold ECO; flat hold +6.0 ps at FF
+revd_signoff_02,2026-12-22,lane_pair_revd,signoff,0.0709,0.0,0.0148,0,0,1769,SIGNOFF PASS (28 passed); recorded
+revd_signoff_02,2026-12-22,lphy_top_revd,signoff,0.0443,0.0,0.0059,0,0,5246,SIGNOFF PASS (29 passed); no port hold ECO; IR 1.85% / 2.27%; recorded
