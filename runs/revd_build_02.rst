@@ -84,8 +84,8 @@ at commit ``f270da2``.
 Sign-off
 --------
 
-Both configurations passed with ``--record`` (``revd_signoff_02``, at the
-work tree of commit ``c169280``): ``lane_pair_revd`` 28 checks and
+Both configurations passed with ``--record`` (``revd_signoff_02``, on the
+work tree that became commit ``29657a0``): ``lane_pair_revd`` 28 checks and
 ``lphy_top_revd`` 29. Mutants caught are 27 of 30 and 15 of 20 (control)
 in the partition, 28 of 30 and 19 of 20 at the top. Coverage of the top is
 98.8% of lines and 97.9% of branches, of the partition 100% and 98.2%.
@@ -93,3 +93,20 @@ The own checks (``make own-checks-revd``) all passed: SLVT 0.4% / 5.7%,
 spares 2.10% / 2.64% with no point more than 18.1 / 14.6 um from a group,
 3,175 hold cells at the top, and ``scan_en`` at the partitions at least
 106.4 ps after their clocks at FF.
+
+Hand-off and read-back
+----------------------
+
+``make handoff-revD``, with revision C's hand-off taken as made (``make -o
+handoff-revC``), found the top's LEF equal to revision A's (4,241 pins,
+4,405 shapes) and collected both levels. ``make handoff-readback
+READBACK_REVISIONS=revD`` then passed every part: pins, timing, partition,
+SDCs, the gate-level bench and shift mode. The views agree with their
+netlists' timing within 3.1 ps in both modes at SS, TT and FF.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit ``780f326``, with an empty
+``HOME``, passed in 827 s. It ran the 14 cases and their self-test beside
+the function checks.
