@@ -69,11 +69,14 @@ sim-revd-selftest: $(REVD_SELFTEST_DIR)/bench.f
 # RECEIVE-SIDE AND L0P CASES
 # Each case of revd/bench_rx_l0p.patch alone, then every case of each set in
 # turn. On revision D's RTL every run must pass, and on its RTL without
-# revd/rx_l0p.patch every case must fail with an ERROR line.
+# revd/rx_l0p.patch every case of a broken rule must fail with an ERROR line.
+# Two more cases catch mutants that the sign-off's draws left alive.
 REVD_RX_CASES  := thinned_skp far_idle drain_join width_drop skew_join skew_start skp_burst
+REVD_RX_MUTANT_CASES := lone_join narrow_tx_reset
 REVD_L0P_CASES := marker_on_left_lanes narrow_before_widen_read left_before_reading,+skew=2 \
 	left_during_power_up,+skew=2 ready_rearmed joins_in_a_row,+ppm=5572 ready_behind_status,+ppm=5600
 REVD_RX_L0P_CASES := $(foreach case,$(REVD_RX_CASES),faults_rx:$(case)) $(foreach case,$(REVD_L0P_CASES),faults_l0p:$(case))
+REVD_RX_L0P_ALL   := $(REVD_RX_L0P_CASES) $(foreach case,$(REVD_RX_MUTANT_CASES),faults_rx:$(case))
 REVD_RX_L0P_RUNS  := +test=faults_rx,+revision=D +test=faults_l0p,+ppm=5600,+revision=D
 
 
@@ -81,7 +84,7 @@ REVD_RX_L0P_RUNS  := +test=faults_rx,+revision=D +test=faults_l0p,+ppm=5600,+rev
 
 sim-revd-rx-l0p: $(REVD_BENCH_F)
 	@mkdir -p $(REVD_SIM_DIR)
-	@failed=0; for item in $(REVD_RX_L0P_CASES); do \
+	@failed=0; for item in $(REVD_RX_L0P_ALL); do \
 		name=$$(echo $$item | tr ':,+=' '____'); log=$(REVD_SIM_DIR)/$$name.log; \
 		test=$${item%%:*}; rest=$${item#*:}; \
 		$(call simulate,$(REVD_BENCH_F),lphy_tb,1,+test=$$test +case=$$(echo $$rest | tr ',' ' ') +revision=D +period_ns=1,$$log); code=$$?; \
@@ -124,3 +127,26 @@ sim-revd-rx-l0p-selftest: $(REVD_RX_L0P_SELFTEST_DIR)/bench.f
 			echo "$$item: fails without the mends, as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
 		fi; \
 	done; exit $$failed
+
+# MUTANTS OF THE SIGN-OFF'S DRAWS
+# Each case of tests/revd/mutants.txt makes one surviving mutant of the
+# sign-off's draws on revision D by hand in a copy of the RTL, and the run
+# that was written for it must fail and name its rule.
+REVD_MUTANT_DIR := $(REVD_DIR)/mutants
+
+.PHONY: sim-revd-mutants-selftest
+sim-revd-mutants-selftest: rtl-revd
+	@mkdir -p $(REVD_MUTANT_DIR)
+	$(PYTHON) scripts/gating_cases.py tests/revd/mutants.txt $(REVD_MUTANT_DIR) $(REVD_TOP_DESIGN)
+	@status=0; \
+	for case in $$(cat $(REVD_MUTANT_DIR)/cases); do \
+		log=$(REVD_MUTANT_DIR)/$$case/run.log; \
+		rule=$$(cat $(REVD_MUTANT_DIR)/$$case/rule); \
+		$(call simulate,$(REVD_MUTANT_DIR)/$$case/rtl.f,lphy_tb,1,$$(cat $(REVD_MUTANT_DIR)/$$case/run),$$log); code=$$?; \
+		if [ $$code -ne 0 ] && grep -q "$$rule" $$log; then \
+			echo "$$case: fails with $$rule, as it must"; \
+		else \
+			echo "$$case: MISSED (exit $$code, '$$rule' not in the log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
