@@ -41,8 +41,8 @@ case                        input                                               
 
 ``make sim-revd-rx-l0p`` runs the 14 cases alone (``left_*`` with
 ``+skew=2``, ``joins_in_a_row`` with ``+ppm=5572``, ``ready_behind_status``
-with ``+ppm=5600``) and each set in turn at seeds 1 to 3. All passed at
-commit ``5dc27d1``, and so did the seeds 4 to 10 of both sets and the
+with ``+ppm=5600``), the two cases of the surviving mutants below, and each
+set in turn at seeds 1 to 3. The 14 cases passed at commit ``5dc27d1``, and so did the seeds 4 to 10 of both sets and the
 variants of ``marker_on_left_lanes`` (x2, x4, x8, gaps of 60 and 260
 cycles) and of ``narrow_before_widen_read`` (spacings of 0, 20 and 30
 cycles; x4-x8-x4, x2-x4-x2, x8-x16-x8, x1-x16-x1), run by hand.
@@ -95,5 +95,21 @@ hand, fails the run::
 
     ERROR at cycle 14913: LANES_READY with lane 8 not aligned and reading
 
-The other survivors of the draws on commit ``fc8ccd5`` are listed in the
-README's open items.
+The sign-off run ``revd_signoff_02`` caught mutant 19 and left top mutants
+18 (lane 10 left out of the trigger of a join while the link is up) and 22
+(lane 4 may power down inside the receive width). Two cases beside the
+sign-off now catch them: ``lone_join`` makes each lane of x16 the last to
+align in a power-up from x8, so that it joins alone, and ``narrow_tx_reset``
+narrows our transmitter to x1 under a far end at x16 and pulses
+``rst_rx_n``, after which the link must be back at the far end's next EIEOS
+with every lane powered. The reference model gained the rule that a lane
+the far end's width still holds keeps its power. ``make
+sim-revd-mutants-selftest`` makes all three mutants by hand in copies of the
+RTL (``tests/revd/mutants.txt``) and each run fails::
+
+    lone_join_lane10: fails with must join alone at the next EIEOS, as it must
+    receive_lane4_unpowered: fails with lanes of the receive width keep their power, as it must
+    lane8_taken_ready: fails with LANES_READY with lane 8 not aligned, as it must
+
+The sign-off's draws do not run the cases beside it, so they still list 18
+and 22. The other survivors are listed in the README's open items.
