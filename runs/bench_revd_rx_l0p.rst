@@ -113,3 +113,8 @@ RTL (``tests/revd/mutants.txt``) and each run fails::
 
 The sign-off's draws do not run the cases beside it, so they still list 18
 and 22. The other survivors are listed in the README's open items.
+
+With the bench of commit ``6216f06`` the sign-off's bench, coverage, mutant
+and gate-level checks of both levels were run again on the same RTL and
+layout (``--only``, in their own output folders). All passed, with the
+same figures and survivors as ``revd_signoff_02``.
