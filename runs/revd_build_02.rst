@@ -109,4 +109,5 @@ CI
 
 ``bash .ci/run`` in a clean clone of commit ``780f326``, with an empty
 ``HOME``, passed in 827 s. It ran the 14 cases and their self-test beside
-the function checks.
+the function checks. With the cases of the surviving mutants and their
+self-test added, a clean clone of ``f384b34`` passed in 764 s.
