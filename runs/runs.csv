@@ -86,3 +86,4 @@ revd_layout_05,2026-12-22,lphy_top_revd,final,0.0406,0.0,0.0062,0,0,42788,no por
 revd_signoff_02,2026-12-22,lane_pair_revd,signoff,0.0709,0.0,0.0148,0,0,1769,SIGNOFF PASS (28 passed); recorded
 revd_signoff_02,2026-12-22,lphy_top_revd,signoff,0.0443,0.0,0.0059,0,0,5246,SIGNOFF PASS (29 passed); no port hold ECO; IR 1.85% / 2.27%; recorded
 revd_signoff_02,2026-12-22,lphy_top_revd,handoff_readback,,,,,,,revision D only; revision C's hand-off taken as made; views within 3.1 ps in both modes at SS TT FF; PASS
+release_2_0_try2,2026-12-22,all,signoff,,,,,,,clean make signoff at 48e5c8a; all seven SIGNOFF PASS; recorded figures unchanged; own scripts pass; hand-off and read-back not finished
