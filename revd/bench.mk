@@ -66,6 +66,14 @@ sim-revd-selftest: $(REVD_SELFTEST_DIR)/bench.f
 		fi; \
 	done; exit $$failed
 
+# RECEIVE-SIDE AND L0P CASES, SECOND SET
+# The cases of revd/bench_rx_l0p_2.patch. Each must fail on revision D's RTL
+# without revd/rx_l0p_2.patch. join_in_fill_run also catches the two mutants
+# of tests/revd/mutants.txt that take out the guards of a join.
+REVD_RX2_CASES := faults_rx:far_fill_run faults_rx:far_fill_run,+ppm=4955 faults_rx:loopback_fill_run \
+	faults_rx:join_in_fill_run faults_rx:byte_slip faults_rx:lane_idle faults_l0p:power_up_behind_marker \
+	faults_l0p:p0_through_reset
+
 # RECEIVE-SIDE AND L0P CASES
 # Each case of revd/bench_rx_l0p.patch alone, then every case of each set in
 # turn. On revision D's RTL every run must pass, and on its RTL without
@@ -76,7 +84,7 @@ REVD_RX_MUTANT_CASES := lone_join narrow_tx_reset
 REVD_L0P_CASES := marker_on_left_lanes narrow_before_widen_read left_before_reading,+skew=2 \
 	left_during_power_up,+skew=2 ready_rearmed joins_in_a_row,+ppm=5572 ready_behind_status,+ppm=5600
 REVD_RX_L0P_CASES := $(foreach case,$(REVD_RX_CASES),faults_rx:$(case)) $(foreach case,$(REVD_L0P_CASES),faults_l0p:$(case))
-REVD_RX_L0P_ALL   := $(REVD_RX_L0P_CASES) $(foreach case,$(REVD_RX_MUTANT_CASES),faults_rx:$(case))
+REVD_RX_L0P_ALL   := $(REVD_RX_L0P_CASES) $(foreach case,$(REVD_RX_MUTANT_CASES),faults_rx:$(case)) $(REVD_RX2_CASES)
 REVD_RX_L0P_RUNS  := +test=faults_rx,+revision=D +test=faults_l0p,+ppm=5600,+revision=D
 
 
@@ -150,3 +158,57 @@ sim-revd-mutants-selftest: rtl-revd
 		fi; \
 	done; \
 	exit $$status
+
+# SELF-TEST OF THE SECOND SET
+REVD_RX2_SELFTEST_DIR := $(REVD_DIR)/rx_l0p_2_selftest
+REVD_RX2_SELFTEST_SRC := $(REVD_RX2_SELFTEST_DIR)/src
+REVD_RX2_SELFTEST_PATCHES := $(filter-out revd/rx_l0p_2.patch,$(REVD_PATCHES))
+
+$(REVD_RX2_SELFTEST_SRC)/.stamp: $(REVD_RX2_SELFTEST_PATCHES) $(REVD_BASE_SOURCES)
+	$(call revd_tree,$(REVD_RX2_SELFTEST_SRC),$(REVD_RX2_SELFTEST_PATCHES))
+	touch $@
+
+$(REVD_RX2_SELFTEST_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_RX2_SELFTEST_SRC)/.stamp
+	sed 's|^$(REVD_SRC)/|$(REVD_RX2_SELFTEST_SRC)/|' $< > $@
+	@if grep -q '^$(REVD_SRC)/' $@; then echo "$@ still names revision D's sources"; rm $@; exit 1; fi
+
+.PHONY: sim-revd-rx-l0p-2-selftest
+sim-revd-rx-l0p-2-selftest: $(REVD_RX2_SELFTEST_DIR)/bench.f
+	@failed=0; for item in $(REVD_RX2_CASES); do \
+		name=$$(echo $$item | tr ':,+=' '____'); log=$(REVD_RX2_SELFTEST_DIR)/$$name.log; \
+		test=$${item%%:*}; rest=$${item#*:}; \
+		if $(call simulate,$<,lphy_tb,1,+test=$$test +case=$$(echo $$rest | tr ',' ' ') +revision=D +period_ns=1,$$log) && \
+			[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "$$item: the RTL without the second mends passed"; failed=1; \
+		elif ! grep -q '^ERROR' $$log; then \
+			echo "$$item: the RTL without the second mends failed without an ERROR line: $$(tail -n 1 $$log)"; failed=1; \
+		else \
+			echo "$$item: fails without the second mends, as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
+		fi; \
+	done; exit $$failed
+
+# ALIGNMENT GAIN BEFORE P1
+# Douala-LPHY interface, Block alignment, bounds the distance from the end of
+# a lane's EIEOS_1 at the pins to its P1 below which the gain may go uncounted.
+# The probe sweeps that distance at +5,600 ppm on word-aligned lanes, where
+# the misses reach furthest, and fails on a gain missed at or beyond the bound.
+# The same run with a bound one cycle lower must fail.
+REVD_GAIN_BOUND := 5
+REVD_GAIN_RUN   := +test=faults_l0p +case=gain_before_p1 +revision=D +period_ns=1 +ppm=5600 +rx_phase=0.180 +l0p_bytes=0 +l0p_rounds=24
+
+.PHONY: sim-revd-gain-bound
+sim-revd-gain-bound: $(REVD_BENCH_F)
+	@mkdir -p $(REVD_SIM_DIR)
+	@failed=0; log=$(REVD_SIM_DIR)/gain_bound.log; \
+	$(call simulate,$(REVD_BENCH_F),lphy_tb,1,$(REVD_GAIN_RUN) +l0p_gain_limit=$(REVD_GAIN_BOUND),$$log); code=$$?; \
+	echo "gain bound $(REVD_GAIN_BOUND): $$(tail -n 1 $$log) (exit $$code)"; \
+	[ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || failed=1; \
+	log=$(REVD_SIM_DIR)/gain_bound_low.log; \
+	if $(call simulate,$(REVD_BENCH_F),lphy_tb,1,$(REVD_GAIN_RUN) +l0p_gain_limit=$$(( $(REVD_GAIN_BOUND) - 1 )),$$log) && \
+		[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+		echo "gain bound $$(( $(REVD_GAIN_BOUND) - 1 )): passed, but a gain is missed below $(REVD_GAIN_BOUND) cycles"; failed=1; \
+	elif ! grep -q '^ERROR' $$log; then \
+		echo "gain bound $$(( $(REVD_GAIN_BOUND) - 1 )): failed without an ERROR line: $$(tail -n 1 $$log)"; failed=1; \
+	else \
+		echo "gain bound $$(( $(REVD_GAIN_BOUND) - 1 )): fails, as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
+	fi; exit $$failed
