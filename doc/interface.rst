@@ -163,8 +163,8 @@ Transmit sequence
 ~~~~~~~~~~~~~~~~~
 
 - From the core reset until the start-up EIEOS every lane is in electrical
-  idle with data 0. It is in P0, except that ``pipe_tx_powerdown`` shows P1 on
-  every lane in the one cycle that starts 5 edges before the EIEOS.
+  idle with data 0, in P0. In revisions A to C ``pipe_tx_powerdown`` shows P1
+  on every lane in the one cycle that starts 5 edges before the EIEOS.
 - After the core reset ends, every lane sends an EIEOS, then a SKP ordered
   set, and then data at x16. The first EIEOS word leaves the PIPE output
   register by the 9th rising edge of ``clk_core`` after ``rst_core_n`` rises.
@@ -220,11 +220,16 @@ EIEOS_1 at any byte offset, and locks to that offset. A later EIEOS at another
 offset moves the lock. Before the first lock nothing is written into the
 elastic buffer. A lane in P1 takes no word, whatever ``pipe_rx_valid`` shows,
 counts nothing, and starts its block alignment afresh when it is powered up.
+In revision D an EIEOS may not count as an alignment gain if the lane's P1
+shows on ``pipe_tx_powerdown`` less than 5 ``clk_core`` cycles after the end
+of its first EIEOS_1 reaches the pins.
 In revision D a lane whose ``pipe_rx_valid`` stays low for 8 ``clk_rx``
 cycles in a row is in electrical idle. It drops its lock and writes nothing
-until the next EIEOS, which counts as an alignment gain. It still counts as
-aligned (status bit 24) while it reads the words from before, and the
-underflow after them is not counted.
+until the next EIEOS, which counts as an alignment gain. A lane that takes
+a whole width marker whose width leaves it does the same after the marker's
+last word, however short the electrical idle after it, because the sender
+restarts such a lane. It still counts as aligned (status bit 24) while it
+reads the words from before, and the underflow after them is not counted.
 
 Elastic buffer. Aligned words with ``pipe_rx_valid`` high are written on
 ``clk_rx``, each with its word class. The read side on ``clk_core`` starts
@@ -318,7 +323,10 @@ so their buffers gain no words:
 - A lane that starts while the link is up starts reading at a fill of 12
   words. Its SKP_END then comes ahead of the data lanes' at any skew up to
   ``MAX_SKEW`` and any offset up to 5,600 ppm.
-- It reads three more words after its SKP_END and stops there.
+- It reads the three words after its SKP_END as they come, with no add or
+  drop, and stops there. No add or drop reaches any lane while such a lane
+  waits, so the data lanes read the words after their SKP_END as they come
+  too.
 - Three cycles after the data lanes read their SKP_END, every joining lane
   that has stopped so resumes and reads the next word with them. It is a data
   lane from then on, and nothing is counted.
@@ -343,9 +351,9 @@ plus and minus 5,600 ppm between ``clk_rx`` and ``clk_core``.
 
 Revision D also adds SKP words to a set that a retimer thinned to its SKP_END,
 ahead of the SKP_END. The report trails the read pointer by three cycles, so
-no set is adjusted in the three cycles after a SKP_END, an add or a drop. Of
-SKP ordered sets that come back to back, the one right after an adjusted set
-is therefore read as it comes.
+no set is adjusted in the three cycles after an add or a drop. Of SKP ordered
+sets that come back to back, the one right after an adjusted set is
+therefore read as it comes, and the one after it is adjusted again.
 
 Re-centring. At +5,600 ppm the drops only just keep up with the drift, so the
 words that each deskew hold adds to every buffer stay there (in revision D
@@ -353,9 +361,11 @@ only holds while the link is down), and an ordered
 set thinned to one SKP word lets the fill rise further. Each time the receive
 link goes down, the reading lanes therefore skip data words, one extra word in
 each cycle and all lanes at once, until the lowest report of the deciding
-lanes is inside the band or the link is up again. SKP ordered sets are never
-skipped, and the lanes stay in step, so the next SKP ordered set deskews them
-as usual. Skipped words belong to beats that are lost with the link anyway.
+lanes is inside the band or the link is up again. Revision D skips so
+whenever the link is down and the lowest report is above the band, so the
+holds of every round while the link stays down are taken back too. SKP
+ordered sets are never skipped, and the lanes stay in step, so the next SKP
+ordered set deskews them as usual. Skipped words belong to beats that are lost with the link anyway.
 No elastic-buffer error is counted. Every elastic-buffer error still restarts
 its lane, which takes the link down, so a word lost in a buffer is always
 followed by LINK_UP.
@@ -373,8 +383,11 @@ any other drop. The sender's next SKP ordered set, with an EIEOS ahead of it
 where one is due, starts within one SKP interval and one flit of the word,
 and LINK_UP follows its SKP_END by the receive path (the elastic buffer at
 ``EB_MID``, the deskew hold of up to ``MAX_SKEW``, in revision D
-``MAX_SKEW + EB_BAND + 5``, and the read pipeline). Only the first case of the table counts a deskew failure, and the second
-where the lockstep check fires. At x1 revisions A to C never deskew the lanes
+``MAX_SKEW + EB_BAND + 5``, and the read pipeline). Only the first case of
+the table counts a deskew failure, and the second where the lockstep check
+fires, or where the lanes are deskewed at that word: the state check then
+counts one on that lane at the next SKP_END, and LINK_UP follows at the SKP
+ordered set after it. At x1 revisions A to C never deskew the lanes
 after a width-changing word of the last row, because it leaves deskew mode
 off, and the link stays down until a POWER_UP or a reset.
 
@@ -686,6 +699,8 @@ with legal input in the cases below, which revision D meets.
 - SKP ordered sets that come back to back at a positive offset can take the
   buffers several words below the band, and a join right after them can
   count deskew failures.
+- Every core reset shows P1 on every lane for one cycle before the start-up
+  EIEOS (see Transmit sequence).
 
 Resets
 ------

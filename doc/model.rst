@@ -170,9 +170,12 @@ deskewed. The rules that hold are:
 - A lane is ready for a WIDTH when it is inside the transmit width, or when
   it is returning and its receiver has aligned and deskewed it after seeing
   it leave electrical idle. Alignment status alone is not enough.
-- A receive lane that sees no words (electrical idle) drops its alignment. A
-  lane that the receive width leaves but that keeps sending FILLER stays
-  aligned.
+- A receive lane that sees no words (electrical idle) drops its alignment.
+  In revisions A to C a lane that the receive width leaves but that keeps
+  sending FILLER stays aligned. In revision D a lane that takes a whole
+  width marker that leaves it drops its alignment there, because the sender
+  restarts it, and aligns again at the power-up EIEOS, ahead of any WIDTH
+  that can use it.
 - The width marker is sent on every lane that is sending at the handshake,
   the lanes being left included.
 

@@ -907,11 +907,17 @@ A to C break rules of Douala-LPHY interface with legal input:
 - Partition, write side: a lane whose ``pipe_rx_valid`` stays low for 8
   ``clk_rx`` cycles drops its block lock, because its next words need a new
   one, and counts as idle, so the underflow after its last word is not an
-  error. Its status keeps it aligned while it still reads.
+  error. Its status keeps it aligned while it still reads. A lane that
+  writes the fourth word of a width marker whose width leaves it drops its
+  lock right after that word, because the sender restarts it, however short
+  its electrical idle. The partition tells each lane its number for this.
+- Partition, transmit side: every lane shows P0 from a core reset to the
+  start-up EIEOS.
 - Partition, read side: a set that arrives as a lone SKP_END gets its added
   SKP words ahead of the SKP_END. No set is adjusted in the three cycles
-  after a SKP_END, an add or a drop, which is the lag of the band report
-  through ``rx_fill``, ``skp_adjust`` and the partition's input register.
+  after an add or a drop, which is the lag of the band report through
+  ``rx_fill``, ``skp_adjust`` and the partition's input register. A joining
+  lane adjusts no set from its SKP_END to its release.
 - Partition, read side, joins: a lane that starts while deskew mode is off
   starts at a fill of 12 words (``EB_MID - EB_BAND - 3 - MAX_SKEW - 7``). Until
   a round releases it, it reads three words past each SKP_END and stops. A
@@ -923,7 +929,10 @@ A to C break rules of Douala-LPHY interface with legal input:
   lanes never stop and their buffers gain nothing at a join. For three cycles
   after a release the class and lockstep checks ignore a lane that shows no
   word. Link-down rounds wait ``MAX_SKEW + EB_BAND + 5`` cycles. The deskew
-  set is every powered lane.
+  set is every powered lane. No add or drop is sent while a joining lane
+  waits for the data lanes' SKP_END, so both read the words after it alike.
+  While the link is down, the lanes skip data words whenever the lowest
+  report is above the band.
 - Top, L0p control: a lane keeps its power for three cycles after it leaves
   the transmit lane set, until its last marker word is out, and goes to P1
   once the receive width has left it and its buffer is empty or not reading.
@@ -955,7 +964,8 @@ Sources. Revision D is built from a copy of the sources, as revisions B and
 C are, with patches in ``revd/``: the roll-up of revisions B and C, written
 as plain RTL (``EB_BAND`` of 2 in the package, no revision notes), the fixes
 of the state and run checks, the receive-side and L0p changes
-(``revd/rx_l0p.patch``), and the bench cases of each. Revision A's RTL and scripts are then
+(``revd/rx_l0p.patch``, then ``revd/rx_l0p_2.patch``), and the bench cases
+of each. Revision A's RTL and scripts are then
 untouched, so its databases and figures, and B's and C's that are built on
 them, can only change with the tools. The roll-up is proved equal to
 revision C's patched RTL (the top) and revision B's (the partition) before
@@ -963,15 +973,13 @@ the fixes are applied, by ``make equiv-revd-rollup``.
 
 Layout. Revision A's stages run again with revision D's file lists and
 build folders, and revision D's partition constraints are revision A's with
-``rx_state_error`` in the group of outputs to the top. The top's PIPE
-receive flops nearest the notch on the east side then held only 1 ps at FF
-in the sign-off and fell short in flat timing, so a scripted ECO on the
-routed top (``flow/lphy_top/eco_port_hold.tcl``) gives each receive flop
-under 12 ps at FF a delay cell, timed with the sign-off constraints at FF
-alone. Revision D's partition views are written one gate input at a time,
-as the top's are: written as revision A's, their hold arc of
-``count_clear`` read 10.7 ps from the partition's own timing at SS, beyond
-the read-back's 5 ps.
+``rx_state_error`` in the group of outputs to the top. Revision D's
+partition views are written one gate input at a time, as the top's are:
+written as revision A's, their hold arc of ``count_clear`` read 10.7 ps from
+the partition's own timing at SS, beyond the read-back's 5 ps. The top
+holds at FF without any change after routing. The scripted ECO that padded
+the top's PIPE receive flops for hold on revision D's first layout
+(``flow/lphy_top/eco_port_hold.tcl``) is not part of the build.
 
 Verification. Revision D's bench is revision C's twelve runs with cases for
 each corrupted-word class added to them, at x1 and at a wider width, and a
@@ -979,7 +987,11 @@ self-test runs those cases on revision C's RTL, where each must fail. Two
 more sets of cases, one for the receive side and one for the L0p control,
 drive each broken rule from the ports (``make sim-revd-rx-l0p``), and their
 self-test runs them on revision D's RTL without ``revd/rx_l0p.patch``, where
-each must fail. The sign-off takes at most twelve bench runs, so these sets
+each must fail. The cases of the second set of changes run in the same
+target, and their self-test runs them without ``revd/rx_l0p_2.patch``
+(``make sim-revd-rx-l0p-2-selftest``). ``make sim-revd-gain-bound`` sweeps
+the distance from a lane's EIEOS_1 to its P1 and holds the bound that
+Douala-LPHY interface gives for alignment gains. The sign-off takes at most twelve bench runs, so these sets
 are not among them, and its coverage and mutant draws do not use them. The
 coverage and mutant draws, the scan shift simulation through every chain and
 the four-state reset run are repeated on revision D. The Murphi models
