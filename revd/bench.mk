@@ -71,7 +71,7 @@ sim-revd-selftest: $(REVD_SELFTEST_DIR)/bench.f
 # without revd/rx_l0p_2.patch. join_in_fill_run also catches the two mutants
 # of tests/revd/mutants.txt that take out the guards of a join.
 REVD_RX2_CASES := faults_rx:far_fill_run faults_rx:far_fill_run,+ppm=4955 faults_rx:loopback_fill_run \
-	faults_rx:join_in_fill_run faults_rx:byte_slip faults_rx:lane_idle faults_l0p:power_up_behind_marker \
+	faults_rx:join_in_fill_run faults_rx:byte_slip faults_rx:lane_idle faults_rx:gap_in_marker faults_l0p:power_up_behind_marker \
 	faults_l0p:p0_through_reset
 
 # RECEIVE-SIDE AND L0P CASES
@@ -212,3 +212,62 @@ sim-revd-gain-bound: $(REVD_BENCH_F)
 	else \
 		echo "gain bound $$(( $(REVD_GAIN_BOUND) - 1 )): fails, as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
 	fi; exit $$failed
+
+# READ START
+# Douala-LPHY interface, Receive side, Elastic buffer: a lane starts reading
+# once its fill reaches EB_MID, or 12 words when it joins a link that is up.
+# At the ports a later start only adds latency within every bound, so the rule
+# is checked on each lane's fill by tests/revd/read_start_rules.sv, which binds
+# into lane_pair. It reaches inside the design, so these runs stay out of the
+# design's bench list and the sign-off.
+REVD_READ_START_DIR   := $(REVD_DIR)/read_start
+REVD_READ_START_RULES := tests/revd/read_start_rules.sv
+REVD_READ_START_RUNS  := +test=workload +test=reset_rx +test=width,+ppm=5600,+seed=3 +test=faults_rx,+seed=1 \
+	+test=faults_l0p,+ppm=5600,+seed=1 +test=faults_rx,+case=skew_join
+
+$(REVD_READ_START_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_READ_START_RULES)
+	@mkdir -p $(@D)
+	{ cat $(REVD_BENCH_F) && echo $(REVD_READ_START_RULES); } > $@
+
+.PHONY: sim-revd-read-start sim-revd-read-start-selftest
+sim-revd-read-start: $(REVD_READ_START_DIR)/bench.f
+	@failed=0; for run in $(REVD_READ_START_RUNS); do \
+		log=$(REVD_READ_START_DIR)/$$(echo $$run | tr ',+=' '___').log; \
+		$(call simulate,$<,lphy_tb,1,$$(echo $$run | tr ',' ' ') +revision=D +period_ns=1,$$log); code=$$?; \
+		last=$$(tail -n 1 $$log); echo "$$run: $$last (exit $$code)"; \
+		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# SELF-TEST OF THE READ START
+# Each case changes the start threshold of lane_rd.sv in a copy of the RTL.
+# Bit 0 inverted (33 and 13 words) is the mutant that survives every bench run,
+# and it must fail at EB_MID. The joining fill alone at 13 words must fail in a
+# join, and both thresholds one word low must fail as an early start.
+REVD_READ_START_MUTANTS  := $(REVD_READ_START_DIR)/mutants
+REVD_READ_START_COMPARE  := fill >= (deskew_mode ? 7'(EB_MID) : 7'(JOIN_FILL))
+
+sim-revd-read-start-selftest: $(REVD_READ_START_DIR)/bench.f
+	@mkdir -p $(REVD_READ_START_MUTANTS)
+	@failed=0; for name in bit0 join_late early; do \
+		case $$name in \
+			bit0)      compare="fill >= ((deskew_mode ? 7'(EB_MID) : 7'(JOIN_FILL)) ^ 7'd1)"; \
+			           run="+test=workload"; rule=read_start_at_threshold;; \
+			join_late) compare="fill >= (deskew_mode ? 7'(EB_MID) : 7'(JOIN_FILL) ^ 7'd1)"; \
+			           run="+test=faults_rx +case=skew_join"; rule=read_start_at_threshold;; \
+			early)     compare="fill >= (deskew_mode ? 7'(EB_MID) : 7'(JOIN_FILL)) - 7'd1"; \
+			           run="+test=workload"; rule=read_start_not_below_threshold;; \
+		esac; \
+		dir=$(REVD_READ_START_MUTANTS)/$$name; rm -rf $$dir && mkdir -p $$dir && cp -r $(REVD_SRC)/rtl $$dir/ || exit 1; \
+		sed -i "s/$(REVD_READ_START_COMPARE)/$$compare/" $$dir/rtl/lane_rd.sv; \
+		if [ "$$(diff $(REVD_SRC)/rtl/lane_rd.sv $$dir/rtl/lane_rd.sv | grep -c '^>')" != 1 ]; then \
+			echo "$$name: the start threshold was not changed on exactly one line"; failed=1; continue; \
+		fi; \
+		sed 's|^$(REVD_SRC)/rtl/|'$$dir'/rtl/|' $< > $$dir/bench.f; \
+		log=$$dir/run.log; \
+		$(call simulate,$$dir/bench.f,lphy_tb,1,$$run +revision=D +period_ns=1,$$log); code=$$?; \
+		if [ $$code -ne 0 ] && grep -q "$$rule" $$log; then \
+			echo "$$name: fails with $$rule, as it must: $$(grep -m1 "$$rule" $$log | sed 's/ \[.*//')"; \
+		else \
+			echo "$$name: MISSED (exit $$code, '$$rule' not in the log)"; failed=1; \
+		fi; \
+	done; exit $$failed
