@@ -87,3 +87,10 @@ revd_signoff_02,2026-12-22,lane_pair_revd,signoff,0.0709,0.0,0.0148,0,0,1769,SIG
 revd_signoff_02,2026-12-22,lphy_top_revd,signoff,0.0443,0.0,0.0059,0,0,5246,SIGNOFF PASS (29 passed); no port hold ECO; IR 1.85% / 2.27%; recorded
 revd_signoff_02,2026-12-22,lphy_top_revd,handoff_readback,,,,,,,revision D only; revision C's hand-off taken as made; views within 3.1 ps in both modes at SS TT FF; PASS
 release_2_0_try2,2026-12-22,all,signoff,,,,,,,clean make signoff at 48e5c8a; all seven SIGNOFF PASS; recorded figures unchanged; own scripts pass; hand-off and read-back not finished
+revd_layout_06,2026-12-22,lane_pair_revd,final,0.0588,0.0,0.0126,0,0,2256,second receive-side and L0p mends; revision A's stages
+revd_layout_06,2026-12-22,lphy_top_revd,final,0.0221,0.0,0.0063,0,0,42707,no port hold ECO; flat hold +6.3 ps at FF; flat setup +11.4 ps at SS
+revd_signoff_03,2026-12-22,lane_pair_revd,signoff,0.0599,0.0,0.0121,0,0,1757,SIGNOFF PASS (28 passed); run beside the top; bench changed after
+revd_signoff_03,2026-12-22,lphy_top_revd,signoff,0.0213,0.0,0.0046,0,0,5165,SIGNOFF FAIL on levels: the partition's run had not judged its GDS when the top's began
+revd_signoff_04,2026-12-22,lane_pair_revd,signoff,0.0599,0.0,0.0121,0,0,1757,SIGNOFF PASS (28 passed); recorded; commit 71d8e26
+revd_signoff_04,2026-12-22,lphy_top_revd,signoff,0.0213,0.0,0.0046,0,0,5165,SIGNOFF PASS (29 passed); no port hold ECO; IR 1.85% / 2.26%; recorded
+revd_signoff_04,2026-12-22,lphy_top_revd,handoff_readback,,,,,,,revision D only; revision C's hand-off taken as made; views within 3.2 ps in both modes at SS TT FF; PASS
