@@ -99,3 +99,12 @@ top's LEF equal to revision A's (4,241 pins, 4,405 shapes), and ``make
 handoff-readback READBACK_REVISIONS=revD`` passed every part in 12 minutes:
 the views agree with their netlists within 3.2 ps in both modes at SS, TT
 and FF, and the gate-level netlists pass the twelve bench runs.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit ``9cd0502``, with an empty
+``build/`` and an empty ``HOME``, passed in 835 s. It ran both sets of
+receive-side and L0p cases with their self-tests, the gain bound, the
+read-start checker and its self-test, and the six hand-made mutants beside
+the function checks and early constraint checks of both levels.
