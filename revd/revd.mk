@@ -277,3 +277,9 @@ ci-layout-revd: $(REVD_LAYOUT_INPUTS)
 early-revd: ci-layout-revd $(REVD_LANE_PAIR_DESIGN) $(REVD_TOP_DESIGN)
 	$(SIGNOFF) run signoff/lane_pair_revd.toml -j $(SIGNOFF_JOBS) --early $(REVD_LANE_PAIR_DIR)/8_scan_stitch.def --out build/signoff/early-lane_pair-revd
 	$(SIGNOFF) run signoff/lphy_top_revd.toml -j $(SIGNOFF_JOBS) --early $(REVD_TOP_DIR)/synth/lphy_top.v --out build/signoff/early-lphy_top-revd
+
+# PICTURE
+# Revision D's routed top, drawn as the README's picture of revision A is.
+.PHONY: image-lphy_top-revd-routed
+image-lphy_top-revd-routed: $(REVD_LAYOUT_INPUTS)
+	$(MAKE) image-lphy_top-routed $(REVD_LAYOUT_VARS) LPHY_TOP_ROUTED_IMAGE=doc/img/lphy_top_revd_routed.png
