@@ -94,3 +94,5 @@ revd_signoff_03,2026-12-22,lphy_top_revd,signoff,0.0213,0.0,0.0046,0,0,5165,SIGN
 revd_signoff_04,2026-12-22,lane_pair_revd,signoff,0.0599,0.0,0.0121,0,0,1757,SIGNOFF PASS (28 passed); recorded; commit 71d8e26
 revd_signoff_04,2026-12-22,lphy_top_revd,signoff,0.0213,0.0,0.0046,0,0,5165,SIGNOFF PASS (29 passed); no port hold ECO; IR 1.85% / 2.26%; recorded
 revd_signoff_04,2026-12-22,lphy_top_revd,handoff_readback,,,,,,,revision D only; revision C's hand-off taken as made; views within 3.2 ps in both modes at SS TT FF; PASS
+release_2_0,2026-12-22,all,signoff,,,,,,,clean make signoff at dd8aed9 in 7496 s; all seven SIGNOFF PASS; recorded figures unchanged; revision D DEFs equal to the work tree's
+release_2_0,2026-12-22,all,handoff_readback,,,,,,,make handoff 77 s; read-back of revisions A to D PASS in 2763 s (A to C within 3.7 / 3.3 ps func / shift; D within 3.2 ps); self-test PASS
