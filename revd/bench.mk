@@ -74,6 +74,11 @@ REVD_RX2_CASES := faults_rx:far_fill_run faults_rx:far_fill_run,+ppm=4955 faults
 	faults_rx:join_in_fill_run faults_rx:byte_slip faults_rx:lane_idle faults_rx:gap_in_marker faults_l0p:power_up_behind_marker \
 	faults_l0p:p0_through_reset
 
+# JOIN GUARD CASE
+# The case of revd/bench_join_guard.patch must fail on revision D's RTL
+# without revd/join_guard.patch.
+REVD_JOIN_CASES := faults_l0p:joins_in_four_rounds,+ppm=5572
+
 # RECEIVE-SIDE AND L0P CASES
 # Each case of revd/bench_rx_l0p.patch alone, then every case of each set in
 # turn. On revision D's RTL every run must pass, and on its RTL without
@@ -84,7 +89,8 @@ REVD_RX_MUTANT_CASES := lone_join narrow_tx_reset
 REVD_L0P_CASES := marker_on_left_lanes narrow_before_widen_read left_before_reading,+skew=2 \
 	left_during_power_up,+skew=2 ready_rearmed joins_in_a_row,+ppm=5572 ready_behind_status,+ppm=5600
 REVD_RX_L0P_CASES := $(foreach case,$(REVD_RX_CASES),faults_rx:$(case)) $(foreach case,$(REVD_L0P_CASES),faults_l0p:$(case))
-REVD_RX_L0P_ALL   := $(REVD_RX_L0P_CASES) $(foreach case,$(REVD_RX_MUTANT_CASES),faults_rx:$(case)) $(REVD_RX2_CASES)
+REVD_RX_L0P_ALL   := $(REVD_RX_L0P_CASES) $(foreach case,$(REVD_RX_MUTANT_CASES),faults_rx:$(case)) $(REVD_RX2_CASES) \
+	$(REVD_JOIN_CASES)
 REVD_RX_L0P_RUNS  := +test=faults_rx,+revision=D +test=faults_l0p,+ppm=5600,+revision=D
 
 
@@ -159,10 +165,26 @@ sim-revd-mutants-selftest: rtl-revd
 	done; \
 	exit $$status
 
+# $(call revd_must_fail,CASES,BENCH_F,DIR,MENDS): every case must fail with
+# an ERROR line on RTL without MENDS.
+revd_must_fail = failed=0; for item in $(1); do \
+		name=$$(echo $$item | tr ':,+=' '____'); log=$(3)/$$name.log; \
+		test=$${item%%:*}; rest=$${item\#*:}; \
+		if $(call simulate,$(2),lphy_tb,1,+test=$$test +case=$$(echo $$rest | tr ',' ' ') +revision=D +period_ns=1,$$log) && \
+			[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "$$item: the RTL without $(4) passed"; failed=1; \
+		elif ! grep -q '^ERROR' $$log; then \
+			echo "$$item: the RTL without $(4) failed without an ERROR line: $$(tail -n 1 $$log)"; failed=1; \
+		else \
+			echo "$$item: fails without $(4), as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
+		fi; \
+	done; exit $$failed
+
 # SELF-TEST OF THE SECOND SET
 REVD_RX2_SELFTEST_DIR := $(REVD_DIR)/rx_l0p_2_selftest
 REVD_RX2_SELFTEST_SRC := $(REVD_RX2_SELFTEST_DIR)/src
-REVD_RX2_SELFTEST_PATCHES := $(filter-out revd/rx_l0p_2.patch,$(REVD_PATCHES))
+# The join guard mend changes lines of the second mends, so it goes too.
+REVD_RX2_SELFTEST_PATCHES := $(filter-out revd/rx_l0p_2.patch revd/join_guard.patch,$(REVD_PATCHES))
 
 $(REVD_RX2_SELFTEST_SRC)/.stamp: $(REVD_RX2_SELFTEST_PATCHES) $(REVD_BASE_SOURCES)
 	$(call revd_tree,$(REVD_RX2_SELFTEST_SRC),$(REVD_RX2_SELFTEST_PATCHES))
@@ -174,18 +196,24 @@ $(REVD_RX2_SELFTEST_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_RX2_SELFTEST_SRC)/.stam
 
 .PHONY: sim-revd-rx-l0p-2-selftest
 sim-revd-rx-l0p-2-selftest: $(REVD_RX2_SELFTEST_DIR)/bench.f
-	@failed=0; for item in $(REVD_RX2_CASES); do \
-		name=$$(echo $$item | tr ':,+=' '____'); log=$(REVD_RX2_SELFTEST_DIR)/$$name.log; \
-		test=$${item%%:*}; rest=$${item#*:}; \
-		if $(call simulate,$<,lphy_tb,1,+test=$$test +case=$$(echo $$rest | tr ',' ' ') +revision=D +period_ns=1,$$log) && \
-			[ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-			echo "$$item: the RTL without the second mends passed"; failed=1; \
-		elif ! grep -q '^ERROR' $$log; then \
-			echo "$$item: the RTL without the second mends failed without an ERROR line: $$(tail -n 1 $$log)"; failed=1; \
-		else \
-			echo "$$item: fails without the second mends, as it must: $$(grep -m1 '^ERROR' $$log | cut -c1-160)"; \
-		fi; \
-	done; exit $$failed
+	@$(call revd_must_fail,$(REVD_RX2_CASES),$<,$(REVD_RX2_SELFTEST_DIR),the second mends)
+
+# SELF-TEST OF THE JOIN GUARD CASE
+REVD_JOIN_SELFTEST_DIR := $(REVD_DIR)/join_guard_selftest
+REVD_JOIN_SELFTEST_SRC := $(REVD_JOIN_SELFTEST_DIR)/src
+REVD_JOIN_SELFTEST_PATCHES := $(filter-out revd/join_guard.patch,$(REVD_PATCHES))
+
+$(REVD_JOIN_SELFTEST_SRC)/.stamp: $(REVD_JOIN_SELFTEST_PATCHES) $(REVD_BASE_SOURCES)
+	$(call revd_tree,$(REVD_JOIN_SELFTEST_SRC),$(REVD_JOIN_SELFTEST_PATCHES))
+	touch $@
+
+$(REVD_JOIN_SELFTEST_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_JOIN_SELFTEST_SRC)/.stamp
+	sed 's|^$(REVD_SRC)/|$(REVD_JOIN_SELFTEST_SRC)/|' $< > $@
+	@if grep -q '^$(REVD_SRC)/' $@; then echo "$@ still names revision D's sources"; rm $@; exit 1; fi
+
+.PHONY: sim-revd-join-guard-selftest
+sim-revd-join-guard-selftest: $(REVD_JOIN_SELFTEST_DIR)/bench.f
+	@$(call revd_must_fail,$(REVD_JOIN_CASES),$<,$(REVD_JOIN_SELFTEST_DIR),the join guard mend)
 
 # ALIGNMENT GAIN BEFORE P1
 # Douala-LPHY interface, Block alignment, bounds the distance from the end of
