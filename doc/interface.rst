@@ -222,7 +222,8 @@ elastic buffer. A lane in P1 takes no word, whatever ``pipe_rx_valid`` shows,
 counts nothing, and starts its block alignment afresh when it is powered up.
 In revision D an EIEOS may not count as an alignment gain if the lane's P1
 shows on ``pipe_tx_powerdown`` less than 5 ``clk_core`` cycles after the end
-of its first EIEOS_1 reaches the pins.
+of its first EIEOS_1 reaches the pins. In revisions A to C whether such an
+EIEOS counts is not specified.
 In revision D a lane whose ``pipe_rx_valid`` stays low for 8 ``clk_rx``
 cycles in a row is in electrical idle. It drops its lock and writes nothing
 until the next EIEOS, which counts as an alignment gain. A lane that takes
