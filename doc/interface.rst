@@ -325,9 +325,9 @@ so their buffers gain no words:
   words. Its SKP_END then comes ahead of the data lanes' at any skew up to
   ``MAX_SKEW`` and any offset up to 5,600 ppm.
 - It reads the three words after its SKP_END as they come, with no add or
-  drop, and stops there. No add or drop reaches any lane while such a lane
-  waits, so the data lanes read the words after their SKP_END as they come
-  too.
+  drop, and stops there. The data lanes read the three words after the
+  SKP_END at which it joins as they come too. Every other set, the one that
+  ends in that SKP_END included, gets its add or drop as usual.
 - Three cycles after the data lanes read their SKP_END, every joining lane
   that has stopped so resumes and reads the next word with them. It is a data
   lane from then on, and nothing is counted.
@@ -767,6 +767,7 @@ port                          dir  clock     meaning
 ``deskew_mode``               in   clk_core  hold after the next SKP_END
 ``deskew_release``            in   clk_core  one-cycle pulse: holding lanes resume
 ``skp_adjust[2:0]``           in   clk_core  signed add (negative) or drop (positive) count
+``join_wait``                 in   clk_core  revision D: a lane waits to join the data lanes
 ``deskew_fail[1:0]``          in   clk_core  one-cycle pulse per lane: count a deskew failure
 ``count_clear``               in   clk_core  clear the lane counters
 ``lane_status[63:0]``         out  clk_core  32 bits per lane, as in the status packet

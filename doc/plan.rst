@@ -917,7 +917,10 @@ A to C break rules of Douala-LPHY interface with legal input:
   SKP words ahead of the SKP_END. No set is adjusted in the three cycles
   after an add or a drop, which is the lag of the band report through
   ``rx_fill``, ``skp_adjust`` and the partition's input register. A joining
-  lane adjusts no set from its SKP_END to its release.
+  lane adjusts no set from its SKP_END to its release. Every lane adjusts no
+  set in the three words after the first SKP_END that it reads while
+  ``join_wait`` is high, which on the data lanes are the words that a
+  joining lane reads unadjusted before it stops.
 - Partition, read side, joins: a lane that starts while deskew mode is off
   starts at a fill of 12 words (``EB_MID - EB_BAND - 3 - MAX_SKEW - 7``). Until
   a round releases it, it reads three words past each SKP_END and stops. A
@@ -929,10 +932,11 @@ A to C break rules of Douala-LPHY interface with legal input:
   lanes never stop and their buffers gain nothing at a join. For three cycles
   after a release the class and lockstep checks ignore a lane that shows no
   word. Link-down rounds wait ``MAX_SKEW + EB_BAND + 5`` cycles. The deskew
-  set is every powered lane. No add or drop is sent while a joining lane
-  waits for the data lanes' SKP_END, so both read the words after it alike.
-  While the link is down, the lanes skip data words whenever the lowest
-  report is above the band.
+  set is every powered lane. While a joining lane waits for the data lanes'
+  SKP_END, ``join_wait`` is high, and it falls for a cycle at each join. Add
+  and drop go on as usual meanwhile, so the set at which a lane joins gets
+  its drop at a positive offset. While the link is down, the lanes skip data
+  words whenever the lowest report is above the band.
 - Top, L0p control: a lane keeps its power for three cycles after it leaves
   the transmit lane set, until its last marker word is out, and goes to P1
   once the receive width has left it and its buffer is empty or not reading.
@@ -953,8 +957,8 @@ rule then stops, at most one SKP interval. The SKP_END at which the lanes
 are deskewed is loaded unchecked, so a corrupted state there is caught only
 at the next SKP_END, again within one SKP interval.
 
-The partition gains two output pins, ``rx_state_error[1:0]``. Revision A's
-pin script places ports that belong to no lane group in the middle of the
+The partition gains two output pins, ``rx_state_error[1:0]``, and one input
+pin, ``join_wait``. Revision A's pin script places ports that belong to no lane group in the middle of the
 north edge beside the shared pins, so the script does not change. The north pins
 keep their order, spread evenly over the same edge. The top's ports,
 outline and pins stay exactly revision A's, so a chip that integrated
@@ -964,8 +968,8 @@ Sources. Revision D is built from a copy of the sources, as revisions B and
 C are, with patches in ``revd/``: the roll-up of revisions B and C, written
 as plain RTL (``EB_BAND`` of 2 in the package, no revision notes), the fixes
 of the state and run checks, the receive-side and L0p changes
-(``revd/rx_l0p.patch``, then ``revd/rx_l0p_2.patch``), and the bench cases
-of each. Revision A's RTL and scripts are then
+(``revd/rx_l0p.patch``, ``revd/rx_l0p_2.patch``, then
+``revd/join_guard.patch``), and the bench cases of each. Revision A's RTL and scripts are then
 untouched, so its databases and figures, and B's and C's that are built on
 them, can only change with the tools. The roll-up is proved equal to
 revision C's patched RTL (the top) and revision B's (the partition) before
@@ -973,7 +977,8 @@ the fixes are applied, by ``make equiv-revd-rollup``.
 
 Layout. Revision A's stages run again with revision D's file lists and
 build folders, and revision D's partition constraints are revision A's with
-``rx_state_error`` in the group of outputs to the top. Revision D's
+``rx_state_error`` in the group of outputs to the top and ``join_wait`` in
+the group of inputs from it. Revision D's
 partition views are written one gate input at a time, as the top's are:
 written as revision A's, their hold arc of ``count_clear`` read 10.7 ps from
 the partition's own timing at SS, beyond the read-back's 5 ps. The top
@@ -989,7 +994,9 @@ drive each broken rule from the ports (``make sim-revd-rx-l0p``), and their
 self-test runs them on revision D's RTL without ``revd/rx_l0p.patch``, where
 each must fail. The cases of the second set of changes run in the same
 target, and their self-test runs them without ``revd/rx_l0p_2.patch``
-(``make sim-revd-rx-l0p-2-selftest``). ``make sim-revd-gain-bound`` sweeps
+(``make sim-revd-rx-l0p-2-selftest``), and the join guard's case runs
+without ``revd/join_guard.patch`` (``make sim-revd-join-guard-selftest``).
+``make sim-revd-gain-bound`` sweeps
 the distance from a lane's EIEOS_1 to its P1 and holds the bound that
 Douala-LPHY interface gives for alignment gains. The sign-off takes at most twelve bench runs, so these sets
 are not among them, and its coverage and mutant draws do not use them. The
