@@ -74,10 +74,13 @@ REVD_RX2_CASES := faults_rx:far_fill_run faults_rx:far_fill_run,+ppm=4955 faults
 	faults_rx:join_in_fill_run faults_rx:byte_slip faults_rx:lane_idle faults_rx:gap_in_marker faults_l0p:power_up_behind_marker \
 	faults_l0p:p0_through_reset
 
-# JOIN GUARD CASE
-# The case of revd/bench_join_guard.patch must fail on revision D's RTL
-# without revd/join_guard.patch.
+# JOIN GUARD CASES
+# joins_in_four_rounds must fail on revision D's RTL without
+# revd/join_guard.patch. join_at_thin_set joins at a power-up set that the
+# retimer thinned to a lone SKP_END, which the width run at +5,600 ppm of the
+# sign-off's bench does four times.
 REVD_JOIN_CASES := faults_l0p:joins_in_four_rounds,+ppm=5572
+REVD_THIN_CASES := faults_rx:join_at_thin_set
 
 # RECEIVE-SIDE AND L0P CASES
 # Each case of revd/bench_rx_l0p.patch alone, then every case of each set in
@@ -90,7 +93,7 @@ REVD_L0P_CASES := marker_on_left_lanes narrow_before_widen_read left_before_read
 	left_during_power_up,+skew=2 ready_rearmed joins_in_a_row,+ppm=5572 ready_behind_status,+ppm=5600
 REVD_RX_L0P_CASES := $(foreach case,$(REVD_RX_CASES),faults_rx:$(case)) $(foreach case,$(REVD_L0P_CASES),faults_l0p:$(case))
 REVD_RX_L0P_ALL   := $(REVD_RX_L0P_CASES) $(foreach case,$(REVD_RX_MUTANT_CASES),faults_rx:$(case)) $(REVD_RX2_CASES) \
-	$(REVD_JOIN_CASES)
+	$(REVD_JOIN_CASES) $(REVD_THIN_CASES)
 REVD_RX_L0P_RUNS  := +test=faults_rx,+revision=D +test=faults_l0p,+ppm=5600,+revision=D
 
 
