@@ -38,6 +38,10 @@ name = "skp_adjust*"
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
+name = "join_wait"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
 name = "count_clear"
 input_ns = [0.0, 0.60]
 
