@@ -123,7 +123,7 @@ signoff-lphy_top: final-lphy_top
 
 signoff-builds: final-lane_pair views-lane_pair final-lphy_top final-lane_pair-revb views-lane_pair-revb \
 	synth-lane_pair-revb final-lphy_top-revb synth-lphy_top-revb final-lphy_top-revc synth-lphy_top-revc rtl-lphy_top-revc \
-	rtl-revd final-lane_pair-revd views-lane_pair-revd final-lphy_top-revd
+	rtl-revd final-lane_pair-revd views-lane_pair-revd final-lphy_top-revd reset-eco-lphy_top-revd
 
 signoff:
 	@status=0; \

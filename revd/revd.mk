@@ -13,7 +13,8 @@ REVD_BASE_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) model/lphy_ref.sv
 REVD_LANE_PAIR_DIR := $(REVD_DIR)/lane_pair
 REVD_TOP_DIR      := $(REVD_DIR)/lphy_top
 REVD_TOP_ECO_DIR  := $(REVD_DIR)/lphy_top_eco
-REVD_TOP_FINAL_DIR := $(REVD_TOP_DIR)
+REVD_TOP_RESET_DIR := $(REVD_DIR)/lphy_top_reset
+REVD_TOP_FINAL_DIR := $(REVD_TOP_RESET_DIR)
 REVD_LANE_PAIR_FILES := $(REVD_DIR)/lane_pair.f
 REVD_TOP_FILES    := $(REVD_DIR)/lphy_top.f
 REVD_LANE_PAIR_DESIGN := designs/lane_pair_revd.json
@@ -116,7 +117,7 @@ final-lphy_top-revd: $(REVD_LAYOUT_INPUTS)
 signoff-lane_pair-revd: final-lane_pair-revd views-lane_pair-revd $(REVD_LANE_PAIR_DESIGN)
 	$(SIGNOFF) run signoff/lane_pair_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-lphy_top-revd: final-lphy_top-revd $(REVD_TOP_DESIGN)
+signoff-lphy_top-revd: reset-eco-lphy_top-revd $(REVD_TOP_DESIGN)
 	$(SIGNOFF) run signoff/lphy_top_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-lane_pair-revd signoff-lphy_top-revd
@@ -188,7 +189,7 @@ $(LPHY_TOP_DIR)/views/lphy_top.lef: $(LPHY_TOP_DIR)/.15_final $(LANE_PAIR_VIEWS)
 	$(call top_view,$(LPHY_TOP_DIR),$(@D),$(LANE_PAIR_VIEWS),SS)
 
 .PHONY: views-lphy_top-revd check-lphy_top-revd-pins check-lphy_top-revd-pins-selftest
-views-lphy_top-revd: final-lphy_top-revd views-lane_pair-revd
+views-lphy_top-revd: reset-eco-lphy_top-revd views-lane_pair-revd
 	@mkdir -p $(REVD_TOP_FINAL_DIR)/views
 	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(REVD_TOP_FINAL_DIR),$(REVD_TOP_FINAL_DIR)/views,$(REVD_LANE_PAIR_DIR)/views,$(corner)) &&) true
 
@@ -224,10 +225,43 @@ REVD_OWN_CHECKS := scan-shift-lane_pair scan-shift-lphy_top xprop slvt-share rx-
 	clock-skew-lphy_top flat-timing check-floorplan check-final-utilization hold-cells
 
 .PHONY: own-checks-revd
-own-checks-revd: rtl-revd final-lphy_top-revd
+# The top's final layout is the reset tree ECO's. Its placement checks read
+# the flow's placed top.
+own-checks-revd: rtl-revd reset-eco-lphy_top-revd
 	$(MAKE) -k --no-print-directory $(REVD_OWN_CHECKS) $(REVD_LAYOUT_VARS) OWN_DIR=build/own/revd CHECK_DIR=build/checks/revd \
 		CHECK_RTL_DIR=$(REVD_SRC)/rtl \
-		RTL_FILES='$(REVD_RTL_FILES)' SKEW_PARTITION_SDC_DIR=$(REVD_SDC_DIR) FLAT_PARTITION_SDC_DIR=$(REVD_SDC_DIR)
+		RTL_FILES='$(REVD_RTL_FILES)' SKEW_PARTITION_SDC_DIR=$(REVD_SDC_DIR) FLAT_PARTITION_SDC_DIR=$(REVD_SDC_DIR) \
+		FLAT_TOP_DIR=$(REVD_TOP_FINAL_DIR) LPHY_TOP_LAYOUT=$(REVD_TOP_FINAL_DIR)/final.def \
+		LPHY_TOP_SKEW_DEF=$(REVD_TOP_FINAL_DIR)/final.def HOLD_DEF=$(REVD_TOP_FINAL_DIR)/final.def
+
+# RESET TREE ECO
+# The cells of the reset trees between the reset ports and the partitions'
+# pins are sized up on the routed database (flow/lphy_top/eco_reset_trees.tcl),
+# which flat timing needs on the layout of the join guard. The result is
+# revision D's final top.
+revd_top_reset_env = $(lphy_top_env) SDC='flow/sdc/lphy_top.func.sdc' RUN_DIR='$(REVD_TOP_RESET_DIR)' \
+	ROUTE_THREADS=$(LPHY_TOP_ROUTE_THREADS) ECO_BASE='$(REVD_TOP_DIR)/final.odb' ECO_BASE_DIR='$(REVD_TOP_DIR)' \
+	PARTITION_LEFS='$(REVD_LANE_PAIR_DIR)/views/lane_pair.lef' PARTITION_LIBS='$(REVD_LANE_PAIR_DIR)/views/lane_pair_SS.lib'
+
+$(REVD_TOP_RESET_DIR)/.eco: FORCE
+	@test -f $(REVD_TOP_DIR)/final.odb || { echo "no $(REVD_TOP_DIR)/final.odb: make final-lphy_top-revd first"; exit 1; }
+	@mkdir -p $(@D)
+	$(call stamped,$@,$(LPHY_TOP_FLOW)/eco_reset_trees.tcl $(LPHY_TOP_FLOW)/settings.tcl $(LPHY_TOP_FLOW)/stage.tcl $(PNR_HOOKS) \
+		flow/sdc/lphy_top.func.sdc $(SLOW_LIBS) $(REVD_LANE_PAIR_DIR)/views/lane_pair.lef \
+		$(REVD_LANE_PAIR_DIR)/views/lane_pair_SS.lib $(REVD_TOP_DIR)/final.odb $(REVD_TOP_DIR)/final_SS.spef,\
+		$(revd_top_reset_env) $(call place_and_route,$(LPHY_TOP_FLOW)/eco_reset_trees.tcl,$(REVD_TOP_RESET_DIR)/eco_reset_trees.log))
+
+$(REVD_TOP_RESET_DIR)/.gds: $(REVD_TOP_RESET_DIR)/.eco FORCE
+	$(call stamped,$@,$(LPHY_TOP_FLOW)/stream.py $(REVD_TOP_RESET_DIR)/final.def $(LPHY_TOP_GDS_FILES) $(REVD_LANE_PAIR_DIR)/final.gds \
+		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(REVD_LANE_PAIR_DIR)/views/lane_pair.lef,\
+		$(KIT_ENV) PARTITION_LEFS='$(REVD_LANE_PAIR_DIR)/views/lane_pair.lef' GDS_FILES='$(LPHY_TOP_GDS_FILES)' \
+		PARTITION_GDS='$(REVD_LANE_PAIR_DIR)/final.gds' GDS_ALLOW_EMPTY='$(LPHY_TOP_GDS_EMPTY)' \
+		DEF_FILE=$(REVD_TOP_RESET_DIR)/final.def GDS_FILE=$(REVD_TOP_RESET_DIR)/final.gds \
+		klayout -zz -r $(LPHY_TOP_FLOW)/stream.py >$(REVD_TOP_RESET_DIR)/stream.log 2>&1)
+
+.PHONY: reset-eco-lphy_top-revd
+reset-eco-lphy_top-revd: final-lphy_top-revd
+	$(MAKE) --no-print-directory $(REVD_TOP_RESET_DIR)/.gds
 
 # PORT HOLD ECO
 # The top's PIPE receive flops are padded for hold on the routed database,

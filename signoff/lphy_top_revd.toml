@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/revd/lphy_top/synth.v"
-def = "build/revd/lphy_top/final.def"
-gds = "build/revd/lphy_top/final.gds"
+def = "build/revd/lphy_top_reset/final.def"
+gds = "build/revd/lphy_top_reset/final.gds"
 
 # PORT BUDGETS IN SHIFT MODE
 # The functional ports keep their budgets while the clocks run at 100 MHz.
