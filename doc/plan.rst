@@ -986,6 +986,15 @@ holds at FF without any change after routing. The scripted ECO that padded
 the top's PIPE receive flops for hold on revision D's first layout
 (``flow/lphy_top/eco_port_hold.tcl``) is not part of the build.
 
+The reset ports are bounded to every register of the chip by 1 ns, and part
+of each path runs inside a partition behind its reset pin, where the
+partition views time the pin short of flat timing. The top's repair
+therefore buffers the reset nets for slew alone. A scripted ECO on the
+routed top (``flow/lphy_top/eco_reset_trees.tcl``) sizes every inverter
+and buffer between a reset port and the partitions' reset pins up to the
+x3 drive, in its own threshold voltage, and reroutes their nets. Its result
+is revision D's final top.
+
 Verification. Revision D's bench is revision C's twelve runs with cases for
 each corrupted-word class added to them, at x1 and at a wider width, and a
 self-test runs those cases on revision C's RTL, where each must fail. Two

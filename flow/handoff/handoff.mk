@@ -123,8 +123,8 @@ handoff-revC: handoff-revB xor-lphy_top-revc
 	@ls -R $(HANDOFF_DIR)/revC
 
 # Revision D is a full-layer stepping with both levels laid out anew, so it has
-# no ECO record. Its partition takes its own constraints, and its top must
-# keep revision A's outline and pins.
+# no ECO record. Its partition takes its own constraints, its top is the reset
+# tree ECO's layout, and that top must keep revision A's outline and pins.
 handoff-revD: handoff-revC views-lphy_top-revd rtl-revd
 	$(MAKE) --no-print-directory check-lphy_top-revd-pins
 	@$(call shift_views,lane_pair,$(REVD_LANE_PAIR_DIR),,,$(REVD_SDC_DIR))
