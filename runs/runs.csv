@@ -96,3 +96,10 @@ revd_signoff_04,2026-12-22,lphy_top_revd,signoff,0.0213,0.0,0.0046,0,0,5165,SIGN
 revd_signoff_04,2026-12-22,lphy_top_revd,handoff_readback,,,,,,,revision D only; revision C's hand-off taken as made; views within 3.2 ps in both modes at SS TT FF; PASS
 release_2_0,2026-12-22,all,signoff,,,,,,,clean make signoff at dd8aed9 in 7496 s; all seven SIGNOFF PASS; recorded figures unchanged; revision D DEFs equal to the work tree's
 release_2_0,2026-12-22,all,handoff_readback,,,,,,,make handoff 77 s; read-back of revisions A to D PASS in 2763 s (A to C within 3.7 / 3.3 ps func / shift; D within 3.2 ps); self-test PASS
+revd_layout_07,2026-12-22,lane_pair_revd,final,0.0678,0.0,0.0150,0,0,2255,join guard on the lanes; join_wait pin; revision A's stages
+revd_layout_07,2026-12-22,lphy_top_revd,final,0.0241,0.0,0.0063,0,0,42735,flat setup -6.5 ps func SS and -7.4 ps shift SS on the reset ports' 1 ns bound
+revd_layout_07,2026-12-22,lphy_top_revd,eco_reset_trees,0.0290,0.0,,0,0,42735,12 reset tree cells sized to x3; flat setup +19.3 ps at SS; flat hold +6.3 ps at FF
+revd_signoff_05,2026-12-22,lane_pair_revd,signoff,,,,,,,first try SIGNOFF FAIL on sdc: join_wait had no port budget; 27 other checks passed
+revd_signoff_05,2026-12-22,lane_pair_revd,signoff,0.0717,0.0,0.0152,0,0,1756,SIGNOFF PASS (28 passed); IR 0.33% / 0.31%; recorded
+revd_signoff_05,2026-12-23,lphy_top_revd,signoff,0.0237,0.0,0.0030,0,0,5193,SIGNOFF PASS (29 passed); reset tree ECO; IR 1.84% / 2.26%; recorded
+revd_signoff_05,2026-12-23,lphy_top_revd,handoff_readback,,,,,,,revision D only; revision C's hand-off taken as made; views within 3.0 ps in both modes at SS TT FF; PASS

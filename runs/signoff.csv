@@ -37,19 +37,19 @@ lane_pair_revd,bench_cycles,19137
 lane_pair_revd,bench_rx_beats_per_kcycle,992
 lane_pair_revd,bench_tx_beats_per_kcycle,992
 lane_pair_revd,bench_tx_latency_cycles,5
-lane_pair_revd,cell_area_um2,1756.9
+lane_pair_revd,cell_area_um2,1756.31
 lane_pair_revd,core_area_um2,4352.07
 lane_pair_revd,die_area_um2,4660.93
-lane_pair_revd,excepted_endpoints,8750
+lane_pair_revd,excepted_endpoints,8770
 lane_pair_revd,exceptions,25
-lane_pair_revd,hold_slack_ns,0.012106
+lane_pair_revd,hold_slack_ns,0.015248
 lane_pair_revd,max_delays_ns,11.8
 lane_pair_revd,period_ns,1
-lane_pair_revd,power_mw,22.2679
-lane_pair_revd,setup_slack_ns,0.059932
-lane_pair_revd,synth_cells,9310
-lane_pair_revd,timed_endpoints,9271
-lane_pair_revd,wire_length_um,75085.6
+lane_pair_revd,power_mw,22.2336
+lane_pair_revd,setup_slack_ns,0.071683
+lane_pair_revd,synth_cells,9277
+lane_pair_revd,timed_endpoints,9281
+lane_pair_revd,wire_length_um,75111
 lphy_top,bench_cycles,19133
 lphy_top,bench_rx_beats_per_kcycle,992
 lphy_top,bench_tx_beats_per_kcycle,992
@@ -105,16 +105,16 @@ lphy_top_revd,bench_cycles,19137
 lphy_top_revd,bench_rx_beats_per_kcycle,992
 lphy_top_revd,bench_tx_beats_per_kcycle,992
 lphy_top_revd,bench_tx_latency_cycles,5
-lphy_top_revd,cell_area_um2,5165.17
+lphy_top_revd,cell_area_um2,5192.99
 lphy_top_revd,core_area_um2,69250.6
 lphy_top_revd,die_area_um2,70661.4
-lphy_top_revd,excepted_endpoints,19690
+lphy_top_revd,excepted_endpoints,19696
 lphy_top_revd,exceptions,11
-lphy_top_revd,hold_slack_ns,0.004649
+lphy_top_revd,hold_slack_ns,0.002996
 lphy_top_revd,max_delays_ns,11
 lphy_top_revd,period_ns,1
-lphy_top_revd,power_mw,208.378
-lphy_top_revd,setup_slack_ns,0.021331
-lphy_top_revd,synth_cells,20667
-lphy_top_revd,timed_endpoints,49431
-lphy_top_revd,wire_length_um,635970
+lphy_top_revd,power_mw,207.946
+lphy_top_revd,setup_slack_ns,0.023685
+lphy_top_revd,synth_cells,20664
+lphy_top_revd,timed_endpoints,49452
+lphy_top_revd,wire_length_um,637806
