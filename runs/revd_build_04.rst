@@ -165,3 +165,13 @@ Not run
 No clean ``make signoff`` of all seven configurations was run for this
 change, so release 2.0's figures stand for revisions A to C and revision
 D's come from the work tree.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit ``6ee8fa8``, with an empty
+``build/`` and an empty ``HOME``, passed in 916 s. It ran every set of
+receive-side and L0p cases with their self-tests, the join guard's
+self-test, the gain bound, the read-start checker and the six hand-made
+mutants beside the function checks and early constraint checks of both
+levels.
