@@ -8,7 +8,8 @@ REVD_DIR          ?= build/revd
 REVD_SRC          := $(REVD_DIR)/src
 REVD_ROLLUP_PATCH := revd/rollup.patch
 REVD_PATCHES      := $(REVD_ROLLUP_PATCH) revd/rtl.patch revd/rx_l0p.patch revd/bench.patch revd/bench_rx_l0p.patch \
-	revd/rx_l0p_2.patch revd/bench_rx_l0p_2.patch revd/join_guard.patch revd/bench_join_guard.patch
+	revd/rx_l0p_2.patch revd/bench_rx_l0p_2.patch revd/join_guard.patch revd/bench_join_guard.patch \
+	revd/state_tag.patch revd/bench_state_tag.patch
 REVD_BASE_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) model/lphy_ref.sv
 REVD_LANE_PAIR_DIR := $(REVD_DIR)/lane_pair
 REVD_TOP_DIR      := $(REVD_DIR)/lphy_top
