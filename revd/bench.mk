@@ -8,15 +8,17 @@ REVD_BENCH_PATCH := revd/bench.patch
 # Cases that only revision D's rules catch, and cases of the class check,
 # which revision C already has.
 REVD_CASES_NEW   := x16_skp_end x16_state x16_reset x4_skp_end x1_after_marker \
-	x1_eieos_0 x1_eieos_1 x1_wmark x1_skp_end x1_state x1_reset x16_late_skp_end x4_late_skp_end x1_late_skp_end
+	x1_eieos_0 x1_eieos_1 x1_wmark x1_skp_end x1_state x1_reset
 REVD_CASES_CLASS := x16_own_state x16_eieos x16_wmark x4_eieos x4_wmark
+# Cases of revd/bench_state_tag.patch, which revision C's bench tree lacks.
+REVD_CASES_LATE  := x16_late_skp_end x4_late_skp_end x1_late_skp_end
 REVD_CASE_OFFSETS := -5600 5600
 
 .PHONY: sim-revd-cases sim-revd-selftest
 
 sim-revd-cases: $(REVD_BENCH_F)
 	@mkdir -p $(REVD_SIM_DIR)
-	@failed=0; for name in $(REVD_CASES_NEW) $(REVD_CASES_CLASS); do \
+	@failed=0; for name in $(REVD_CASES_NEW) $(REVD_CASES_CLASS) $(REVD_CASES_LATE); do \
 		log=$(REVD_SIM_DIR)/case_$$name.log; \
 		$(call simulate,$(REVD_BENCH_F),lphy_tb,1,+test=corrupt_words +case=$$name +revision=D +period_ns=1,$$log); code=$$?; \
 		last=$$(tail -n 1 $$log); echo "$$name: $$last (exit $$code)"; \
