@@ -10,7 +10,7 @@ REVD_BENCH_PATCH := revd/bench.patch
 REVD_CASES_NEW   := x16_skp_end x16_state x16_reset x4_skp_end x1_after_marker \
 	x1_eieos_0 x1_eieos_1 x1_wmark x1_skp_end x1_state x1_reset
 REVD_CASES_CLASS := x16_own_state x16_eieos x16_wmark x4_eieos x4_wmark
-# Cases of revd/bench_state_tag.patch, which revision C's bench tree lacks.
+# Cases of revd/bench_lone_end.patch, which revision C's bench tree lacks.
 REVD_CASES_LATE  := x16_late_skp_end x4_late_skp_end x1_late_skp_end
 REVD_CASE_OFFSETS := -5600 5600
 
@@ -190,7 +190,7 @@ REVD_RX2_SELFTEST_DIR := $(REVD_DIR)/rx_l0p_2_selftest
 REVD_RX2_SELFTEST_SRC := $(REVD_RX2_SELFTEST_DIR)/src
 # The join guard and state tag mends change lines of the second mends, so they
 # go too.
-REVD_RX2_SELFTEST_PATCHES := $(filter-out revd/rx_l0p_2.patch revd/join_guard.patch revd/state_tag.patch,$(REVD_PATCHES))
+REVD_RX2_SELFTEST_PATCHES := $(filter-out revd/rx_l0p_2.patch revd/join_guard.patch revd/lone_end.patch,$(REVD_PATCHES))
 
 $(REVD_RX2_SELFTEST_SRC)/.stamp: $(REVD_RX2_SELFTEST_PATCHES) $(REVD_BASE_SOURCES)
 	$(call revd_tree,$(REVD_RX2_SELFTEST_SRC),$(REVD_RX2_SELFTEST_PATCHES))
@@ -208,7 +208,7 @@ sim-revd-rx-l0p-2-selftest: $(REVD_RX2_SELFTEST_DIR)/bench.f
 REVD_JOIN_SELFTEST_DIR := $(REVD_DIR)/join_guard_selftest
 REVD_JOIN_SELFTEST_SRC := $(REVD_JOIN_SELFTEST_DIR)/src
 # The state tag mend changes a comment of the join guard mend, so it goes too.
-REVD_JOIN_SELFTEST_PATCHES := $(filter-out revd/join_guard.patch revd/state_tag.patch,$(REVD_PATCHES))
+REVD_JOIN_SELFTEST_PATCHES := $(filter-out revd/join_guard.patch revd/lone_end.patch,$(REVD_PATCHES))
 
 $(REVD_JOIN_SELFTEST_SRC)/.stamp: $(REVD_JOIN_SELFTEST_PATCHES) $(REVD_BASE_SOURCES)
 	$(call revd_tree,$(REVD_JOIN_SELFTEST_SRC),$(REVD_JOIN_SELFTEST_PATCHES))
@@ -226,25 +226,25 @@ sim-revd-join-guard-selftest: $(REVD_JOIN_SELFTEST_DIR)/bench.f
 # A data word late in the SKP interval arrives as a SKP_END with another
 # state, three times at each of x16, x4 and x1. At -5,600 ppm the report then
 # often asks for adds, and each case must fail on revision D's RTL without
-# revd/state_tag.patch. sim-revd-cases and the width runs of the sign-off's
+# revd/lone_end.patch. sim-revd-cases and the width runs of the sign-off's
 # bench run them on the mended RTL.
-REVD_LATE_CASES := corrupt_words:x16_late_skp_end,+ppm=-5600 corrupt_words:x4_late_skp_end,+ppm=-5600 \
+REVD_LONE_CASES := corrupt_words:x16_late_skp_end,+ppm=-5600 corrupt_words:x4_late_skp_end,+ppm=-5600 \
 	corrupt_words:x1_late_skp_end,+ppm=-5600
-REVD_LATE_SELFTEST_DIR := $(REVD_DIR)/state_tag_selftest
-REVD_LATE_SELFTEST_SRC := $(REVD_LATE_SELFTEST_DIR)/src
-REVD_LATE_SELFTEST_PATCHES := $(filter-out revd/state_tag.patch,$(REVD_PATCHES))
+REVD_LONE_SELFTEST_DIR := $(REVD_DIR)/lone_end_selftest
+REVD_LONE_SELFTEST_SRC := $(REVD_LONE_SELFTEST_DIR)/src
+REVD_LONE_SELFTEST_PATCHES := $(filter-out revd/lone_end.patch,$(REVD_PATCHES))
 
-$(REVD_LATE_SELFTEST_SRC)/.stamp: $(REVD_LATE_SELFTEST_PATCHES) $(REVD_BASE_SOURCES)
-	$(call revd_tree,$(REVD_LATE_SELFTEST_SRC),$(REVD_LATE_SELFTEST_PATCHES))
+$(REVD_LONE_SELFTEST_SRC)/.stamp: $(REVD_LONE_SELFTEST_PATCHES) $(REVD_BASE_SOURCES)
+	$(call revd_tree,$(REVD_LONE_SELFTEST_SRC),$(REVD_LONE_SELFTEST_PATCHES))
 	touch $@
 
-$(REVD_LATE_SELFTEST_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_LATE_SELFTEST_SRC)/.stamp
-	sed 's|^$(REVD_SRC)/|$(REVD_LATE_SELFTEST_SRC)/|' $< > $@
+$(REVD_LONE_SELFTEST_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_LONE_SELFTEST_SRC)/.stamp
+	sed 's|^$(REVD_SRC)/|$(REVD_LONE_SELFTEST_SRC)/|' $< > $@
 	@if grep -q '^$(REVD_SRC)/' $@; then echo "$@ still names revision D's sources"; rm $@; exit 1; fi
 
-.PHONY: sim-revd-state-tag-selftest
-sim-revd-state-tag-selftest: $(REVD_LATE_SELFTEST_DIR)/bench.f
-	@$(call revd_must_fail,$(REVD_LATE_CASES),$<,$(REVD_LATE_SELFTEST_DIR),the state tag mend)
+.PHONY: sim-revd-lone-end-selftest
+sim-revd-lone-end-selftest: $(REVD_LONE_SELFTEST_DIR)/bench.f
+	@$(call revd_must_fail,$(REVD_LONE_CASES),$<,$(REVD_LONE_SELFTEST_DIR),the lone SKP_END mend)
 
 # ALIGNMENT GAIN BEFORE P1
 # Douala-LPHY interface, Block alignment, bounds the distance from the end of

@@ -9,7 +9,7 @@ REVD_SRC          := $(REVD_DIR)/src
 REVD_ROLLUP_PATCH := revd/rollup.patch
 REVD_PATCHES      := $(REVD_ROLLUP_PATCH) revd/rtl.patch revd/rx_l0p.patch revd/bench.patch revd/bench_rx_l0p.patch \
 	revd/rx_l0p_2.patch revd/bench_rx_l0p_2.patch revd/join_guard.patch revd/bench_join_guard.patch \
-	revd/state_tag.patch revd/bench_state_tag.patch
+	revd/lone_end.patch revd/bench_lone_end.patch
 REVD_BASE_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) model/lphy_ref.sv
 REVD_LANE_PAIR_DIR := $(REVD_DIR)/lane_pair
 REVD_TOP_DIR      := $(REVD_DIR)/lphy_top
@@ -49,17 +49,18 @@ $(REVD_TOP_DESIGN): design.json designs/lphy_top_revc.json scripts/revd_design.p
 	$(PYTHON) scripts/revd_design.py design.json $(REVD_SRC) designs/lphy_top_revc.json $@
 
 # CONSTRAINTS
-# The partition's constraints are revision A's, with rx_state_error in the
-# group of outputs to the top and join_wait in the group of inputs from it,
-# under the same budgets.
+# The partition's constraints are revision A's, with rx_state_error and
+# rx_end_ahead in the group of outputs to the top and join_wait in the group
+# of inputs from it, under the same budgets. skp_adjust_lone is in that group
+# by its name.
 REVD_SDC_DIR       := $(REVD_DIR)/sdc
 REVD_LANE_PAIR_SDC := $(REVD_SDC_DIR)/lane_pair.flow.sdc
 
-$(REVD_SDC_DIR)/lane_pair.%.sdc: flow/sdc/lane_pair.%.sdc
+$(REVD_SDC_DIR)/lane_pair.%.sdc: flow/sdc/lane_pair.%.sdc revd/revd.mk
 	@mkdir -p $(@D)
-	sed -e 's/^set top_outputs \[get_ports {rx_type\* \(.*\)}\]$$/set top_outputs [get_ports {rx_type* rx_state_error* \1}]/' \
+	sed -e 's/^set top_outputs \[get_ports {rx_type\* \(.*\)}\]$$/set top_outputs [get_ports {rx_type* rx_state_error* rx_end_ahead* \1}]/' \
 		-e 's/^set top_inputs \[get_ports {\(.*\) skp_adjust\* \(.*\)}\]$$/set top_inputs [get_ports {\1 skp_adjust* join_wait \2}]/' $< > $@
-	@test $$(grep -c 'rx_state_error' $@) -eq 1 || { echo "$@: the group of outputs to the top was not found once"; rm $@; exit 1; }
+	@test $$(grep -c 'rx_state_error\* rx_end_ahead\*' $@) -eq 1 || { echo "$@: the group of outputs to the top was not found once"; rm $@; exit 1; }
 	@test $$(grep -c 'join_wait' $@) -eq 1 || { echo "$@: the group of inputs from the top was not found once"; rm $@; exit 1; }
 
 .PHONY: rtl-revd
