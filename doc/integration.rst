@@ -262,7 +262,7 @@ file                         revision   corner      made by
 ``lphy_top_shift_SS.lib``,   A to D     SS, TT, FF  as above, with the partition's shift views
 ``_TT.lib``, ``_FF.lib``
 ``*.func.sdc``,              A to D     all         committed sign-off constraints (D's partition:
-                                                    revision A's, with ``rx_state_error``)
+                                                    revision A's, with its new pins in their groups)
 ``*.shift.sdc``
 ``eco/*.patch``              B, C       none        committed RTL and bench patches. Revision C's
                                                     apply in the order of ``patch_order.txt``

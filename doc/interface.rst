@@ -351,8 +351,20 @@ every reading lane takes part. This keeps every lane in lockstep and covers
 plus and minus 5,600 ppm between ``clk_rx`` and ``clk_core``.
 
 Revision D also adds SKP words to a set that a retimer thinned to its SKP_END,
-ahead of the SKP_END. The report trails the read pointer by three cycles, so
-no set is adjusted in the three cycles after an add or a drop. Of SKP ordered
+ahead of the SKP_END. While the link is up, a data lane does so only where
+every lane of the receive width reads a lone SKP_END in that cycle and it
+falls at a beat boundary, because every ordered set starts at one on every
+lane. A data word corrupted into a SKP_END is on one lane only, or at x1
+inside a beat, so the lane reads it in place as the other lanes read their
+data word, and the state check judges it with the link up (see Deskew). A
+lone SKP_END one or two data words after another ordered-set word gets adds
+only at x16. A flit is two data beats, so at x8 and below an ordered set
+comes at least four data words after the one before it, unless the far flit
+layer left out a second half; such a set then goes without its adds, and the
+next set makes them up. Joining lanes, and every lane while the link is
+down, add ahead of a lone SKP_END on their own reports. The report trails
+the read pointer by three cycles, so no set is adjusted in the three cycles
+after an add or a drop. Of SKP ordered
 sets that come back to back, the one right after an adjusted set is
 therefore read as it comes, and the one after it is adjusted again.
 
@@ -764,10 +776,16 @@ port                          dir  clock     meaning
 ``rx_empty[1:0]``             out  clk_core  elastic buffer empty
 ``rx_state_error[1:0]``       out  clk_core  revision D: with ``rx_type`` SKP_END, its carried
                                              scrambler state differs from the lane's own
+``rx_end_ahead[3:0]``         out  clk_core  revision D: per lane, a SKP_END that the read head
+                                             reaches in three reads with no SKP word before it:
+                                             0 none; 1 right after an ordered-set word; 2 after
+                                             three data words; 3 after one or two (2 bits)
 ``deskew_mode``               in   clk_core  hold after the next SKP_END
 ``deskew_release``            in   clk_core  one-cycle pulse: holding lanes resume
 ``skp_adjust[2:0]``           in   clk_core  signed add (negative) or drop (positive) count
 ``join_wait``                 in   clk_core  revision D: a lane waits to join the data lanes
+``skp_adjust_lone``           in   clk_core  revision D: every lane of the receive width has a
+                                             lone SKP_END at its read head, at a beat boundary
 ``deskew_fail[1:0]``          in   clk_core  one-cycle pulse per lane: count a deskew failure
 ``count_clear``               in   clk_core  clear the lane counters
 ``lane_status[63:0]``         out  clk_core  32 bits per lane, as in the status packet

@@ -914,7 +914,14 @@ A to C break rules of Douala-LPHY interface with legal input:
 - Partition, transmit side: every lane shows P0 from a core reset to the
   start-up EIEOS.
 - Partition, read side: a set that arrives as a lone SKP_END gets its added
-  SKP words ahead of the SKP_END. No set is adjusted in the three cycles
+  SKP words ahead of the SKP_END. A data lane does so only with
+  ``skp_adjust_lone``, which the partition registers on entry with
+  ``skp_adjust``, and a joining lane on its own report. For that each lane
+  reports on
+  ``rx_end_ahead``, from a register, a SKP_END that its read head reaches in
+  three reads with no SKP word before it, and whether the words before it
+  are data words. A stall or a drop in those three cycles keeps the set from
+  being adjusted anyway. No set is adjusted in the three cycles
   after an add or a drop, which is the lag of the band report through
   ``rx_fill``, ``skp_adjust`` and the partition's input register. A joining
   lane adjusts no set from its SKP_END to its release. Every lane adjusts no
@@ -936,7 +943,16 @@ A to C break rules of Douala-LPHY interface with legal input:
   SKP_END, ``join_wait`` is high, and it falls for a cycle at each join. Add
   and drop go on as usual meanwhile, so the set at which a lane joins gets
   its drop at a positive offset. While the link is down, the lanes skip data
-  words whenever the lowest report is above the band.
+  words whenever the lowest report is above the band. ``skp_adjust_lone`` is
+  registered high in deskew mode, from the cycle after it rises and except
+  in the cycle of a release, so that a held lane's first read after a
+  release is judged as with the link up. Otherwise it is high where every
+  lane of the receive width reports a SKP_END three reads ahead and it falls
+  at a beat boundary: right after an ordered-set word, at x16 after one or
+  two data words, and after three data words where the destriper's next
+  beat word plus three is a multiple of the beat's data cycles. A data word
+  corrupted into a SKP_END is on one lane, or at x1 inside a beat, and is
+  read in place, so the state check sees it with the link up.
 - Top, L0p control: a lane keeps its power for three cycles after it leaves
   the transmit lane set, until its last marker word is out, and goes to P1
   once the receive width has left it and its buffer is empty or not reading.
@@ -957,9 +973,11 @@ rule then stops, at most one SKP interval. The SKP_END at which the lanes
 are deskewed is loaded unchecked, so a corrupted state there is caught only
 at the next SKP_END, again within one SKP interval.
 
-The partition gains two output pins, ``rx_state_error[1:0]``, and one input
-pin, ``join_wait``. Revision A's pin script places ports that belong to no lane group in the middle of the
-north edge beside the shared pins, so the script does not change. The north pins
+The partition gains six output pins, ``rx_state_error[1:0]`` and
+``rx_end_ahead[3:0]``, and two input pins, ``join_wait`` and
+``skp_adjust_lone``. Revision A's pin script places ports that belong to no
+lane group in the middle of the north edge beside the shared pins, so the
+script does not change. The north pins
 keep their order, spread evenly over the same edge. The top's ports,
 outline and pins stay exactly revision A's, so a chip that integrated
 revision A takes revision D unchanged.
@@ -968,8 +986,8 @@ Sources. Revision D is built from a copy of the sources, as revisions B and
 C are, with patches in ``revd/``: the roll-up of revisions B and C, written
 as plain RTL (``EB_BAND`` of 2 in the package, no revision notes), the fixes
 of the state and run checks, the receive-side and L0p changes
-(``revd/rx_l0p.patch``, ``revd/rx_l0p_2.patch``, then
-``revd/join_guard.patch``), and the bench cases of each. Revision A's RTL and scripts are then
+(``revd/rx_l0p.patch``, ``revd/rx_l0p_2.patch``, ``revd/join_guard.patch``,
+then ``revd/lone_end.patch``), and the bench cases of each. Revision A's RTL and scripts are then
 untouched, so its databases and figures, and B's and C's that are built on
 them, can only change with the tools. The roll-up is proved equal to
 revision C's patched RTL (the top) and revision B's (the partition) before
@@ -977,8 +995,9 @@ the fixes are applied, by ``make equiv-revd-rollup``.
 
 Layout. Revision A's stages run again with revision D's file lists and
 build folders, and revision D's partition constraints are revision A's with
-``rx_state_error`` in the group of outputs to the top and ``join_wait`` in
-the group of inputs from it. Revision D's
+``rx_state_error`` and ``rx_end_ahead`` in the group of outputs to the top
+and ``join_wait`` in the group of inputs from it, which holds
+``skp_adjust_lone`` by its name. Revision D's
 partition views are written one gate input at a time, as the top's are:
 written as revision A's, their hold arc of ``count_clear`` read 10.7 ps from
 the partition's own timing at SS, beyond the read-back's 5 ps. The top
@@ -1003,8 +1022,14 @@ drive each broken rule from the ports (``make sim-revd-rx-l0p``), and their
 self-test runs them on revision D's RTL without ``revd/rx_l0p.patch``, where
 each must fail. The cases of the second set of changes run in the same
 target, and their self-test runs them without ``revd/rx_l0p_2.patch``
-(``make sim-revd-rx-l0p-2-selftest``), and the join guard's case runs
-without ``revd/join_guard.patch`` (``make sim-revd-join-guard-selftest``).
+(``make sim-revd-rx-l0p-2-selftest``), the join guard's case runs
+without ``revd/join_guard.patch`` (``make sim-revd-join-guard-selftest``),
+and the cases of a data word late in the SKP interval corrupted into a
+SKP_END run at -5,600 ppm without ``revd/lone_end.patch`` (``make
+sim-revd-lone-end-selftest``). Those cases are also part of the width runs,
+and the width run at a negative offset ends with 16 SKP intervals each at
+x16, x4 and x1 of sets thinned to a lone SKP_END, which only the adds ahead
+of them carry.
 ``make sim-revd-gain-bound`` sweeps
 the distance from a lane's EIEOS_1 to its P1 and holds the bound that
 Douala-LPHY interface gives for alignment gains. The sign-off takes at most twelve bench runs, so these sets
