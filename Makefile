@@ -100,7 +100,7 @@ function-bench:
 
 ci-function: rtl-revd
 	$(MAKE) --no-print-directory -k -j 3 SIGNOFF_JOBS=5 function-revd function-lane_pair-revd function-bench
-	$(MAKE) --no-print-directory sim-revd-rx-l0p sim-revd-rx-l0p-selftest sim-revd-rx-l0p-2-selftest sim-revd-join-guard-selftest sim-revd-lone-end-selftest sim-revd-gain-bound sim-revd-read-start sim-revd-read-start-selftest sim-revd-mutants-selftest
+	$(MAKE) --no-print-directory sim-revd-rx-l0p sim-revd-rx-l0p-selftest sim-revd-rx-l0p-2-selftest sim-revd-join-guard-selftest sim-revd-lone-end-selftest sim-revd-gain-bound sim-revd-read-start sim-revd-read-start-selftest sim-revd-end-ahead sim-revd-end-ahead-selftest sim-revd-mutants-selftest
 
 ci: ci-function early-revd
 
@@ -136,7 +136,7 @@ signoff:
 	$(MAKE) SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-lphy_top-revd || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-revd || status=1; \
-	$(MAKE) sim-revd-rx-l0p sim-revd-rx-l0p-selftest sim-revd-rx-l0p-2-selftest sim-revd-join-guard-selftest sim-revd-lone-end-selftest sim-revd-gain-bound sim-revd-read-start sim-revd-read-start-selftest sim-revd-mutants-selftest || status=1; \
+	$(MAKE) sim-revd-rx-l0p sim-revd-rx-l0p-selftest sim-revd-rx-l0p-2-selftest sim-revd-join-guard-selftest sim-revd-lone-end-selftest sim-revd-gain-bound sim-revd-read-start sim-revd-read-start-selftest sim-revd-end-ahead sim-revd-end-ahead-selftest sim-revd-mutants-selftest || status=1; \
 	$(MAKE) views-lphy_top-revd check-lphy_top-revd-pins || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-final-utilization || status=1; \

@@ -330,3 +330,54 @@ sim-revd-read-start-selftest: $(REVD_READ_START_DIR)/bench.f
 			echo "$$name: MISSED (exit $$code, '$$rule' not in the log)"; failed=1; \
 		fi; \
 	done; exit $$failed
+
+# SKP_END AHEAD
+# Douala-LPHY interface, Partition ports, defines the code of rx_end_ahead on
+# every lane, while the top reads the code of lane 0 alone and of the other
+# lanes only whether it is 0. tests/revd/end_ahead_rules.sv, bound into
+# lane_pair, checks each lane's code against the four words that its read
+# head then reads, wherever those are four reads of one word each. It reaches
+# inside the partition for that, so these runs stay out of the design's bench
+# list and the sign-off, as the read-start runs do.
+REVD_END_AHEAD_DIR   := $(REVD_DIR)/end_ahead
+REVD_END_AHEAD_RULES := tests/revd/end_ahead_rules.sv
+REVD_END_AHEAD_RUNS  := +test=width,+seed=2,+ppm=-5600 +test=faults_rx,+case=thinned_skp \
+	+test=corrupt_words,+case=x1_late_skp_end,+ppm=-5600 +test=workload
+
+$(REVD_END_AHEAD_DIR)/bench.f: $(REVD_BENCH_F) $(REVD_END_AHEAD_RULES)
+	@mkdir -p $(@D)
+	{ cat $(REVD_BENCH_F) && echo $(REVD_END_AHEAD_RULES); } > $@
+
+.PHONY: sim-revd-end-ahead sim-revd-end-ahead-selftest
+sim-revd-end-ahead: $(REVD_END_AHEAD_DIR)/bench.f
+	@failed=0; for run in $(REVD_END_AHEAD_RUNS); do \
+		log=$(REVD_END_AHEAD_DIR)/$$(echo $$run | tr ',+=' '___').log; \
+		$(call simulate,$<,lphy_tb,1,$$(echo $$run | tr ',' ' ') +revision=D +period_ns=1,$$log); code=$$?; \
+		last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+		reports=$$(grep -c 'end_ahead_rules: lane [0-9]* judged [1-9]' $$log); \
+		echo "$$run: $${last:-no verdict} (exit $$code), $$reports lanes judged a SKP_END report"; \
+		[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q end_ahead_code $$log || failed=1; \
+	done; \
+	log=$(REVD_END_AHEAD_DIR)/_test_width__seed_2__ppm_-5600.log; \
+	[ "$$(grep -c 'end_ahead_rules: lane [0-9]* judged [1-9]' $$log)" = 16 ] || { echo "the width run did not judge a report on every lane"; failed=1; }; \
+	exit $$failed
+
+# SELF-TEST OF THE SKP_END AHEAD RULE
+# The mutant is survivor 24 of the sign-off's partition draw on revision D:
+# bit 0 of W_DATA inverted in the test of the second word, so that a SKP_END
+# after three data words is coded 3. Lane 0 of the chip is the only lane whose
+# code the top reads, so no bench run at the ports can see it on the others.
+sim-revd-end-ahead-selftest: $(REVD_END_AHEAD_DIR)/bench.f
+	@dir=$(REVD_END_AHEAD_DIR)/mutant; rm -rf $$dir && mkdir -p $$dir && cp -r $(REVD_SRC)/rtl $$dir/ || exit 1; \
+	perl -pi -e 's/\Qahead[1] == W_DATA && ahead[0] == W_DATA\E/ahead[1] == W_NONE && ahead[0] == W_DATA/' $$dir/rtl/lane_rd.sv; \
+	if [ "$$(diff $(REVD_SRC)/rtl/lane_rd.sv $$dir/rtl/lane_rd.sv | grep -c '^>')" != 1 ]; then \
+		echo "the code test was not changed on exactly one line"; exit 1; \
+	fi; \
+	sed 's|^$(REVD_SRC)/rtl/|'$$dir'/rtl/|' $< > $$dir/bench.f; \
+	log=$$dir/run.log; \
+	$(call simulate,$$dir/bench.f,lphy_tb,1,+test=width +seed=2 +ppm=-5600 +revision=D +period_ns=1,$$log); code=$$?; \
+	if [ $$code -ne 0 ] && grep -q end_ahead_code $$log; then \
+		echo "survivor 24: fails with end_ahead_code, as it must: $$(grep -m1 end_ahead_code $$log | sed 's/ \[.*//')"; \
+	else \
+		echo "survivor 24: MISSED (exit $$code, end_ahead_code not in the log)"; exit 1; \
+	fi
