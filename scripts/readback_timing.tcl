@@ -384,10 +384,11 @@ dict for {name value} $port_load {
 # hold. A row therefore times its port against its own clock's registers
 # alone, with the crossing paths cut, and the crossing paths are timed in a
 # second pass with the own clock cut, to be listed apart. The cuts are false
-# paths, which take precedence over every maximum delay. The functional
-# read-back keeps every path in its rows, as it did when it passed, because
-# the cut would move the listed figure of rst_rx_n there.
-set split [expr {[setting READBACK_MODE] eq "shift"}]
+# paths, which take precedence over every maximum delay. Both modes split the
+# rows so: in functional mode the partition's lane_on inputs also reach the
+# clk_rx synchronizers, and where the crossing path is the longer one it set
+# the clk_core row of the netlist side, which the Liberty cannot match.
+set split 1
 
 proc cut_paths {ports keep} {
     set inputs {}
