@@ -103,3 +103,12 @@ revd_signoff_05,2026-12-22,lane_pair_revd,signoff,,,,,,,first try SIGNOFF FAIL o
 revd_signoff_05,2026-12-22,lane_pair_revd,signoff,0.0717,0.0,0.0152,0,0,1756,SIGNOFF PASS (28 passed); IR 0.33% / 0.31%; recorded
 revd_signoff_05,2026-12-23,lphy_top_revd,signoff,0.0237,0.0,0.0030,0,0,5193,SIGNOFF PASS (29 passed); reset tree ECO; IR 1.84% / 2.26%; recorded
 revd_signoff_05,2026-12-23,lphy_top_revd,handoff_readback,,,,,,,revision D only; revision C's hand-off taken as made; views within 3.0 ps in both modes at SS TT FF; PASS
+revd_layout_08,2026-12-25,lane_pair_revd,8_scan_stitch,,,,,,,write-side state tag (954436f): clk_rx chain 2 holds 1013 flops over 1000; stopped
+revd_layout_08,2026-12-25,lane_pair_revd,final,-0.0041,-0.0146,0.0068,0,0,2263,lone SKP_END check (2ea413c): deskew_mode input through the add request to rptr at SS; top not run
+revd_layout_08,2026-12-25,lane_pair_revd,final,0.0525,0.0,0.0127,0,0,2272,lane registers deskew_mode (5f88d7a): 1437.6 um2 with scan twins; die 47.952 x 99.36 um over the 4700 um2 goal; top stopped
+revd_layout_08,2026-12-25,lane_pair_revd,final,0.0670,0.0,0.0140,0,0,2274,skp_adjust_lone in deskew mode from the top (79b5cfa); die 47.952 x 97.2 um; revision A's stages
+revd_layout_08,2026-12-25,lphy_top_revd,final,0.0238,0.0,0.0063,0,0,42769,revision A's stages on the lone SKP_END RTL
+revd_layout_08,2026-12-25,lphy_top_revd,eco_reset_trees,0.0263,0.0,,0,0,42769,reset tree ECO; rst_core_n 264.9 ps and rst_rx_n 347.7 ps latest at a partition pin at SS
+revd_signoff_06,2026-12-25,lane_pair_revd,signoff,0.0716,0.0,0.0150,0,0,1775,SIGNOFF PASS (28 passed) on cafa781; IR 0.25% / 0.26%; mutants 26/30 and 15/20; recorded
+revd_signoff_06,2026-12-25,lphy_top_revd,signoff,0.0266,0.0,0.0058,0,0,5227,SIGNOFF PASS (29 passed) on 02dffa0; reset tree ECO; IR 1.88% / 2.28%; mutants 27/30 and 19/20; recorded
+revd_signoff_06,2026-12-25,lphy_top_revd,handoff_readback,,,,,,,revision D only; first try FAIL at lane_on[0] func setup (crossing path in the clk_core row); after 8ac0da1 views within 2.9 ps in both modes at SS TT FF; PASS

@@ -37,19 +37,19 @@ lane_pair_revd,bench_cycles,19137
 lane_pair_revd,bench_rx_beats_per_kcycle,992
 lane_pair_revd,bench_tx_beats_per_kcycle,992
 lane_pair_revd,bench_tx_latency_cycles,5
-lane_pair_revd,cell_area_um2,1756.31
+lane_pair_revd,cell_area_um2,1775.39
 lane_pair_revd,core_area_um2,4352.07
 lane_pair_revd,die_area_um2,4660.93
-lane_pair_revd,excepted_endpoints,8770
+lane_pair_revd,excepted_endpoints,8818
 lane_pair_revd,exceptions,25
-lane_pair_revd,hold_slack_ns,0.015248
+lane_pair_revd,hold_slack_ns,0.015024
 lane_pair_revd,max_delays_ns,11.8
 lane_pair_revd,period_ns,1
-lane_pair_revd,power_mw,22.2336
-lane_pair_revd,setup_slack_ns,0.071683
-lane_pair_revd,synth_cells,9277
-lane_pair_revd,timed_endpoints,9281
-lane_pair_revd,wire_length_um,75111
+lane_pair_revd,power_mw,22.3286
+lane_pair_revd,setup_slack_ns,0.071557
+lane_pair_revd,synth_cells,9402
+lane_pair_revd,timed_endpoints,9314
+lane_pair_revd,wire_length_um,77064.8
 lphy_top,bench_cycles,19133
 lphy_top,bench_rx_beats_per_kcycle,992
 lphy_top,bench_tx_beats_per_kcycle,992
@@ -105,16 +105,16 @@ lphy_top_revd,bench_cycles,19137
 lphy_top_revd,bench_rx_beats_per_kcycle,992
 lphy_top_revd,bench_tx_beats_per_kcycle,992
 lphy_top_revd,bench_tx_latency_cycles,5
-lphy_top_revd,cell_area_um2,5192.99
+lphy_top_revd,cell_area_um2,5226.9
 lphy_top_revd,core_area_um2,69250.6
 lphy_top_revd,die_area_um2,70661.4
-lphy_top_revd,excepted_endpoints,19696
+lphy_top_revd,excepted_endpoints,19702
 lphy_top_revd,exceptions,11
-lphy_top_revd,hold_slack_ns,0.002996
+lphy_top_revd,hold_slack_ns,0.005776
 lphy_top_revd,max_delays_ns,11
 lphy_top_revd,period_ns,1
-lphy_top_revd,power_mw,207.946
-lphy_top_revd,setup_slack_ns,0.023685
-lphy_top_revd,synth_cells,20664
-lphy_top_revd,timed_endpoints,49452
-lphy_top_revd,wire_length_um,637806
+lphy_top_revd,power_mw,208.937
+lphy_top_revd,setup_slack_ns,0.026562
+lphy_top_revd,synth_cells,20692
+lphy_top_revd,timed_endpoints,49473
+lphy_top_revd,wire_length_um,642875
