@@ -222,3 +222,14 @@ No clean ``make signoff`` of all seven configurations was run for this
 change, so release 2.0's figures stand for revisions A to C and revision
 D's come from the work tree. The x2 width has no late SKP_END case and was
 not probed.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit ``e03f1be``, with an empty
+``build/`` and an empty ``HOME``, passed in 1,010 s. Beside the function
+checks and early constraint checks of both levels, it ran every set of
+receive-side and L0p cases with their self-tests, the late SKP_END cases'
+self-test (each case failing without the mend, as it must), the rule of the
+``rx_end_ahead`` codes with its self-test, the read-start checker, the gain
+bound and the six hand-made mutants.

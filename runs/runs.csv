@@ -112,3 +112,4 @@ revd_layout_08,2026-12-25,lphy_top_revd,eco_reset_trees,0.0263,0.0,,0,0,42769,re
 revd_signoff_06,2026-12-25,lane_pair_revd,signoff,0.0716,0.0,0.0150,0,0,1775,SIGNOFF PASS (28 passed) on cafa781; IR 0.25% / 0.26%; mutants 26/30 and 15/20; recorded
 revd_signoff_06,2026-12-25,lphy_top_revd,signoff,0.0266,0.0,0.0058,0,0,5227,SIGNOFF PASS (29 passed) on 02dffa0; reset tree ECO; IR 1.88% / 2.28%; mutants 27/30 and 19/20; recorded
 revd_signoff_06,2026-12-25,lphy_top_revd,handoff_readback,,,,,,,revision D only; first try FAIL at lane_on[0] func setup (crossing path in the clk_core row); after 8ac0da1 views within 2.9 ps in both modes at SS TT FF; PASS
+ci_27,2026-12-25,all,ci,,,,,,,bash .ci/run from a clean clone of e03f1be with an empty HOME: exit 0 in 1010 s
